@@ -1,0 +1,613 @@
+=========================
+Saola-TLU specification
+=========================
+
+Design
+======
+
+Saola-TLU is the tile-buffer load unit of a shader core. It loads compressed render
+targets into the core's tile memory, which the flush unit then reads. At the start of a
+render pass the unit takes one 128-bit descriptor for each render target (one or two).
+It walks the tiles of the pass in row-major order. For each tile it reads one 64-byte
+header line that holds the four superblock headers, reads the payload of the coded
+superblocks, decodes the four 16x16 superblocks in four parallel decode slices, and writes
+the 32x32 RGBA8 tile into one half of a ping-pong tile memory. The flush unit reads a
+finished half through a 512-bit read port and then releases it for the next tile.
+
+The block is built in ASAP7 for the core clock of 1,067 MHz. It has about 114,000 placed
+cells and 32 SRAM macros in three levels: one fetch partition (``tlu_fetch``, instance
+``u_fetch``), four instances of one decode slice partition (``tlu_slice``, instances
+``u_slice0`` to ``u_slice3``), and the top (``tlu_top``). Slice k always decodes
+superblock k of every tile.
+
+In normal operation a tile goes through the block as follows. The fetch reads the tile's
+header line well ahead of time into its header buffer. When the tile's turn comes, the
+fetch issues one AXI read for each payload line of the coded superblocks, collects the
+responses in its reorder buffer, and releases the header line and then the payload lines,
+in order, one 512-bit beat a cycle. The top registers each beat, turns clear headers into
+constant headers with the target's clear color, and passes the beat to the slice that owns
+it (a header beat goes to all four). Each slice aligns its sub-blocks, unpacks the
+residuals, adds them to the bases, and writes 8 pixels a cycle into its quarter of the tile
+memory. Once every slice has finished every target of the tile position, the half is full
+and the flush unit can read it.
+
+Data formats
+============
+
+All formats are little-endian. Byte 0 of a 64-byte line is line bits 7:0, and halfword h
+of a line is bits 16h+15:16h.
+
+Pixel word
+----------
+
+A pixel is one 32-bit word with R in bits 7:0, G in bits 15:8, B in bits 23:16 and A in
+bits 31:24. Clear and constant colors use the same layout.
+
+Descriptor
+----------
+
+======== ============================================================================
+Bits     Field
+======== ============================================================================
+39:0     Header base, a byte address. Bits 5:0 are ignored.
+79:40    Payload base, a byte address. Bits 5:0 are ignored.
+111:80   Clear color of the target, as a pixel word.
+118:112  Tiles across minus one (1 to 128 tiles).
+125:119  Tiles down minus one (1 to 128 tiles).
+126      Target index (0 or 1).
+127      Last descriptor of the pass.
+======== ============================================================================
+
+A pass consists of the descriptors up to and including the one with bit 127 set. It has
+one or two targets. If two descriptors of a pass name the same target, the later one
+replaces the earlier. The pass geometry (tiles across and down) is taken from the
+descriptor with bit 127 set, and the geometry fields of the other descriptor are ignored.
+Addresses are computed modulo 2\ :sup:`40`.
+
+Header line and header
+----------------------
+
+The header line of target t and tile i is at header base + 64 x i. It holds the four
+16-byte headers of the tile, with superblock k in line bits 128k+127:128k. Superblock 0 is
+the top left 16x16 of the tile, 1 the top right, 2 the bottom left and 3 the bottom right.
+
+=========== ========== ================================================================
+Kind (1:0)  Name       Other fields
+=========== ========== ================================================================
+0           clear      None. The superblock takes the target's clear color.
+1           constant   Bits 63:32 hold the color. Bits 31:2 and 127:64 are ignored.
+2           coded      Bits 31:2 hold the payload offset in 64-byte lines from the
+                       payload base. Bits 32+6j+5:32+6j hold the size of sub-block j in
+                       halfwords (j = 0 to 15).
+3           reserved   Reported as an error (see `Errors in the data`_).
+=========== ========== ================================================================
+
+The payload of a coded superblock starts at payload base + 64 x offset and takes
+ceil(S / 32) lines, where S is the sum of its sixteen sub-block sizes. Each superblock's
+payload therefore starts on a line, and no line holds data of two superblocks. A coded
+superblock with S = 0 has no payload line.
+
+Sub-block
+---------
+
+A superblock is a 4x4 grid of 4x4 sub-blocks, numbered in raster order, and its payload
+is the sixteen sub-blocks back to back without gaps. A sub-block is a stream of halfwords
+in which stream bit i is bit i mod 16 of halfword i / 16.
+
+============================== ========================================================
+Stream bits                    Field
+============================== ========================================================
+7:0, 15:8, 23:16, 31:24        Bases of R, G, B and A.
+35:32, 39:36, 43:40, 47:44     Residual widths wR, wG, wB and wA (0 to 8).
+from 48                        Sixteen residuals of R, each wR bits wide, pixel p at
+                               48 + p x wR. Then sixteen of G, B and A in the same way.
+============================== ========================================================
+
+The size is 3 + wR + wG + wB + wA halfwords, so between 3 and 35. Pixel p (0 to 15, raster
+order in the 4x4) of channel c is base(c) + residual(c, p) modulo 256, and a width of 0
+means a residual of 0. For example, a sub-block with widths 2, 2, 2 and 0 is 9 halfwords
+long and its alpha is the base for all sixteen pixels. Every sub-block is a whole number
+of halfwords, so the slice's aligner shifts in 16-bit steps.
+
+Tile memory
+-----------
+
+Each slice holds its superblock of both halves and both targets in 128 words of 256 bits,
+built from four 128x64 macros (macro m holds word bits 64m+63:64m).
+
+=================== ===================================================================
+Item                Layout
+=================== ===================================================================
+Word address        Bit 6 half, bit 5 target, bits 4:1 sub-block, bit 0 row pair.
+Word content        The 8 pixels of rows 2r and 2r+1 of the sub-block, where r is the
+                    row pair.
+Macro m             Row 2r + m/2 (integer division), columns 2(m mod 2) and
+                    2(m mod 2) + 1, with the lower column in bits 31:0.
+=================== ===================================================================
+
+At ``PIXELS_PER_CYCLE`` = 8 a slice writes one word a cycle. At 4 it writes one row (two
+macros) a cycle.
+
+Flush word
+----------
+
+A tile of one target is read as 64 flush words of 512 bits, 16 pixels each.
+
+=================== ===================================================================
+Item                Layout
+=================== ===================================================================
+Word w (0 to 63)    Row w[1:0] of sub-block w[5:2] in each of the four superblocks.
+Bits 128k+127:128k  Slice k, that is superblock k.
+Bits 32c+31:32c     Within a slice's 128 bits, the pixel in column c (0 to 3) of the row.
+Slice read          Macros 2w[0] and 2w[0]+1 at address {half, target, w[5:2], w[1]}.
+=================== ===================================================================
+
+So the pixel in bits 128k+32c+31:128k+32c of word w lies at tile column
+16(k mod 2) + 4(j mod 4) + c and tile row 16(k / 2) + 4(j / 4) + w[1:0], where j = w[5:2].
+
+Tile walk and passes
+====================
+
+The walk visits tile positions in row-major order. At each position it visits each target
+of the pass in index order, target 0 before target 1. The tile index is y x across + x (14
+bits), so in a pass 4 tiles across, tile (x = 2, y = 1) has index 6.
+
+Each tile position is filled into one half of the tile memory, and all targets of the
+position share that half. The halves alternate from position to position, across passes
+too, starting with half 0 after a core reset. The fetch starts a position only when a half
+is free. A half is full when every slice has finished every target of its position, and it
+stays full until the flush unit releases it.
+
+After the last descriptor of a pass has been accepted, the descriptor port stays closed
+until the pass's last header beat has been sent to the slices. The clear color travels
+with each header beat, so a later pass can never change the color of an earlier pass's
+tiles. Header prefetch for the next pass starts as soon as its last descriptor is
+accepted, so passes follow each other without a gap in the fill.
+
+Throughput
+==========
+
+The four slices decode ``PIXELS_PER_CYCLE`` pixels each per cycle, which is planned at 8.
+A 1,024-pixel tile then takes 32 cycles to decode (64 at 4). The read port brings one
+64-byte line a cycle. A tile reads its header line plus, for each coded superblock, its
+payload rounded up to whole lines. A tile therefore takes max(32, lines read) cycles at 8
+pixels a cycle, and max(64, lines read) at 4.
+
+At 8 pixels a cycle the decode-bound rate of 32 cycles holds while a tile reads at most 32
+lines, header included, that is, at most 31 payload lines. A payload of exactly 2:1 is four
+superblocks of 512 bytes, 32 payload lines and 33 lines with the header, so it is
+read-bound at 33 cycles. The largest coded superblock is 16 sub-blocks of 35 halfwords,
+which is 18 lines, so the slowest tile reads 73 lines and takes 73 cycles.
+
+The reorder buffer has 128 slots, which covers about 120 cycles (112 ns) of read latency
+at one line a cycle. Each read holds its slot from issue until its line has been released
+to the top, so a longer latency lowers the read rate to about 128 lines per round trip.
+
+The flush port drains 16 pixels a cycle, half the fill rate, so a stream in which the flush
+unit reads every word of every tile is bound at 64 cycles a tile by the flush port. The
+throughput figure of the block is the fill rate.
+
+Three figures are printed by the testbench, each defined on a pass with one target.
+
+====================== ==================== =============================================
+Figure                 Run                  Measures
+====================== ==================== =============================================
+``tile_cycles``        ``test=workload``    (cycle the last tile became full minus cycle
+                                            the first became full) / (tiles minus one).
+                                            The flush model reads a sample of each half
+                                            and releases it as soon as it is full. The run
+                                            reads at most 32 lines a tile, includes
+                                            uneven tiles (18 + 4 + 4 + 4 payload lines),
+                                            and states its compression. Goal at most 32.
+``tile_cycles_2to1``   ``test=ratio2to1``   The same figure on tiles of exactly 2:1.
+                                            Expected 33.
+``drain_tile_cycles``  ``test=drain``       The same figure while the flush model reads
+                                            and checks every word of every half at the
+                                            full port rate. Bound at 64 by the flush
+                                            port.
+====================== ==================== =============================================
+
+Measured: see runs/.
+
+Units
+=====
+
+Fetch partition
+---------------
+
+The fetch holds the descriptors of both targets, walks the tiles, prefetches header lines
+up to 64 lines ahead into the header buffer, generates payload addresses, issues the AXI
+reads and reorders the responses.
+
+Every read is one 64-byte beat. The 7-bit AXI ID is the index of a 128-slot ring that
+header and payload reads share in issue order, and an ID is reused only after its slot has
+been released. A header response goes to the header buffer together with its error flag,
+and the release pointer skips its slot. A payload response is written into the reorder
+buffer at the slot given by its ID, together with its error flag, and the lines are
+released in slot order. Each released beat carries its tile, target, slice and a
+last-line flag.
+
+The output to the top is one 512-bit beat a cycle. For each (tile position, target) the
+fetch releases the header beat, carrying all four headers and the target's clear color,
+and then that tile's payload lines. A header line that came back with an AXI error gets no
+payload reads. Nor does a constant, clear or reserved superblock.
+
+Payload reads of one (tile position, target) are interleaved in proportion to the coded
+superblocks' line counts. The next read goes to the superblock that is furthest behind,
+that is, the one with the smallest (2 x issued + 1) / lines, with ties to the lower index.
+For payloads of 18, 4, 4 and 4 lines the order is 0 0 1 2 3 0 0 0 0 0 1 2 3 0 0 0 0 1 2 3
+0 0 0 0 0 1 2 3 0 0. Because release is in order, a long run of one slice's lines would
+stop the release at that slice's credits while the other slices starve. The proportional
+order feeds each slice at the rate it decodes.
+
+Credits
+-------
+
+Flow control is by credits, counted in the fetch at the release point. The fetch holds 4
+credits for each slice, one per input FIFO entry. A payload beat takes one credit of its
+slice and a header beat takes one credit of each slice. A slice pulses a pop for every
+entry it removes from its FIFO, and the top registers the pops and relays them to the
+fetch, where each returns one credit. The top never stalls a beat, because the fetch
+releases a beat only when its slice has room.
+
+A second credit counter holds 2 tile credits, one for each half. The first header beat of
+a tile position takes one, and the top returns it when the flush unit's release of a half
+takes effect.
+
+Decode slice
+------------
+
+The slice has an input FIFO of four lines followed by the aligner. The aligner keeps a
+two-line window and also reads the FIFO head as a third line, because a 35-halfword
+sub-block that starts at halfword 30 or 31 reaches into a third line. The current
+sub-block always starts in the window's first line, so the aligner selects 560 bits at one
+of 32 halfword positions over 67 halfwords (1,072 bits). It waits for the FIFO head only
+when the sub-block needs it, and it never waits for a line beyond its superblock's
+payload. The residual unpack extracts 4 x ``PIXELS_PER_CYCLE`` residuals of width 0 to 8,
+the reconstruction adds them to the bases, and the slice writes 256 bits a cycle into its
+tile memory. A constant superblock writes its color at the same rate. The slice steps
+through the payload by the sizes in the header, so a malformed sub-block never puts it out
+of step with the fetch. When its last word is written the slice reports the superblock
+done to the top.
+
+The flush read reads two of the slice's four macros (128 bits) a cycle. The aligner and
+the unpack are the widest logic in the design.
+
+Top
+---
+
+The top registers every interface at its pins. The payload distribution registers the
+fetch's beat once, rewrites the headers, drives the shared 512-bit bus to all four slices
+and raises the valid of the beat's slice (all four for a header beat). The header rewrite
+turns a clear header into a constant header with the clear color carried by the beat, and
+a reserved header, or every header of a line that came back with an AXI error, into a
+constant header with color 0. The slices therefore see only constant and coded headers.
+
+The tile-half scoreboard keeps each half free, filling or full, and drives the flush
+port's status outputs. The flush read port registers each request at the pins, sends it to
+all four slices, and returns 128 bits from each. The register port runs on ``cfg_clk``,
+with synchronisers for everything that crosses to the core. Reset synchronisers, clock
+gates and SRAMs are behind wrapper modules.
+
+Errors in the data
+==================
+
+The block always finishes a pass, whatever the data. Every superblock is written in full,
+so every half still becomes full. Each case sets a sticky bit in the ERRORS register
+(see the interface specification).
+
+==================================== ===================================== ==============
+Case                                 Pixels written                        Error bit
+==================================== ===================================== ==============
+Reserved kind (3) in a header        That superblock is constant color 0.  RESERVED_KIND
+                                     No payload is read for it.
+Header line returned with an AXI     All four superblocks of that tile     HEADER_AXI
+error response                       and target are constant color 0. No
+                                     payload is read for the line.
+Payload line returned with an AXI    The superblock is decoded from the    PAYLOAD_AXI
+error response                       data as returned.
+Sub-block with a size of 0, 1 or 2   All 16 pixels are color 0. The slice  MALFORMED
+                                     advances by the stated size.
+Sub-block with a width above 8, or   All 16 pixels take the base color     MALFORMED
+a size that is not 3 + the sum of    (residuals taken as 0). The slice
+its widths                           advances by the stated size.
+==================================== ===================================== ==============
+
+The fetch keeps the error flag of each header line in the header buffer and that of each
+payload line in its reorder slot. The top sets HEADER_AXI when it rewrites the header beat
+and PAYLOAD_AXI when the failed line is released. A payload line count is always
+ceil(S / 32) of the stated sizes, so the fetch and the slice agree on it even when the
+sizes are wrong.
+
+Memories
+========
+
+=================== ====================== ===== =========================== ==========
+Use                 Macro                  Count Organisation                Level
+=================== ====================== ===== =========================== ==========
+Header buffer       fakeregfile_64x64      8     64 lines x 512 bits         fetch
+Reorder buffer      fakeregfile_128x64     8     128 lines x 512 bits        fetch
+Tile memory quarter fakeregfile_128x64     4     128 words x 256 bits        each slice
+=================== ====================== ===== =========================== ==========
+
+All 32 macros are 1R1W with separate read and write clocks, both on ``clk``, which makes
+64 SRAM clock pins. They sit behind one wrapper module with our own model. A read is
+synchronous, and reading a word in the cycle it is written is never done in legal use (the
+model returns an unknown value). The kit gives only a typical view of the macros (218 ps
+clock to output, 50 ps setup), which sign-off derates by 10%. Every timing figure on a
+path through an SRAM is therefore an estimate. The macros' pins are all on their west edge,
+on M4.
+
+Clocks, resets and modes
+========================
+
+============ ================================== =========== ===============================
+Clock        Mode ``func``                      Mode        Source
+                                                ``shift``
+============ ================================== =========== ===============================
+``clk``      0.937 ns (1,067 MHz)               10 ns       Core clock pin, mid-north
+``cfg_clk``  5.0 ns (200 MHz), asynchronous     10 ns       Register port, east
+             to ``clk``
+============ ================================== =========== ===============================
+
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes, with 5% OCV derates. Setup
+is closed at SS (0.63 V, 100 C) and hold at SS and FF.
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the register port. Each passes through
+a two-flop synchroniser in its own domain. The kit's scan flop has no reset pin, so every
+flop that needs a reset has a synchronous one, and a reset acts only while its clock runs.
+The synchronised core reset passes two more register stages in the top and enters each
+partition, which may register it once more. The clock-gate wrapper opens on the function's
+enable, the domain's synchronised reset or the test enable, so that a synchronous reset
+reaches the registers behind every gate. SRAM contents are not reset.
+
+Control registers cross from ``cfg_clk`` to ``clk`` as quasi-static values through
+synchronisers. Status and counters come back through a request and acknowledge handshake.
+Each reset alone leaves the other domain running. A core reset drops every outstanding AXI
+read, empties the fetch, the slices and the scoreboard, and clears the core's error bits
+and tile counter, while the register port keeps working and CTRL keeps its value. A
+register port reset clears CTRL and abandons an access in progress, while the core's
+traffic goes on. The outcome at each port is specified in the interface specification.
+
+Mode ``func`` is normal operation, with ``scan_en`` and ``scan_mode`` at 0. Mode ``shift``
+holds ``scan_en`` and ``scan_mode`` at 1 and runs both clocks at 100 MHz. Clock gates are
+ICG cells whose test enable is ``scan_en`` or ``scan_mode``, so they are open in shift. The
+flow's constraints leave ``scan_en`` and ``scan_mode`` free, so that shift paths through
+gated registers get hold repair, because OpenSTA passes no edge through an ICG whose test
+enable is held at 1. The sign-off modes then hold them by case analysis.
+
+Scan
+====
+
+Every flop is on a scan chain and the SRAMs are not. Each partition has four chains
+stitched by location after placement, and the top has four of its own, 24 in all. The
+chains use ports ``scan_in[23:0]`` and ``scan_out[23:0]`` on the east edge.
+
+============ ==========================
+Chains       Level
+============ ==========================
+0 to 3       ``tlu_top``
+4 to 7       ``u_fetch``
+8 to 11      ``u_slice0``
+12 to 15     ``u_slice1``
+16 to 19     ``u_slice2``
+20 to 23     ``u_slice3``
+============ ==========================
+
+No chain ends on a synchroniser's first stage. The kit's scan flop has only an inverted
+output, so data inverts along a chain. Chain lengths are balanced within each level.
+
+Flush read pipeline
+===================
+
+A flush read passes six register stages: the pin register, the slice's address register,
+the SRAM read, the slice's data register, the south strip register and the output
+register. Its data therefore leaves the block exactly 6 cycles after acceptance. The
+requirement allows at most 8 cycles, counting port registers and the SRAM read, so two
+spare stages are kept for a repeater stage if the placed wire needs one. The latency never
+exceeds 8.
+
+A release of a half waits for the same depth before the half is handed back to the fill
+side. It is delayed through the three stages up to and including the SRAM read plus the
+two spare stages, so it takes effect 5 cycles after acceptance, after every read accepted
+before or with it has read the SRAM.
+
+Floorplan
+=========
+
+The outline is about 2:1 with the long axis north to south. The slices are stacked along
+it, so the 512-bit payload bus runs straight down on M7 over them, and each slice's flush
+data runs straight down to the south edge. Coordinates below have their origin at the
+south-west corner of the die.
+
+====================== ========================================== ============= ============
+Region                 Content                                    Size (um)     y (um)
+====================== ========================================== ============= ============
+Die                                                               178 x 357     0 to 357
+North port strip       AXI port registers                         178 x 8       349 to 357
+``u_fetch``            18,000 cells, 16 macros, at 50%            172 x 79      270 to 349
+Distribution strip     Payload register, header rewrite,          178 x 10      260 to 270
+                       scoreboard
+``u_slice0``           21,000 cells, 4 macros, at 46%             163 x 56      204 to 260
+Channel                Clock and repeaters                        163 x 8       196 to 204
+``u_slice1``                                                      163 x 56      140 to 196
+Channel                                                           163 x 8       132 to 140
+``u_slice2``                                                      163 x 56      76 to 132
+Channel                                                           163 x 8       68 to 76
+``u_slice3``                                                      163 x 56      12 to 68
+South port strip       Flush port registers                       178 x 12      0 to 12
+East column            Register port logic and synchronisers      12 x 248      12 to 260
+====================== ========================================== ============= ============
+
+The partitions start at x = 3 um. The slices end at x = 166 um, where the east column
+begins, and the fetch ends at x = 175 um. The strip west of the partitions is a plain
+channel 3 um wide. The heights add up to 8 + 79 + 10 + 4 x 56 + 3 x 8 + 12 = 357 um.
+
+In the fetch, the eight reorder buffer macros stand in a row along the south edge, next to
+the distribution strip that takes their lines, and the eight header buffer macros stand in
+a row above them. In each slice the four macros stand in a row along its south edge, under
+the flush data path. Every macro has its pins on its west edge, so each has a column of
+logic on that side for the pin's hold buffers.
+
+The utilization targets apply to the final routed layout: cells after scan, clock tree and
+repair, taps, and macros by their LEF outline, over the core, fill excluded.
+
+Pins
+----
+
+============ =============================================== ======= ======= ==============
+Edge         Ports                                           Pins    Layer   Placement
+============ =============================================== ======= ======= ==============
+North        ``m_axi_*``, ``clk``, ``rst_n``                 588     M5      ``clk`` at
+                                                                             x = 89 um,
+                                                                             ``rst_n``
+                                                                             beside it
+South        ``flush_*``                                     557     M5      slice k's 128
+                                                                             data bits
+                                                                             below its data
+                                                                             path
+West         ``desc_*``                                      130     M4      height of the
+                                                                             fetch
+East         ``cfg_*``, ``scan_*``                           123     M4      heights of the
+                                                                             strips and
+                                                                             channels
+============ =============================================== ======= ======= ==============
+
+No north or south pin lies in the eastmost 5% of the width (x above 169.1 um). The east
+pins sit at the heights of strips and channels so that their nets never cross a slice.
+
+Partitions route on M1 to M6, with signal pins on their edges on M4 and M5 and power pins
+on M6. The top routes signals up to M7 and uses M8 and M9 for power only. Plain top
+channels are at most 10 um wide. The top's own logic sits in the strips and the east
+column.
+
+Partition port budgets
+----------------------
+
+Partition port budgets follow the method of "The Logic Design Environment of Chip
+Multiprocessor Merlot", Section 8. Each partition is a unit whose ports are joined by
+global wires. The wire delay of each port path is estimated from this floorplan, the
+budget of each unit is what remains of the period, and the budgets go into each
+partition's constraints as input and output delays. After the top's trial placement the
+wire estimates are taken again from the placed design and the budgets are fed back. The
+units here are far below the size at which that method keeps its wire estimates accurate,
+since the whole die is 0.18 x 0.36 mm.
+
+Every partition crossing is registered at both ends, with only wire and buffers between.
+The longest crossings are about 200 um of M7: the payload bus from the distribution strip
+to ``u_slice3``, the pops from ``u_slice3`` back to the distribution strip, the flush
+request from the south strip to ``u_slice0`` and its data on the way back. With the
+platform's M7 values (12.5 ohm and 0.147 fF per um) the wire's own RC delay over 200 um
+is about 28 ps, and the driver, the repeaters and the register's clock to output come on
+top. The first budget (planned) gives every partition port an external delay of 300 ps,
+which leaves the partition 609 ps after the 28 ps uncertainty for its port register and
+any logic between it and the pin.
+
+Clock tree
+==========
+
+The tree starts at the ``clk`` pin and runs south down the middle of the die as a trunk,
+with buffers in the strips and channels and one tap at the middle of each partition's north
+edge. Each partition builds its own tree from its clock pin. The taps lie 8 um (fetch),
+97, 161, 225 and 289 um (slices 0 to 3) south of the pin, and the south strip's registers
+about 350 um, so the top delays its shorter branches to balance the five partition trees.
+
+The limit is 590 ps of insertion delay from the block's clock pin to every flop and every
+SRAM clock pin, through the partitions, and we aim at 500 ps at SS. The planned split is
+about 220 ps in the top and about 280 ps inside each partition. Skew is at most 100 ps
+across all flops and all 64 SRAM clock pins. The stock tree builder puts SRAMs on a
+separate macro tree that lands about 150 ps away from the flops on this kit, so the SRAM
+clock pins are disconnected before clock tree synthesis and hung on leaves of the register
+tree afterwards. Clock wires are estimated with the M5 values (19 ohm per um), because the
+platform's default clock wire estimate of 51 ohm per um overstates the delay.
+
+Sign-off also holds every register on a port path close to the mean clock arrival at each
+corner. The top's port registers on all four edges therefore hang on matched branches of
+one trunk level, budgeted at plus or minus 30 ps at SS and FF. The SRAM clock pin loads
+come from the typical-only view, so skew figures that include SRAM pins are estimates.
+
+Measured: see runs/.
+
+Power grid and IR drop
+======================
+
+The power grid is M8 and M9 straps over the whole die, joined through M7 to the
+partitions' M6 power pins. The static IR drop limit of 3% per rail is shared between the
+levels, because their drops add. The top takes 2% and each partition 1%. For the analysis
+each 128x64 macro draws 3 mW and each 64x64 macro 2 mW, which is 40 mW in the fetch,
+12 mW in each slice and 88 mW in all. The logic's power comes from the activity of the
+``test=workload`` run.
+
+Measured: see runs/.
+
+Revision two
+============
+
+The texture unit to the east grew, and revision two gives it an east strip of 5% of the
+top's width, 8.9 um. The die becomes 169.1 x 357 um. The east column shrinks to 3.1 um
+and its register port logic moves into the strips. The fetch partition is re-implemented
+8.9 um narrower (163.1 x 79 um) and may reach 56% utilization. The netlist is frozen, so
+the fetch and the top are placed and routed again from the same netlist. The slice database
+is frozen too, and the slice instances stay where they are, although the rules would let
+them move whole. Every other target is unchanged, insertion delay included.
+
+North, south and west pins keep their exact coordinates. East pins move 8.9 um west with
+the edge, in the same order and at the same heights. Because no north or south pin was
+placed in the eastmost 5% from the start, the cut moves none of them. The ``clk`` pin
+stays at x = 89 um, 4.45 um east of the new middle. A project script compares the pin
+coordinates of the two revisions.
+
+Sizes and margins
+=================
+
+The first floorplan comes from the size estimates at 0.13 um2 a cell with 10% added for
+scan, clock tree and repair. Macros count by their LEF outline, 8.36 x 33.6 um (280.9 um2)
+for the 128x64 and 8.36 x 28.0 um (234.1 um2) for the 64x64. The cell counts below are the
+planned ones.
+
+================= ================================================== ========== =========
+Level             Area                                               Outline    Util.
+================= ================================================== ========== =========
+``tlu_slice``     21,000 x 0.13 x 1.1 = 3,003 um2 of cells, plus     163 x 56   45.2%
+                  4 x 280.9 = 1,123.6 um2 of macros, is 4,126.6 um2  (9,128)
+                  before taps and about 4,170 um2 with them                     (45.7%)
+``tlu_fetch``     18,000 x 0.13 x 1.1 = 2,574 um2 of cells, plus     172 x 79   49.3%
+                  8 x 280.9 + 8 x 234.1 = 4,119.8 um2 of macros, is  (13,588)   (49.7%)
+                  6,693.8 um2 before taps and about 6,750 um2 with
+                  them
+``tlu_fetch``,    the same                                           163.1 x 79 52.4%
+revision two                                                         (12,885)
+Top's own logic   12,000 x 0.13 x 1.1 = 1,716 um2 in the strips and  8,316 um2  20.6%
+                  the east column
+================= ================================================== ========== =========
+
+The slice's margin is thin. Its limit of 46% allows 4,199 um2, which leaves about 30 um2,
+or about 200 cells, above the first estimate. The slice is therefore resized from the trial
+placement's measured growth before revision two, because its database is then frozen. The
+fetch in revision two has room up to 56%, which is 7,215 um2. The cells total 18,000 +
+4 x 21,000 + 12,000 = 114,000 placed, of which 51,000 are unique.
+
+Measured: see runs/.
+
+Over a slice the top needs vertical M7 tracks for the payload bus (512), control, and the
+flush data of the slices above it. The most is over ``u_slice2``, with 512 + 2 x 128 bits
+plus about 60 control and reset wires, about 830 tracks of the 2,546 (163 um at a 64 nm
+pitch), or a third. The north edge carries 588 pins over about 161 um, one every 0.27 um,
+or one every six M5 tracks. The east edge carries 123 pins over the 54 um of strips and
+channels, one every 0.44 um.
+
+Each port's external delay leaves the rest of the period, less the 28 ps uncertainty, for
+the path between the pin and its port register.
+
+================ =================== ====================== =============================
+Interface        External delay      Left inside (ps)       Clock
+================ =================== ====================== =============================
+AXI read data    515 ps in           394                    ``clk``
+AXI requests     470 ps out          439                    ``clk``
+Descriptors      420 ps each way     489                    ``clk``
+Flush port       375 ps each way     534                    ``clk``
+Register port    2.5 ns each way     2,472                  ``cfg_clk``
+================ =================== ====================== =============================
+
+The clock tree aims 90 ps under its 590 ps limit. The IR drop limit of 3% of the supply is
+2% at the top and 1% in each partition.
