@@ -108,19 +108,20 @@ A response whose ID has no outstanding read is not allowed, and the outcome is u
 Descriptor port
 ===============
 
-A pass is sent as one or two descriptors, the last with bit 127 set. ``desc_ready`` is low
-in these cases and high otherwise:
+A pass is sent as one or two descriptors, the last with bit 127 set. The port holds each
+accepted descriptor in its pin register until the fetch takes it, so ``desc_ready`` is low
+for at least one cycle after every accepted descriptor. It is also low in these cases:
 
 * while the core is in reset,
-* while CTRL.HOLD is 1, from at most four ``clk`` cycles after the ``cfg_ack`` of the write
-  that set it until at most four cycles after the ``cfg_ack`` of the write that clears it,
-* from the cycle after a pass's last descriptor is accepted until that pass's last header
-  beat has gone to the slices.
+* while CTRL.HOLD is 1, from at most four ``clk`` cycles after ``cfg_ack`` rises on the write
+  that sets it until at most four ``clk`` cycles after ``cfg_ack`` rises on the write that
+  clears it.
 
-The last case never ends before the response to the pass's last header read has arrived,
-and it may end before the pass's last tile is full, so the next pass's descriptors can be
-accepted while the current pass still fills. Each tile is filled with the clear color of
-its own pass.
+The fetch takes no descriptor of the next pass until the current pass's last header beat
+has gone to the slices, which is never before the response to the pass's last header read
+has arrived. After a pass's last descriptor the port therefore accepts at most one more
+descriptor, and holds it with ``desc_ready`` low until then. Each tile is filled with the
+clear color of its own pass.
 
 Flush port
 ==========
@@ -132,20 +133,22 @@ A read accepted in cycle n returns its word with ``flush_rd_data_valid`` high in
 n + 6, exactly. Reads are accepted in every cycle in which ``flush_ready`` is high, and
 each returns exactly one word, in the order accepted.
 
-A read of a half whose ``flush_full`` bit is high in the cycle of acceptance, for a target
-of that tile position, returns the tile's word. A read of a half whose ``flush_full`` bit is
-low (free, filling, or released) returns the current memory contents, which are undefined,
-and sets ERRORS.FLUSH_EARLY. A read of a target that the half's tile position does not have
-returns undefined data and sets no error.
+A read of a full half, for a target of that tile position, returns the tile's word. A read
+of a half that is not full (free, filling, or released) returns the current memory
+contents, which are undefined, and sets ERRORS.FLUSH_EARLY. A read of a target that the
+half's tile position does not have returns undefined data and sets no error.
 
 Status
 ------
 
 The halves fill alternately, starting with half 0 after a core reset, and both targets of
-a tile position go to the same half. ``flush_full[h]`` rises once every slice has written
-every target of the position, and ``flush_last[h]`` and ``flush_tile[14h+13:14h]`` are valid
-from the same cycle. A read accepted in the first cycle in which ``flush_full[h]`` is high
-already returns the complete tile.
+a tile position go to the same half. A half becomes full once every slice has written every
+target of the position, and stays full until its release is accepted. ``flush_full[h]``
+shows this two cycles late: a read or release accepted in cycle c finds half h full exactly
+when ``flush_full[h]`` is high in cycle c + 2. A read accepted in either of the two cycles
+before ``flush_full[h]`` rises therefore already returns the complete tile and sets no
+error. ``flush_last[h]`` and ``flush_tile[14h+13:14h]`` are valid from the cycle in which
+``flush_full[h]`` rises.
 
 Releases
 --------
@@ -153,10 +156,12 @@ Releases
 A release is accepted in cycle n when ``flush_release_valid`` and ``flush_ready`` are high.
 It is valid when the half is full and is the older of the full halves, that is, when the
 other half is not full or became full later. Halves must therefore be released in the
-order in which they became full. For a valid release, ``flush_full[h]`` is low from cycle
-n + 1, and the half is handed back to the fill side in cycle n + 5, after every read
-accepted up to and including cycle n has read the tile memory. A read of that half accepted
-in cycle n, together with its release, returns the tile's word.
+order in which they became full. After a valid release the half is no longer full for reads
+and releases accepted after cycle n, and ``flush_full[h]`` is low from cycle n + 3. The flush
+unit must not take ``flush_full[h]`` in cycles n + 1 and n + 2 for a new tile. The half is
+handed back to the fill side 5 cycles after acceptance, after every read accepted up to and
+including cycle n has read the tile memory. A read of that half accepted in cycle n,
+together with its release, returns the tile's word.
 
 A release of a half that is not full, a second release of the same half, and a release of
 the younger of two full halves are ignored and set ERRORS.RELEASE.

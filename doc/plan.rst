@@ -158,11 +158,11 @@ too, starting with half 0 after a core reset. The fetch starts a position only w
 is free. A half is full when every slice has finished every target of its position, and it
 stays full until the flush unit releases it.
 
-After the last descriptor of a pass has been accepted, the descriptor port stays closed
-until the pass's last header beat has been sent to the slices. The clear color travels
+After the last descriptor of a pass, the fetch takes no further descriptor until the pass's
+last header beat has been sent to the slices. The clear color travels
 with each header beat, so a later pass can never change the color of an earlier pass's
-tiles. Header prefetch for the next pass starts as soon as its last descriptor is
-accepted, so passes follow each other without a gap in the fill.
+tiles. The next pass's header reads therefore start only after the previous pass's last
+header beat, so a pass boundary costs about one read latency in the fill.
 
 Throughput
 ==========
