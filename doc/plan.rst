@@ -493,15 +493,12 @@ wire estimates are taken again from the placed design and the budgets are fed ba
 units here are far below the size at which that method keeps its wire estimates accurate,
 since the whole die is 0.18 x 0.36 mm.
 
-Every partition crossing is registered at both ends, with only wire and buffers between.
-The longest crossings are about 200 um of M7: the payload bus from the distribution strip
-to ``u_slice3``, the pops from ``u_slice3`` back to the distribution strip, the flush
-request from the south strip to ``u_slice0`` and its data on the way back. With the
-platform's M7 values (12.5 ohm and 0.147 fF per um) the wire's own RC delay over 200 um
-is about 28 ps, and the driver, the repeaters and the register's clock to output come on
-top. The first budget (planned) gives every partition port an external delay of 300 ps,
-which leaves the partition 609 ps after the 28 ps uncertainty for its port register and
-any logic between it and the pin.
+Every partition crossing is registered at both ends, with only wire, buffers and at most a
+few gate levels of the top's logic between. The longest crossings are about 200 to 300 um
+of M7: the payload bus from the distribution strip to ``u_slice3`` and the flush request
+from the south strip to ``u_slice0``. The budget of each partition port, with the top's
+share itemised, is derived in flow/budgets.rst and applied in each partition's
+constraints.
 
 Clock tree
 ==========
