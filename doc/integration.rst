@@ -16,8 +16,7 @@ the partitions, is at most 590 ps, so that the block balances with the shader co
 and shading units. The block's timing views give the latency to use for that balance.
 
 ``cfg_clk`` is the register port's clock at 200 MHz, asynchronous to ``clk``. Its pin is on
-the east edge. In mode ``shift`` both clocks run at 100 MHz. We recommend driving both pins
-from the same scan clock in that mode.
+the east edge. In mode ``shift`` both clocks run at 100 MHz.
 
 Resets
 ======
@@ -64,7 +63,8 @@ Scan
 
 The block has 24 scan chains with ports ``scan_in[23:0]`` and ``scan_out[23:0]`` on the east
 edge. Chains 0 to 3 are the top's own, 4 to 7 are in ``u_fetch``, and chains 8 + 4k to
-11 + 4k are in ``u_slicek``. In mode ``func``, ``scan_en`` and ``scan_mode`` must be 0. In mode
+11 + 4k are in ``u_slicek``. Chain 3 holds the register port's flops and shifts on
+``cfg_clk``, and every other chain shifts on ``clk``. In mode ``func``, ``scan_en`` and ``scan_mode`` must be 0. In mode
 ``shift`` both are 1, every clock gate is open and both clocks run at 100 MHz. The SRAMs are
 not on the chains. The chain lengths and the inversion along each chain are given in the
 scan report that comes with the netlist.

@@ -24,7 +24,8 @@ Name                       Dir   Width Clock        Description
                                                     inside.
 ``scan_en``                in    1     static       Scan shift enable. 0 in mode ``func``.
 ``scan_mode``              in    1     static       Scan mode. 0 in mode ``func``.
-``scan_in``                in    24    shift        Scan chain inputs.
+``scan_in``                in    24    shift        Scan chain inputs. Chain 3 shifts on
+                                                    ``cfg_clk``, the others on ``clk``.
 ``scan_out``               out   24    shift        Scan chain outputs.
 ``m_axi_arvalid``          out   1     ``clk``      Read request valid.
 ``m_axi_arready``          in    1     ``clk``      Read request ready.

@@ -394,8 +394,10 @@ Chains       Level
 20 to 23     ``u_slice3``
 ============ ==========================
 
-No chain ends on a synchroniser's first stage. The kit's scan flop has only an inverted
-output, so data inverts along a chain. Chain lengths are balanced within each level.
+Chain 3 holds the register port's flops and shifts on ``cfg_clk``, and every other chain
+shifts on ``clk``, so no chain crosses between the clocks. No chain ends on a synchroniser's
+first stage. The kit's scan flop has only an inverted output, so data can invert along a
+chain. Chain lengths are balanced within each level.
 
 Flush read pipeline
 ===================
