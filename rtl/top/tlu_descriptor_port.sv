@@ -12,7 +12,10 @@ module tlu_descriptor_port (
 
     output logic         fetch_desc_valid,
     input  logic         fetch_desc_ready,
-    output logic [127:0] fetch_desc_data
+    output logic [127:0] fetch_desc_data,
+
+    input  logic         pass_end,
+    output logic         busy
 );
 
     logic reset;
@@ -22,6 +25,9 @@ module tlu_descriptor_port (
     logic held_valid;
     logic held_next;
     logic data_clk;
+    logic last_descriptor;
+    logic pass_first;
+    logic [1:0] passes;
 
     assign reset = !rst_n;
 
@@ -66,5 +72,24 @@ module tlu_descriptor_port (
     end
 
     assign fetch_desc_valid = held_valid;
+
+    // Pass tracking for STATUS.busy
+    // A pass counts from its first descriptor at the pin until its last header beat leaves the
+    // fetch. One descriptor of the next pass can be taken before that, so up to two passes
+    // are counted.
+    assign last_descriptor = desc_data[127];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pass_first <= 1'b0;
+            passes     <= 2'd0;
+        end else begin
+            if (accept)
+                pass_first <= !last_descriptor;
+            passes <= passes + 2'(accept & last_descriptor) - 2'(pass_end);
+        end
+    end
+
+    assign busy = pass_first | (passes != 2'd0);
 
 endmodule

@@ -22,6 +22,7 @@ module tlu_distribution (
     input  logic         beat_error,
     input  logic [31:0]  beat_color,
     output logic [3:0]   slice_pop,
+    output logic         pass_end,
 
     output logic [3:0]   in_valid,
     output logic [511:0] in_data,
@@ -102,6 +103,9 @@ module tlu_distribution (
         header_pass_last <= beat_pass_last;
         header_tile      <= beat_tile;
     end
+
+    // Last header beat of a pass, as it leaves the fetch
+    assign pass_end = beat_valid & beat_header & beat_position_last & beat_pass_last;
 
     // Header events for the scoreboard
     assign header_valid         = in_valid[0] & in_header;

@@ -1,9 +1,9 @@
 // Tile-half scoreboard between the fill and the flush unit.
 // Each half of tile memory is free, filling, full or releasing. A header beat starts filling a
 // half and records its tile index and pass-last flag, and the half is full once every slice has
-// finished the last target of its tile position there. A release of a full half passes through
-// five stages before the half is free again and the fetch gets its tile credit back, so every
-// flush read accepted up to the release has read tile memory first.
+// finished the last target of its tile position there. Halves are released in the order they
+// became full, and a release reaches the free state and the fetch's tile credit five cycles
+// after the flush port accepted it, once every read accepted up to it has read tile memory.
 module tlu_half_scoreboard (
     input  logic        clk,
     input  logic        rst_n,
@@ -42,9 +42,10 @@ module tlu_half_scoreboard (
     half_state_t state [2];
     logic [3:0]  done_valid_q;
     logic [3:0]  done_half_q;
+    logic        release_next;
     logic        release_taken;
-    logic [4:1]  delay_valid;
-    logic [4:1]  delay_half;
+    logic [3:1]  delay_valid;
+    logic [3:1]  delay_half;
 
     // Slice done events
     // Only the superblock that ends a tile position counts.
@@ -60,19 +61,27 @@ module tlu_half_scoreboard (
     end
 
     // Release check
-    assign release_taken = release_valid & (state[release_half] == FULL);
+    // Only the older full half may go, because the fetch fills the halves alternately.
+    assign release_taken = release_valid & (release_half == release_next) & (state[release_half] == FULL);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            release_next <= 1'b0;
+        else if (release_taken)
+            release_next <= !release_next;
+    end
 
     // Release delay
-    // Stage 0 is the flush port's pin register; stages 1 to 4 match the read pipeline up to
-    // and including the tile-memory read, plus its two spare stages. A repeater stage added to
-    // the flush broadcast needs no change here while the latency stays at most 8.
+    // With the flush port's pin register, these three stages and the free state, the half comes
+    // back five cycles after acceptance. A read accepted with the release has then read tile
+    // memory even with both spare stages added to the read broadcast.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            delay_valid <= 4'd0;
-            delay_half  <= 4'd0;
+            delay_valid <= 3'd0;
+            delay_half  <= 3'd0;
         end else begin
-            delay_valid <= {delay_valid[3:1], release_taken};
-            delay_half  <= {delay_half[3:1], release_half};
+            delay_valid <= {delay_valid[2:1], release_taken};
+            delay_half  <= {delay_half[2:1], release_half};
         end
     end
 
@@ -89,7 +98,7 @@ module tlu_half_scoreboard (
 
         assign header_here   = header_valid & (header_half == h[0]);
         assign release_here  = release_taken & (release_half == h[0]);
-        assign free_here     = delay_valid[4] & (delay_half[4] == h[0]);
+        assign free_here     = delay_valid[3] & (delay_half[3] == h[0]);
         assign done_here     = done_valid_q & ((h == 0) ? ~done_half_q : done_half_q);
         assign finished_next = finished | done_here;
         assign completed[h]  = (state[h] == FILLING) & (&finished_next);
@@ -148,7 +157,7 @@ module tlu_half_scoreboard (
             release_error <= 1'b0;
             early_error   <= 1'b0;
         end else begin
-            half_freed    <= delay_valid[4];
+            half_freed    <= delay_valid[3];
             release_error <= release_valid & !release_taken;
             early_error   <= read_valid & (state[read_half] != FULL);
         end

@@ -95,6 +95,9 @@ module tlu_top (
     logic [13:0]  beat_tile;
     logic         beat_error;
     logic [31:0]  beat_color;
+    logic         fetch_busy;
+    logic         unused_fetch_busy;
+    logic         pass_end;
     logic         busy;
 
     // Slices
@@ -217,7 +220,9 @@ module tlu_top (
         .desc_data        (desc_data),
         .fetch_desc_valid (fetch_desc_valid),
         .fetch_desc_ready (fetch_desc_ready),
-        .fetch_desc_data  (fetch_desc_data)
+        .fetch_desc_data  (fetch_desc_data),
+        .pass_end         (pass_end),
+        .busy             (busy)
     );
 
     // Fetch partition
@@ -253,8 +258,11 @@ module tlu_top (
         .out_tile          (beat_tile),
         .out_error         (beat_error),
         .out_color         (beat_color),
-        .busy              (busy)
+        .busy              (fetch_busy)
     );
+
+    // STATUS.busy comes from the descriptor port, which also counts a pass's first descriptor
+    assign unused_fetch_busy = fetch_busy;
 
     // Payload distribution
     tlu_distribution u_distribution (
@@ -274,6 +282,7 @@ module tlu_top (
         .beat_error           (beat_error),
         .beat_color           (beat_color),
         .slice_pop            (slice_pop),
+        .pass_end             (pass_end),
         .in_valid             (in_valid),
         .in_data              (in_data),
         .in_header            (in_header),
