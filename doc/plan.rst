@@ -27,8 +27,8 @@ responses in its reorder buffer, and releases the header line and then the paylo
 in order, one 512-bit beat a cycle. The top registers each beat, turns clear headers into
 constant headers with the target's clear color, and passes the beat to the slice that owns
 it (a header beat goes to all four). Each slice aligns its sub-blocks, unpacks the
-residuals, adds them to the bases, and writes 8 pixels a cycle into its quarter of the tile
-memory. Once every slice has finished every target of the tile position, the half is full
+residuals, adds them to the bases, and writes 8 pixels a cycle (the planned
+``PIXELS_PER_CYCLE``) into its quarter of the tile memory. Once every slice has finished every target of the tile position, the half is full
 and the flush unit can read it.
 
 Data formats
@@ -159,8 +159,8 @@ is free. A half is full when every slice has finished every target of its positi
 stays full until the flush unit releases it.
 
 After the last descriptor of a pass, the fetch takes no further descriptor until the pass's
-last header beat has been sent to the slices. The clear color travels
-with each header beat, so a later pass can never change the color of an earlier pass's
+last header beat has been sent to the slices. The clear color travels with each header
+beat, so a later pass can never change the color of an earlier pass's
 tiles. The next pass's header reads therefore start only after the previous pass's last
 header beat, so a pass boundary costs about one read latency in the fill.
 
@@ -283,8 +283,8 @@ turns a clear header into a constant header with the clear color carried by the 
 a reserved header, or every header of a line that came back with an AXI error, into a
 constant header with color 0. The slices therefore see only constant and coded headers.
 
-The tile-half scoreboard keeps each half free, filling or full, and drives the flush
-port's status outputs. The flush read port registers each request at the pins, sends it to
+The tile-half scoreboard keeps each half free, filling, full or releasing, and drives the
+flush port's status outputs. The flush read port registers each request at the pins, sends it to
 all four slices, and returns 128 bits from each. The register port runs on ``cfg_clk``,
 with synchronisers for everything that crosses to the core. Reset synchronisers, clock
 gates and SRAMs are behind wrapper modules.
@@ -317,7 +317,8 @@ The fetch keeps the error flag of each header line in the header buffer and that
 payload line in its reorder slot. The top sets HEADER_AXI when it rewrites the header beat
 and PAYLOAD_AXI when the failed line is released. A payload line count is always
 ceil(S / 32) of the stated sizes, so the fetch and the slice agree on it even when the
-sizes are wrong.
+sizes are wrong. A stated size can be up to 63 halfwords, and the slice skips the unused
+part. A size of 0, 1 or 2 takes precedence over the other malformed cases.
 
 Memories
 ========
@@ -445,11 +446,15 @@ The partitions start at x = 3 um. The slices end at x = 166 um, where the east c
 begins, and the fetch ends at x = 175 um. The strip west of the partitions is a plain
 channel 3 um wide. The heights add up to 8 + 79 + 10 + 4 x 56 + 3 x 8 + 12 = 357 um.
 
-In the fetch, the eight reorder buffer macros stand in a row along the south edge, next to
-the distribution strip that takes their lines, and the eight header buffer macros stand in
-a row above them. In each slice the four macros stand in a row along its south edge, under
-the flush data path. Every macro has its pins on its west edge, so each has a column of
-logic on that side for the pin's hold buffers.
+Every macro has its pins on its west edge, so macros stand in pairs, the west one
+mirrored, with both pin edges facing a shared channel of logic. In the fetch, four columns
+of pairs hold the reorder buffer along the south edge, next to the distribution strip that
+takes its lines, and the header buffer along the north edge. Lanes 2p and 2p + 1 (bits
+128p to 128p + 127 of a line) share column p, so a lane's data and pins stay in one
+channel. In each slice the four macros stand on the south edge, under the flush data path,
+in two pairs at a quarter and three quarters of the width, each facing a 20 um channel.
+Pair 0 holds macros 0 and 2, which give the slice's flush data bits 63:0, and pair 1
+holds macros 1 and 3, which give bits 127:64.
 
 The utilization targets apply to the final routed layout: cells after scan, clock tree and
 repair, taps, and macros by their LEF outline, over the core, fill excluded.
@@ -607,6 +612,3 @@ Descriptors      420 ps each way     489                    ``clk``
 Flush port       375 ps each way     534                    ``clk``
 Register port    2.5 ns each way     2,472                  ``cfg_clk``
 ================ =================== ====================== =============================
-
-The clock tree aims 90 ps under its 590 ps limit. The IR drop limit of 3% of the supply is
-2% at the top and 1% in each partition.
