@@ -74,7 +74,7 @@ Power
 
 The block's grid is M8 and M9 straps over the whole die, and the chip connects to them.
 M1 to M7 carry the block's signals. The block's static IR drop stays within 3% per rail,
-shared out between its levels, and the chip's own drop comes on top.
+split between its levels, and the chip's own drop comes on top.
 
 Hand-off views
 ==============

@@ -240,7 +240,7 @@ the core, so that no response to a read issued before the reset arrives after it
 reset discards a pass in progress and any stored descriptor, empties the fetch, the slices
 and the scoreboard, makes both halves free, restarts the half order at half 0, and clears
 ERRORS and TILES. Tile memory contents are not reset. A flush read accepted before the
-reset may or may not return its word. The flush unit is reset with the core and must
+reset may or may not return its word, so a flush unit that is reset with the core must
 ignore ``flush_rd_data_valid`` until it has issued a read after the reset.
 
 During a core reset the register port keeps working. Reads of STATUS return 0x80000000,
@@ -256,8 +256,8 @@ returns undefined data and sets FLUSH_EARLY, because no half is full.
 Register port reset alone
 -------------------------
 
-A register port reset clears CTRL, so HOLD becomes 0 and ``desc_ready`` may rise (within the
-four ``clk`` cycles given above). An access in progress gets no ``cfg_ack``. A write to ERRORS
+A register port reset clears CTRL, so HOLD becomes 0 and ``desc_ready`` may rise a few
+``clk`` cycles later. An access in progress gets no ``cfg_ack``. A write to ERRORS
 in progress may or may not take effect, and a write to CTRL in progress does not. The
 core's traffic on the AXI, descriptor and flush ports goes on unchanged, and ERRORS and
 TILES keep their values. A request held or presented in the first cycle after the reset

@@ -277,7 +277,7 @@ Top
 ---
 
 The top registers every interface at its pins. The payload distribution registers the
-fetch's beat once, rewrites the headers, drives the shared 512-bit bus to all four slices
+fetch's beat once, rewrites the headers, drives the common 512-bit bus to all four slices
 and raises the valid of the beat's slice (all four for a header beat). The header rewrite
 turns a clear header into a constant header with the clear color carried by the beat, and
 a reserved header, or every header of a line that came back with an AXI error, into a
@@ -447,7 +447,7 @@ begins, and the fetch ends at x = 175 um. The strip west of the partitions is a 
 channel 3 um wide. The heights add up to 8 + 79 + 10 + 4 x 56 + 3 x 8 + 12 = 357 um.
 
 Every macro has its pins on its west edge, so macros stand in pairs, the west one
-mirrored, with both pin edges facing a shared channel of logic. In the fetch, four columns
+mirrored, with both pin edges facing a common channel of logic. In the fetch, four columns
 of pairs hold the reorder buffer along the south edge, next to the distribution strip that
 takes its lines, and the header buffer along the north edge. Lanes 2p and 2p + 1 (bits
 128p to 128p + 127 of a line) share column p, so a lane's data and pins stay in one
@@ -536,7 +536,7 @@ Power grid and IR drop
 ======================
 
 The power grid is M8 and M9 straps over the whole die, joined through M7 to the
-partitions' M6 power pins. The static IR drop limit of 3% per rail is shared between the
+partitions' M6 power pins. The static IR drop limit of 3% per rail is split between the
 levels, because their drops add. The top takes 2% and each partition 1%. For the analysis
 each 128x64 macro draws 3 mW and each 64x64 macro 2 mW, which is 40 mW in the fetch,
 12 mW in each slice and 88 mW in all. The logic's power comes from the activity of the
