@@ -1,0 +1,289 @@
+// Issue stage of the slice: superblock headers, the payload line window and the coarse shift.
+// A header moves from the FIFO head into a queued slot and from there into the current superblock,
+// whose sixteen sub-blocks are issued in order. Payload lines move from the FIFO into a two-line
+// window, and a sub-block that reaches past the window reads the FIFO head as its third line.
+// Each issue steps the start position by the header's size and drops the lines it has passed.
+module tlu_slice_aligner (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         test_enable,
+    input  logic [1:0]   slice_id,
+
+    input  logic         head_valid,
+    input  logic [511:0] head_data,
+    input  logic         head_header,
+    input  logic         head_target,
+    input  logic         head_half,
+    input  logic         head_position_last,
+    output logic         head_pop,
+
+    output logic         align_valid,
+    input  logic         align_ready,
+    output logic [607:0] align_data,
+    output logic [1:0]   align_offset,
+    output logic [5:0]   align_size,
+    output logic [3:0]   align_index,
+    output logic         align_half,
+    output logic         align_target,
+    output logic         align_position_last,
+    output logic         align_superblock_last,
+    output logic         align_constant,
+    output logic         align_short
+);
+
+    // Header of this slice
+    logic        header_coded;
+    logic [95:0] header_fields;
+
+    assign header_coded  = head_data[128*slice_id +: 2] == 2'd2;
+    assign header_fields = head_data[128*slice_id + 32 +: 96];
+
+    // Queued header
+    logic        queued_valid;
+    logic        queued_coded;
+    logic [95:0] queued_fields;
+    logic        queued_half;
+    logic        queued_target;
+    logic        queued_position_last;
+    logic        header_take;
+    logic        queued_clk;
+
+    tlu_clock_gate u_queued_gate (
+        .clk         (clk),
+        .enable      (header_take),
+        .reset       (~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (queued_clk)
+    );
+
+    always_ff @(posedge queued_clk) begin
+        queued_coded         <= header_coded;
+        queued_fields        <= header_fields;
+        queued_half          <= head_half;
+        queued_target        <= head_target;
+        queued_position_last <= head_position_last;
+    end
+
+    // Current superblock
+    logic        current_valid;
+    logic        current_coded;
+    logic [95:0] current_fields;
+    logic        current_half;
+    logic        current_target;
+    logic        current_position_last;
+    logic [3:0]  current_index;
+    logic        current_load;
+    logic        current_step;
+    logic        current_clk;
+
+    tlu_clock_gate u_current_gate (
+        .clk         (clk),
+        .enable      (current_load | current_step),
+        .reset       (~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (current_clk)
+    );
+
+    // Sizes shift out as sub-blocks issue. A constant superblock keeps its color in the low bits.
+    always_ff @(posedge current_clk) begin
+        if (current_load) begin
+            current_coded         <= queued_coded;
+            current_fields        <= queued_fields;
+            current_half          <= queued_half;
+            current_target        <= queued_target;
+            current_position_last <= queued_position_last;
+        end else begin
+            current_fields        <= {6'd0, current_fields[95:6]};
+        end
+    end
+
+    // Issue decision
+    logic [5:0] size;
+    logic       reads_payload;
+    logic [5:0] read_length;
+    logic [6:0] read_end;
+    logic       needs_second;
+    logic       needs_third;
+    logic       head_line;
+    logic [4:0] position;
+    logic [3:0] pending_drops;
+    logic [1:0] window_valid;
+    logic       payload_ready;
+    logic       stage_free;
+    logic       issue;
+
+    assign size          = current_fields[5:0];
+    assign reads_payload = current_coded && size >= 6'd3;
+    assign read_length   = (size > 6'd35) ? 6'd35 : size;
+    assign read_end      = {2'd0, position} + {1'b0, read_length};
+    assign needs_second  = read_end > 7'd32;
+    assign needs_third   = read_end > 7'd64;
+    assign head_line     = head_valid && !head_header;
+
+    assign payload_ready = pending_drops == 4'd0
+                        && window_valid[0]
+                        && (!needs_second || window_valid[1])
+                        && (!needs_third || head_line);
+
+    assign stage_free = !align_valid || align_ready;
+    assign issue      = current_valid && stage_free && (!reads_payload || payload_ready);
+
+    // Position step
+    logic [5:0] advance;
+    logic [6:0] next_start;
+    logic       superblock_last;
+    logic [1:0] lines_passed;
+
+    assign advance            = current_coded ? size : 6'd0;
+    assign next_start         = {2'd0, position} + {1'b0, advance};
+    assign superblock_last    = current_index == 4'd15;
+
+    // The last sub-block also passes the partly used line, so no line holds two superblocks
+    assign lines_passed = next_start[6:5] + {1'b0, superblock_last && next_start[4:0] != 5'd0};
+
+    // Line drops
+    logic [3:0] drop_total;
+    logic [1:0] window_count;
+    logic [1:0] window_drop;
+    logic [1:0] window_remaining;
+    logic [3:0] drop_left;
+    logic       head_drop;
+    logic       head_load;
+    logic       shift_second;
+    logic       load_first;
+    logic       load_second;
+
+    assign drop_total       = pending_drops + (issue ? {2'd0, lines_passed} : 4'd0);
+    assign window_count     = {1'b0, window_valid[0]} + {1'b0, window_valid[1]};
+    assign window_drop      = (drop_total < {2'd0, window_count}) ? drop_total[1:0] : window_count;
+    assign window_remaining = window_count - window_drop;
+    assign drop_left        = drop_total - {2'd0, window_drop};
+    assign head_drop        = drop_left != 4'd0 && head_line;
+    assign head_load        = drop_left == 4'd0 && head_line && window_remaining != 2'd2;
+    assign shift_second     = window_drop == 2'd1 && window_count == 2'd2;
+    assign load_first       = head_load && window_remaining == 2'd0;
+    assign load_second      = head_load && window_remaining == 2'd1;
+
+    // Header hand-over
+    assign current_step = issue && current_coded;
+    assign current_load = queued_valid && (!current_valid || (issue && superblock_last));
+    assign header_take  = head_valid && head_header && (!queued_valid || current_load);
+    assign head_pop     = head_drop || head_load || header_take;
+
+    // Window
+    logic [511:0] window_first;
+    logic [511:0] window_second;
+    logic         window_first_clk;
+    logic         window_second_clk;
+
+    tlu_clock_gate u_window_first_gate (
+        .clk         (clk),
+        .enable      (shift_second | load_first),
+        .reset       (~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (window_first_clk)
+    );
+
+    tlu_clock_gate u_window_second_gate (
+        .clk         (clk),
+        .enable      (load_second),
+        .reset       (~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (window_second_clk)
+    );
+
+    always_ff @(posedge window_first_clk) begin
+        window_first <= shift_second ? window_second : head_data;
+    end
+
+    always_ff @(posedge window_second_clk) begin
+        window_second <= head_data;
+    end
+
+    // Control state
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            queued_valid  <= 1'b0;
+            current_valid <= 1'b0;
+            current_index <= '0;
+            position      <= '0;
+            pending_drops <= '0;
+            window_valid  <= '0;
+        end else begin
+            queued_valid  <= header_take || (queued_valid && !current_load);
+            current_valid <= current_load || (current_valid && !(issue && superblock_last));
+            if (current_load) begin
+                current_index <= '0;
+            end else if (issue) begin
+                current_index <= current_index + 4'd1;
+            end
+            if (issue) begin
+                position <= superblock_last ? 5'd0 : next_start[4:0];
+            end
+            pending_drops   <= drop_left - {3'd0, head_drop};
+            window_valid[0] <= window_remaining != 2'd0 || head_load;
+            window_valid[1] <= window_remaining == 2'd2 || load_second;
+        end
+    end
+
+    // Coarse shift by whole groups of four halfwords
+    logic [607:0] coarse_data;
+
+    tlu_slice_shifter #(
+        .UNIT       (16),
+        .IN_UNITS   (66),
+        .OUT_UNITS  (38),
+        .STEP       (4),
+        .SHIFT_BITS (3)
+    ) u_coarse (
+        .data_in  ({head_data[31:0], window_second, window_first}),
+        .shift    (position[4:2]),
+        .data_out (coarse_data)
+    );
+
+    // Issued sub-block. Sub-blocks that read no payload carry their fill color as bases with
+    // zero widths, so the unpack writes them like any sub-block of bases only.
+    logic [31:0] fill_color;
+    logic        align_clk;
+
+    assign fill_color = current_coded ? 32'd0 : current_fields[31:0];
+
+    tlu_clock_gate u_align_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .reset       (~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (align_clk)
+    );
+
+    always_ff @(posedge align_clk) begin
+        if (reads_payload) begin
+            align_data   <= coarse_data;
+            align_offset <= position[1:0];
+        end else begin
+            align_data   <= {coarse_data[607:48], 16'd0, fill_color};
+            align_offset <= 2'd0;
+        end
+        align_size            <= size;
+        align_index           <= current_index;
+        align_half            <= current_half;
+        align_target          <= current_target;
+        align_position_last   <= current_position_last;
+        align_superblock_last <= superblock_last;
+        align_constant        <= !current_coded;
+        align_short           <= current_coded && size < 6'd3;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            align_valid <= 1'b0;
+        end else begin
+            align_valid <= issue || (align_valid && !align_ready);
+        end
+    end
+
+    // Drops wait only for lines that have not arrived
+    pending_empty_window: assert property (@(posedge clk) disable iff (!rst_n)
+        !(pending_drops != 4'd0 && window_valid != 2'd0));
+
+endmodule
