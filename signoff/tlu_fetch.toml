@@ -1,9 +1,13 @@
 include = "signoff/tlu_fetch.limits.toml"
 design = "designs/tlu_fetch.json"
 
+# The database judged; CI names the placed one with -D odb=...
+[vars]
+odb = "build/flow/tlu_fetch/results/asap7/tlu_fetch/base/6_final.odb"
+
 [files]
 synth = "build/flow/tlu_fetch/results/asap7/tlu_fetch/base/1_2_yosys.v"
-odb = "build/flow/tlu_fetch/results/asap7/tlu_fetch/base/6_final.odb"
+odb = "$odb"
 gds = "build/flow/tlu_fetch/results/asap7/tlu_fetch/base/6_final.gds"
 
 # Modes
@@ -28,6 +32,50 @@ name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/sram/fakeregfile_64x64.v"]
+
+# Port budgets of the partition, from the floorplan's wire delays (flow/budgets.rst)
+[[timing.port]]
+name = ["rst_n", "r_valid", "r_data*", "r_id*", "r_error", "ar_ready", "slice_pop*", "half_freed", "desc_valid", "desc_data*"]
+input_ns = [0.035, 0.105]
+
+[[timing.port]]
+name = ["ar_valid", "ar_addr*", "ar_id*"]
+output_ns = [0.0, 0.085]
+
+[[timing.port]]
+name = ["desc_ready"]
+output_ns = [0.0, 0.175]
+
+[[timing.port]]
+name = ["out_*", "busy"]
+output_ns = [0.0, 0.115]
+
+# Scan ports, half a period plus the wire to the east edge
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.035, 0.4785]
+
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.035, 5.01]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4785]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.01]
+
+# Drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
 
 # Scan
 [[inserted]]

@@ -2,9 +2,13 @@ include = "signoff/tlu_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# The database judged; CI names the placed one with -D odb=...
+[vars]
+odb = "build/flow/tlu_top/results/asap7/tlu_top/base/6_final.odb"
+
 [files]
 synth = "build/flow/tlu_top/results/asap7/tlu_top/base/1_2_yosys.v"
-odb = "build/flow/tlu_top/results/asap7/tlu_top/base/6_final.odb"
+odb = "$odb"
 gds = "build/flow/tlu_top/results/asap7/tlu_top/base/6_final.gds"
 
 # Modes
@@ -43,6 +47,50 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/sram/fakeregfile_64x64.v"]
 
+# Shift mode keeps the functional port delays on its 10 ns clocks
+[[timing.port]]
+name = ["m_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["desc_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["flush_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "cfg_ack", "cfg_rdata*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Scan ports, half a period of their chain's clock; chain 3 shifts on cfg_clk
+[[timing.port]]
+name = ["scan_in[3]", "scan_out[3]"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4685]
+output_ns = [0.0, 0.4685]
+
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -68,8 +116,14 @@ reason = "every read is one 64-byte beat: ARLEN 0, ARSIZE 6, burst INCR"
 
 [[allow]]
 what = "unread_input"
-names = ["m_axi_rlast"]
-reason = "every read is a single beat, so RLAST is always 1 and carries nothing"
+names = ["m_axi_rlast", "m_axi_rresp[0]"]
+reason = "every read is a single beat, so RLAST is always 1, and EXOKAY is taken as OKAY, so only RRESP[1] marks an error"
+
+# Register port
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register has a writable bit above bit 5"
 
 # Resets
 [[crossing]]
@@ -93,10 +147,10 @@ reason = "scan enable and test mode change only while both clocks are stopped, b
 # Register port
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.control_hold", "u_register_port.request_toggle", "u_register_port.acknowledge_toggle", "u_register_port.core_reset"]
-reason = "quasi-static control, the request and acknowledge toggles of the register handshake, and the core's reset state"
+from = ["u_register_port.hold", "u_register_port.request_level", "u_core_registers.acknowledge_level", "u_core_registers.core_ready"]
+reason = "CTRL.HOLD is quasi-static; the request and acknowledge levels of the four-phase handshake and the core's ready state each pass a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_port.request_address", "u_register_port.request_write", "u_register_port.request_data", "u_register_port.response_data"]
-reason = "access fields and read data are held while the handshake's toggle crosses, and taken only once its synchronised copy changes"
+from = ["u_register_port.request_address", "u_register_port.request_write", "u_register_port.request_clear", "u_core_registers.response_data"]
+reason = "request fields change only when an access starts and are used only once the synchronised request level rises; the response word is loaded before the acknowledge level rises and is taken only once its synchronised copy does"

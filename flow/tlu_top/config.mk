@@ -19,12 +19,16 @@ export ADDITIONAL_LEFS = $(FETCH_VIEWS)/tlu_fetch.lef $(SLICE_VIEWS)/tlu_slice.l
 export ADDITIONAL_LIBS = $(FETCH_VIEWS)/tlu_fetch_slow.lib $(SLICE_VIEWS)/tlu_slice_slow.lib
 export ADDITIONAL_GDS = $(wildcard $(FETCH_VIEWS)/6_final.gds $(SLICE_VIEWS)/6_final.gds)
 
-# Synthesis
-export ASAP7_USE_VT = LVT RVT SLVT
+# Synthesis, flat, with the partitions as black boxes from their Liberty
+# RVT comes first, as in the partitions, so flops and clock buffers are RVT.
 export CORNER = WC
+export ASAP7_USE_VT = RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export GDS_ALLOW_EMPTY = fake.*
 
 # Timing corners
 export CORNERS = slow fast
