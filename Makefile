@@ -1,0 +1,80 @@
+# Saola-TLU build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/flow
+LEVELS := tlu_slice tlu_fetch
+
+# Flow settings given on make's command line
+# The platform overwrites DONT_USE_CELLS, so DFFHQx4 (which has no scan twin) is barred here.
+NUM_CORES := 4
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+FLOW_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# ORFS for one level, with its work, results, reports and logs under build/flow/LEVEL
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+	$(FLOW_SETTINGS)
+
+# Inputs of each stage
+# A stage reruns when the hash of its inputs changes, which includes the previous stage's result.
+RTL_tlu_slice = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
+RTL_tlu_fetch = $(sort $(wildcard rtl/common/*.sv rtl/fetch/*.sv))
+synth_inputs = $(RTL_$(1)) constraints/$(1).sdc flow/$(1)/config.mk flow/common/common.mk flow/common/synth.mk
+floorplan_inputs = flow/$(1)/floorplan.mk flow/common/floorplan.mk flow/$(1)/layout.tcl flow/$(1)/pins.tcl \
+	flow/common/pins.tcl flow/common/scan_replace.tcl
+macros_inputs = flow/$(1)/macros.tcl
+tapcell_inputs = flow/common/tapcell.tcl
+pdn_inputs = flow/common/pdn.tcl
+place_inputs = flow/common/place.mk flow/common/scan_stitch.tcl
+report_inputs = flow/common/report_place.tcl
+
+# ORFS steps of each stage, and the result it leaves
+synth_steps = do-yosys-canonicalize do-yosys do-1_synth
+floorplan_steps = do-2_1_floorplan
+macros_steps = do-2_2_floorplan_macro
+tapcell_steps = do-2_3_floorplan_tapcell
+pdn_steps = do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+place_steps = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+report_steps = run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
+synth_result = $(results)/1_synth.odb
+floorplan_result = $(results)/2_1_floorplan.odb
+macros_result = $(results)/2_2_floorplan_macro.odb
+tapcell_result = $(results)/2_3_floorplan_tapcell.odb
+pdn_result = $(results)/2_floorplan.odb
+place_result = $(results)/3_3_place_gp.odb
+report_result = $(reports)/place_summary.txt
+
+# stage LEVEL, NAME, PREVIOUS
+define stage
+$(BUILD)/$(1)/$(2).inputs: $(if $(3),$(BUILD)/$(1)/$(3).done) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$$(FLOW_SETTINGS)"; sha256sum $$(call $(2)_inputs,$(1)) $(if $(3),$(BUILD)/$(1)/$(3).done); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).inputs
+	@echo "$(1): $(2) (log in $(BUILD)/$(1)/$(2).log)"
+	@$$(call orfs,$(1)) $$($(2)_steps) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@sha256sum $$(call $(2)_result,$(1)) > $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),synth,)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),floorplan,synth)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),macros,floorplan)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),tapcell,macros)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),pdn,tapcell)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),place,pdn)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),report,place)))
+
+# Stage targets
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.done
+	@grep -E "cells$$|Chip area" $(call reports,$*)/synth_stat.txt | tail -3
+
+$(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/report.done
+	@cat $(call reports,$*)/place_summary.txt
+
+.PHONY: FORCE
+FORCE:

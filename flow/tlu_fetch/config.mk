@@ -1,0 +1,20 @@
+# Fetch partition
+export DESIGN_NAME = tlu_fetch
+include $(dir $(DESIGN_CONFIG))../common/common.mk
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/fetch/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/tlu_fetch.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+include $(COMMON_DIR)/synth.mk
+
+# Floorplan
+include $(LEVEL_DIR)/floorplan.mk
+include $(COMMON_DIR)/floorplan.mk
+
+# Placement
+include $(COMMON_DIR)/place.mk

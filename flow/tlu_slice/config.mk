@@ -1,0 +1,18 @@
+# Decode slice partition
+export DESIGN_NAME = tlu_slice
+include $(dir $(DESIGN_CONFIG))../common/common.mk
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/tlu_slice.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+include $(COMMON_DIR)/synth.mk
+
+# Floorplan
+include $(LEVEL_DIR)/floorplan.mk
+include $(COMMON_DIR)/floorplan.mk
+
+# Placement
+include $(COMMON_DIR)/place.mk
