@@ -124,13 +124,14 @@ def case_targets(rng):
     tiles[0] = tm.Tile([tm.Clear(), tm.Constant(0xDEADBEEF), tm.Clear(), tm.Clear()])
     passes.append((single_target_pass(0x22_0000_0000, 0x22_4000_0000, 0xE0E1E2E3, 3, 1, tiles, target=1), True))
 
-    # two descriptors for target 0: the later one replaces the earlier
+    # two descriptors for target 0: the later one replaces the earlier; its bases have low
+    # bits set and its payload wraps at 2**40
     across, down = 1, 2
     tiles = {(position, 0): tm.Tile([random_superblock(rng) for _ in range(4)]) for position in range(2)}
     tiles[(0, 0)] = tm.Tile([tm.Clear(), tm.Clear(), tm.Constant(0x55AA55AA), tm.Clear()])
     descriptors = [
         tm.descriptor(0x3F_0000_0000, 0x3F_4000_0000, 0x0BADC0DE, 4, 4, 0, False),
-        tm.descriptor(0x13_0000_0000, 0x13_4000_0000, 0xF0F1F2F3, across, down, 0, True),
+        tm.descriptor(0x13_0000_0017, 0xFF_FFFF_FFC5, 0xF0F1F2F3, across, down, 0, True),
     ]
     passes.append((tm.Pass(descriptors, tiles), True))
     return passes
@@ -287,6 +288,7 @@ def case_core_reset(rng):
 
 def case_cfg_reset(rng):
     tiles = [coded_tile(rng, [rng.randint(4, 8) for _ in range(4)]) for _ in range(20)]
+    tiles[1].superblocks[2] = tm.Reserved()
     first = single_target_pass(0x08_0000_0000, 0x09_0000_0000, 0x0F0F0F0F, 5, 4, tiles)
     tiles = [tm.Tile([random_superblock(rng) for _ in range(4)]) for _ in range(4)]
     second = single_target_pass(0x0A_0000_0000, 0x0B_0000_0000, 0xF0F0F0F0, 2, 2, tiles)
@@ -373,7 +375,8 @@ def build_case(name, seed):
 
     memory_table = []
     for line, (data, resp) in sorted(image.memory.lines.items()):
-        memory_table.append(field([line & 0xFFFFFFFF, line >> 32, resp]))
+        owner, index = image.memory.owner.get(line, (0, 0))
+        memory_table.append(field([line & 0xFFFFFFFF, line >> 32, resp, owner, index]))
         memory_table.append(data)
 
     sections = []

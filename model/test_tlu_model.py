@@ -98,6 +98,10 @@ class SuperblockTest(unittest.TestCase):
         self.assertEqual(results[1].lines_read, 1)
         self.assertTrue(all(word == 0 for word in results[1].words[0]))
 
+    def test_line_address_wraps(self):
+        self.assertEqual(tm.line_address(0xFF_FFFF_FFC5, 0), 0xFF_FFFF_FFC0)
+        self.assertEqual(tm.line_address(0xFF_FFFF_FFC5, 2), 0x40)
+
     def test_descriptor_fields(self):
         value = tm.descriptor(0xAB_CDEF_0040, 0x12_3456_7880, 0xDEADBEEF, 128, 3, 1, True)
         fields = tm.descriptor_fields(value)

@@ -229,8 +229,15 @@ def header_fields(header):
     return kind, offset, sizes, color
 
 
+ADDRESS_MASK = (1 << 40) - 1
+
+
+def line_address(base, lines):
+    """Byte address of a line: bits 5:0 of the base are ignored and addresses wrap at 2**40."""
+    return ((base & ~(LINE_BYTES - 1)) + LINE_BYTES * lines) & ADDRESS_MASK
+
+
 def descriptor(header_base, payload_base, clear_color, across, down, target, last):
-    assert header_base % LINE_BYTES == 0 and payload_base % LINE_BYTES == 0
     assert header_base < (1 << 40) and payload_base < (1 << 40)
     assert 1 <= across <= 128 and 1 <= down <= 128
     value = header_base
@@ -342,16 +349,25 @@ class Target:
 
 
 class Memory:
-    """Sparse line memory: line address -> (data, resp)."""
+    """Sparse line memory: line address -> (data, resp).
+
+    Each line also records the superblock it belongs to (a key) and its index there, so that a
+    test can check the order of a superblock's reads.
+    """
 
     def __init__(self):
         self.lines = {}
+        self.owner = {}
+        self.keys = {}
 
-    def write(self, byte_address, data, resp=RESP_OKAY):
+    def write(self, byte_address, data, resp=RESP_OKAY, key=None, index=0):
         assert byte_address % LINE_BYTES == 0
         line = byte_address // LINE_BYTES
         assert line not in self.lines, hex(byte_address)
         self.lines[line] = (data, resp)
+        if key is not None:
+            number = self.keys.setdefault(key, len(self.keys) + 1)
+            self.owner[line] = (number, index)
 
     def read(self, byte_address):
         return self.lines[byte_address // LINE_BYTES]
@@ -424,10 +440,12 @@ class Image:
     def __init__(self, seed):
         self.rng = random.Random(seed)
         self.memory = Memory()
+        self.passes = 0
 
     def add_pass(self, render_pass, shuffle=False):
         """Writes header and payload lines; unplaced payloads go back to back per target."""
         cursors = {target: 0 for target in render_pass.targets}
+        self.passes += 1
         for position in range(render_pass.positions):
             for target in render_pass.target_order:
                 tile = render_pass.tiles[(position, target)]
@@ -447,8 +465,8 @@ class Image:
                     header_line |= block.header(tile.offsets[index]) << (128 * index)
                 if tile.header_override is not None:
                     header_line = tile.header_override
-                self.memory.write(target_info.header_base + LINE_BYTES * position, header_line,
-                                  tile.header_resp)
+                self.memory.write(line_address(target_info.header_base, position), header_line,
+                                  tile.header_resp, key=(self.passes, position, target, -1), index=0)
                 if is_error_response(tile.header_resp):
                     continue
                 for index, block in enumerate(tile.superblocks):
@@ -456,8 +474,8 @@ class Image:
                         continue
                     for line_index, data in enumerate(block.line_data(self.rng)):
                         resp = tile.payload_resp.get((index, line_index), RESP_OKAY)
-                        address = target_info.payload_base + LINE_BYTES * (tile.offsets[index] + line_index)
-                        self.memory.write(address, data, resp)
+                        address = line_address(target_info.payload_base, tile.offsets[index] + line_index)
+                        self.memory.write(address, data, resp, key=(self.passes, position, target, index), index=line_index)
 
     def expected(self, render_pass):
         """Decodes every (position, target) from the memory image, as the unit must."""
@@ -468,7 +486,7 @@ class Image:
             errors = 0
             for target in render_pass.target_order:
                 target_info = render_pass.targets[target]
-                header_address = target_info.header_base + LINE_BYTES * position
+                header_address = line_address(target_info.header_base, position)
                 header_line, header_resp = self.memory.read(header_address)
                 lines_read += 1
                 superblock_pixels = []
@@ -488,7 +506,7 @@ class Image:
                     else:
                         lines = []
                         for line_index in range(payload_lines_for_sizes(sizes)):
-                            address = target_info.payload_base + LINE_BYTES * (offset + line_index)
+                            address = line_address(target_info.payload_base, offset + line_index)
                             data, resp = self.memory.read(address)
                             if is_error_response(resp):
                                 errors |= ERROR_PAYLOAD_AXI
