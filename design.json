@@ -75,14 +75,14 @@
       "+test=ratio2to1",
       "+test=drain",
       "+test=readbound",
-      "+test=uneven",
-      "+test=align",
+      "+test=unequal",
+      "+test=widths8",
       "+test=targets",
       "+test=malformed",
-      "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=axierr",
+      "+test=reset_core",
       "+test=registers",
-      "+test=flush"
+      "+test=flush_rules"
     ]
   },
   "spec": "doc/plan.rst",

@@ -137,7 +137,7 @@ def case_targets(rng):
     return passes
 
 
-def case_align(rng):
+def case_widths8(rng):
     """Width-8 sub-blocks (35 halfwords) starting at every halfword of a line, and width-0 ones."""
     wide = [8, 8, 8, 8]
     covered = set()
@@ -161,7 +161,7 @@ def case_align(rng):
     return [(single_target_pass(0x44_0000_0040, 0x45_0000_0000, 0x0, len(tiles), 1, tiles), True)]
 
 
-def case_uneven(rng):
+def case_unequal(rng):
     """One superblock of 17 lines beside three of 4, each slice taking the long one in turn."""
     tiles = []
     for position in range(16):
@@ -179,18 +179,24 @@ def last_empty_after_64(rng):
     return tm.Coded(subblocks)
 
 
-def case_malformed(rng):
-    """One pass for each error kind, so that the bench can check the sticky bits pass by pass."""
-    passes = []
-    header_base = 0x50_0000_0000
-    payload_base = 0x60_0000_0000
+class PassMaker:
+    """Single-target passes of one row, each at its own header and payload base."""
 
-    def next_pass(tiles, across):
-        nonlocal header_base, payload_base
-        render_pass = single_target_pass(header_base, payload_base, 0xCAFEF00D, across, 1, tiles)
-        header_base += 0x1_0000_0000
-        payload_base += 0x1_0000_0000
+    def __init__(self, header_base, payload_base):
+        self.header_base = header_base
+        self.payload_base = payload_base
+
+    def __call__(self, tiles, across):
+        render_pass = single_target_pass(self.header_base, self.payload_base, 0xCAFEF00D, across, 1, tiles)
+        self.header_base += 0x1_0000_0000
+        self.payload_base += 0x1_0000_0000
         return render_pass
+
+
+def case_malformed(rng):
+    """One pass for each malformed kind, so that the bench can check the sticky bits pass by pass."""
+    passes = []
+    next_pass = PassMaker(0x50_0000_0000, 0x60_0000_0000)
 
     # reserved kind
     tiles = [
@@ -233,6 +239,13 @@ def case_malformed(rng):
                       tm.Coded([[1], [2, 3]] + [tm.random_subblock(rng, [8, 8, 8, 8])] * 14),
                       last_empty_after_64(rng)])]
     passes.append((next_pass(tiles, 2), True))
+    return passes
+
+
+def case_axierr(rng):
+    """Error responses on header and payload lines, one pass each, and EXOKAY."""
+    passes = []
+    next_pass = PassMaker(0x58_0000_0000, 0x68_0000_0000)
 
     # header line with an error response whose data claims a coded superblock of 18 lines
     claimed = 0
@@ -261,7 +274,7 @@ def case_malformed(rng):
     return passes
 
 
-def case_core_reset(rng):
+def case_reset_core(rng):
     """Long passes that a core reset cuts, each followed by a pass that must decode fully."""
     passes = []
     for round_index in range(2):
@@ -286,7 +299,7 @@ def case_core_reset(rng):
     return passes
 
 
-def case_cfg_reset(rng):
+def register_port_reset_passes(rng):
     tiles = [coded_tile(rng, [rng.randint(4, 8) for _ in range(4)]) for _ in range(20)]
     tiles[1].superblocks[2] = tm.Reserved()
     first = single_target_pass(0x08_0000_0000, 0x09_0000_0000, 0x0F0F0F0F, 5, 4, tiles)
@@ -296,6 +309,11 @@ def case_cfg_reset(rng):
 
 
 def case_registers(rng):
+    """Three passes for the register checks, then two for the register port reset."""
+    return registers_passes(rng) + register_port_reset_passes(rng)
+
+
+def registers_passes(rng):
     tiles = [coded_tile(rng, [2, 3, 4, 5]) for _ in range(3)]
     tiles[1].superblocks[2] = tm.Reserved()
     first = single_target_pass(0x0C_0000_0000, 0x0D_0000_0000, 0x12121212, 3, 1, tiles)
@@ -306,7 +324,7 @@ def case_registers(rng):
     return [(first, True), (second, True), (third, True)]
 
 
-def case_flush(rng):
+def case_flush_rules(rng):
     tiles = [coded_tile(rng, [rng.randint(5, 8) for _ in range(4)]) for _ in range(12)]
     return [(single_target_pass(0x2A_0000_0000, 0x2B_0000_0000, 0x9A9A9A9A, 4, 3, tiles), True)]
 
@@ -317,13 +335,13 @@ CASES = {
     "drain": case_drain,
     "readbound": case_readbound,
     "targets": case_targets,
-    "align": case_align,
-    "uneven": case_uneven,
+    "widths8": case_widths8,
+    "unequal": case_unequal,
     "malformed": case_malformed,
-    "core_reset": case_core_reset,
-    "cfg_reset": case_cfg_reset,
+    "axierr": case_axierr,
+    "reset_core": case_reset_core,
     "registers": case_registers,
-    "flush": case_flush,
+    "flush_rules": case_flush_rules,
 }
 
 

@@ -138,6 +138,12 @@ module tlu_tb;
         .m_axi_rready        (m_axi_rready),
         .flush_ready         (flush_ready),
         .flush_rd_data_valid (flush_rd_data_valid),
+        .flush_full          (flush_full),
+        .flush_last          (flush_last),
+        .flush_tile          (flush_tile),
+        .m_axi_arlen         (m_axi_arlen),
+        .m_axi_arsize        (m_axi_arsize),
+        .m_axi_arburst       (m_axi_arburst),
         .cfg_req             (cfg_req),
         .cfg_ack             (cfg_ack)
     );
@@ -388,14 +394,14 @@ module tlu_tb;
         check_pass_registers(pass_field(0, 5), position_count, test);
     endtask
 
-    task automatic run_uneven();
+    task automatic run_unequal();
         real value;
         run_pass(0);
         state_compression(test, 0);
         value = tile_cycles(pass_field(0, 2), pass_end(0) - 1);
-        $display("FIGURE uneven_tile_cycles %0.2f", value);
+        $display("FIGURE unequal_tile_cycles %0.2f", value);
         if (value > 32.0)
-            fail($sformatf("uneven tiles (17 + 4 + 4 + 4 payload lines) take %0.2f cycles, above 32", value));
+            fail($sformatf("unequal tiles (17 + 4 + 4 + 4 payload lines) take %0.2f cycles, above 32", value));
         check_pass_registers(0, position_count, test);
     endtask
 
@@ -409,21 +415,22 @@ module tlu_tb;
         check_pass_registers(0, position_count, test);
     endtask
 
-    task automatic run_malformed();
+    task automatic run_error_passes();
         for (int pass = 0; pass < pass_count; pass++) begin
             run_pass(pass);
-            expect_errors(pass_field(pass, 5), $sformatf("malformed pass %0d", pass));
+            expect_errors(pass_field(pass, 5), $sformatf("%s pass %0d", test, pass));
             register_write(ADDRESS_ERRORS, pass_field(pass, 5));
-            expect_errors(0, $sformatf("malformed pass %0d after the write-one-to-clear", pass));
+            expect_errors(0, $sformatf("%s pass %0d after the write-one-to-clear", test, pass));
         end
         expect_register(ADDRESS_TILES, position_count, "TILES");
     endtask
 
-    task automatic run_core_reset();
+    task automatic run_reset_core();
         logic [31:0] value;
         reads_exact = 1'b0;
 
         // Reset while tiles stream and the flush unit keeps up
+        flush_drain = 1'b0;
         send_pass(0);
         wait_positions(pass_field(0, 2) + 3);
         expect_errors(ERROR_MALFORMED, "before the first core reset");
@@ -436,6 +443,7 @@ module tlu_tb;
         expect_register(ADDRESS_ERRORS, 32'd0, "ERRORS during the core reset");
         expect_register(ADDRESS_TILES, 32'd0, "TILES during the core reset");
         register_write(ADDRESS_ERRORS, 32'hFFFF_FFFF);
+        flush_drain = 1'b1;
         @(negedge clk);
         core_reset_request = 1'b0;
         send_pass(1);
@@ -467,16 +475,16 @@ module tlu_tb;
                              "pass after the second core reset, with a read and a release offered in the first cycle");
     endtask
 
-    task automatic run_cfg_reset();
+    task automatic run_register_port_reset(input int first, input int tiles_before);
         logic [31:0] value;
         bit completed;
         bit forked_done;
 
-        send_pass(0);
-        wait_positions(pass_field(0, 2) + 3);
+        send_pass(first);
+        wait_positions(pass_field(first, 2) + 3);
         register_write(ADDRESS_CTRL, 32'd1);
         expect_register(ADDRESS_CTRL, 32'd1, "CTRL before the register port reset");
-        expect_errors(pass_field(0, 5) & ERROR_RESERVED_KIND, "before the register port reset");
+        expect_errors(pass_field(first, 5), "before the register port reset");
 
         // Reset with a read of TILES in progress, then a read in the first cycle after
         forked_done = 1'b0;
@@ -502,12 +510,13 @@ module tlu_tb;
             fail($sformatf("CTRL read in the first cycle after the register port reset: completed %0d, value %h",
                            completed, value));
         expect_register(ADDRESS_ID, ID_VALUE, "ID after the register port reset");
-        expect_errors(pass_field(0, 5) & ERROR_RESERVED_KIND, "after the register port reset");
-        wait_pass(0);
+        expect_errors(pass_field(first, 5), "after the register port reset");
+        wait_pass(first);
 
         // HOLD was cleared by the reset, so the next pass goes in
-        run_pass(1);
-        check_pass_registers(pass_field(0, 5) | pass_field(1, 5), position_count, "after both passes");
+        run_pass(first + 1);
+        check_pass_registers(pass_field(first, 5) | pass_field(first + 1, 5),
+                             tiles_before + pass_field(first, 3) + pass_field(first + 1, 3), "after the register port reset");
     endtask
 
     task automatic run_registers();
@@ -610,9 +619,13 @@ module tlu_tb;
         register_write(ADDRESS_CTRL, 32'd0);
         wait_pass(2);
         check_pass_registers(pass_field(2, 5), pass_field(2, 3), "pass after the core reset");
+        clear_errors(pass_field(2, 5), "pass after the core reset");
+
+        // Register port reset alone, in mid-traffic
+        run_register_port_reset(3, pass_field(2, 3));
     endtask
 
-    task automatic run_flush();
+    task automatic run_flush_rules();
         // Read and release with no tile
         wait_clk(20);
         manual_read_half = 1'b0;
@@ -724,30 +737,34 @@ module tlu_tb;
         cfg_reset_request = 1'b0;
         wait_clk(16);
 
-        // The throughput runs take a read request every cycle, the others stall the AR channel at random
-        if (test inside {"workload", "ratio2to1", "drain", "readbound", "uneven"})
+        // The rate runs take a read request every cycle and return each read at its own latency.
+        // Elsewhere AR stalls at random and any due read may go first, which stretches the latency
+        // of some reads while the port runs full.
+        if (test inside {"workload", "ratio2to1", "drain", "readbound", "unequal"}) begin
             ar_ready_percent = 100;
-        else
+            responses_in_random_order = 1'b0;
+        end else begin
             ar_ready_percent = 80;
+            responses_in_random_order = 1'b1;
+        end
 
         void'($value$plusargs("latency_min=%d", latency_min));
         void'($value$plusargs("latency_max=%d", latency_max));
 
+        // Runs other than the rate runs read every word of every half
+        flush_drain = !(test inside {"workload", "ratio2to1", "readbound", "unequal"});
+
         case (test)
             "workload": run_stream("tile_cycles");
             "ratio2to1": run_stream("tile_cycles_2to1");
-            "drain": begin
-                flush_drain = 1'b1;
-                run_stream("drain_tile_cycles");
-            end
+            "drain": run_stream("drain_tile_cycles");
             "readbound": run_stream("readbound_tile_cycles");
-            "uneven": run_uneven();
-            "align", "targets": run_targets();
-            "malformed": run_malformed();
-            "core_reset": run_core_reset();
-            "cfg_reset": run_cfg_reset();
+            "unequal": run_unequal();
+            "widths8", "targets": run_targets();
+            "malformed", "axierr": run_error_passes();
+            "reset_core": run_reset_core();
             "registers": run_registers();
-            "flush": run_flush();
+            "flush_rules": run_flush_rules();
             default: fail($sformatf("unknown test %s", test));
         endcase
         wait_clk(20);

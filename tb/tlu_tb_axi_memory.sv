@@ -31,6 +31,7 @@ module tlu_tb_axi_memory (
     logic [39:0] stalled_address;
     logic [6:0] stalled_id;
     int ready_count;
+    int earliest;
     int pick;
     read_t chosen;
     longint unsigned line;
@@ -95,28 +96,36 @@ module tlu_tb_axi_memory (
                                         id: m_axi_arid, line: line});
             end
 
-            // Read data, any due read in random order
+            // Read data: a random due read, or the one due first
             if (m_axi_rvalid && m_axi_rready) begin
                 id_busy[m_axi_rid] = 1'b0;
                 m_axi_rvalid <= 1'b0;
             end
             if (!m_axi_rvalid || m_axi_rready) begin
                 ready_count = 0;
-                foreach (outstanding[index])
-                    if (outstanding[index].due <= cycle)
+                earliest = -1;
+                foreach (outstanding[index]) begin
+                    if (outstanding[index].due <= cycle) begin
                         ready_count++;
+                        if (earliest < 0 || outstanding[index].due < outstanding[earliest].due)
+                            earliest = index;
+                    end
+                end
                 if (ready_count > 0) begin
-                    pick = $urandom_range(ready_count - 1, 0);
-                    for (int index = 0; index < outstanding.size(); index++) begin
-                        if (outstanding[index].due <= cycle) begin
-                            if (pick == 0) begin
-                                chosen = outstanding[index];
-                                outstanding.delete(index);
-                                break;
+                    if (responses_in_random_order) begin
+                        pick = $urandom_range(ready_count - 1, 0);
+                        for (int index = 0; index < outstanding.size(); index++) begin
+                            if (outstanding[index].due <= cycle) begin
+                                if (pick == 0) begin
+                                    earliest = index;
+                                    break;
+                                end
+                                pick--;
                             end
-                            pick--;
                         end
                     end
+                    chosen = outstanding[earliest];
+                    outstanding.delete(earliest);
                     m_axi_rvalid <= 1'b1;
                     m_axi_rid <= chosen.id;
                     m_axi_rlast <= 1'b1;

@@ -49,6 +49,7 @@ package tlu_tb_pkg;
     int latency_min = 1;
     int latency_max = 100;
     int ar_ready_percent = 90;
+    bit responses_in_random_order = 1'b1;
 
     // Flush unit model controls
     bit flush_drain;
