@@ -97,28 +97,28 @@ module tlu_slice_aligner (
         end
     end
 
-    // Issue decision
+    // Current sub-block. Its start, the start of the sub-block after it and the lines it
+    // needs are computed one cycle ahead, so the issue decision starts from registers.
     logic [5:0] size;
+    logic [4:0] position;
+    logic [4:0] following;
     logic       reads_payload;
-    logic [5:0] read_length;
-    logic [6:0] read_end;
     logic       needs_second;
     logic       needs_third;
+    logic       superblock_last;
+    logic [1:0] lines_passed;
+
+    assign size = current_fields[5:0];
+
+    // Issue decision
     logic       head_line;
-    logic [4:0] position;
     logic [3:0] pending_drops;
     logic [1:0] window_valid;
     logic       payload_ready;
     logic       stage_free;
     logic       issue;
 
-    assign size          = current_fields[5:0];
-    assign reads_payload = current_coded && size >= 6'd3;
-    assign read_length   = (size > 6'd35) ? 6'd35 : size;
-    assign read_end      = {2'd0, position} + {1'b0, read_length};
-    assign needs_second  = read_end > 7'd32;
-    assign needs_third   = read_end > 7'd64;
-    assign head_line     = head_valid && !head_header;
+    assign head_line = head_valid && !head_header;
 
     assign payload_ready = pending_drops == 4'd0
                         && window_valid[0]
@@ -128,41 +128,74 @@ module tlu_slice_aligner (
     assign stage_free = !align_valid || align_ready;
     assign issue      = current_valid && stage_free && (!reads_payload || payload_ready);
 
-    // Position step
-    logic [5:0] advance;
-    logic [6:0] next_start;
-    logic       superblock_last;
-    logic [1:0] lines_passed;
+    // Next sub-block of this superblock
+    logic [5:0] step_size;
+    logic [5:0] step_advance;
+    logic [5:0] step_length;
+    logic [6:0] step_following;
+    logic [6:0] step_end;
+    logic       step_last;
 
-    assign advance            = current_coded ? size : 6'd0;
-    assign next_start         = {2'd0, position} + {1'b0, advance};
-    assign superblock_last    = current_index == 4'd15;
+    assign step_size      = current_fields[11:6];
+    assign step_advance   = current_coded ? step_size : 6'd0;
+    assign step_length    = (step_size > 6'd35) ? 6'd35 : step_size;
+    assign step_following = {2'd0, following} + {1'b0, step_advance};
+    assign step_end       = {2'd0, following} + {1'b0, step_length};
+    assign step_last      = current_index == 4'd14;
 
-    // The last sub-block also passes the partly used line, so no line holds two superblocks
-    assign lines_passed = next_start[6:5] + {1'b0, superblock_last && next_start[4:0] != 5'd0};
+    // First sub-block of the queued superblock
+    logic [5:0] first_size;
+    logic [5:0] first_advance;
+    logic [5:0] first_length;
 
-    // Line drops
-    logic [3:0] drop_total;
+    assign first_size    = queued_fields[5:0];
+    assign first_advance = queued_coded ? first_size : 6'd0;
+    assign first_length  = (first_size > 6'd35) ? 6'd35 : first_size;
+
+    // The last sub-block also passes its partly used line, so no line holds two superblocks
+    logic [6:0] following_next;
+    logic [6:0] end_next;
+    logic       last_next;
+
+    assign following_next = current_load ? {1'b0, first_advance} : step_following;
+    assign end_next       = current_load ? {1'b0, first_length} : step_end;
+    assign last_next      = !current_load && step_last;
+
+    // Line drops. Both outcomes of the issue decision are worked out from registers, and the
+    // decision selects between them late, because it is the slowest signal here.
     logic [1:0] window_count;
-    logic [1:0] window_drop;
-    logic [1:0] window_remaining;
-    logic [3:0] drop_left;
+    logic [3:0] drop_total       [2];
+    logic [1:0] window_drop      [2];
+    logic [1:0] window_remaining [2];
+    logic [3:0] drop_left        [2];
+    logic       drops_done       [2];
+    logic       window_shift     [2];
+
+    assign window_count = {1'b0, window_valid[0]} + {1'b0, window_valid[1]};
+
+    for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
+        assign drop_total[outcome]       = pending_drops + (outcome == 1 ? {2'd0, lines_passed} : 4'd0);
+        assign window_drop[outcome]      = (drop_total[outcome] < {2'd0, window_count})
+                                         ? drop_total[outcome][1:0] : window_count;
+        assign window_remaining[outcome] = window_count - window_drop[outcome];
+        assign drop_left[outcome]        = drop_total[outcome] - {2'd0, window_drop[outcome]};
+        assign drops_done[outcome]       = drop_left[outcome] == 4'd0;
+        assign window_shift[outcome]     = window_drop[outcome] == 2'd1 && window_count == 2'd2;
+    end
+
+    logic [1:0] remaining;
     logic       head_drop;
     logic       head_load;
     logic       shift_second;
     logic       load_first;
     logic       load_second;
 
-    assign drop_total       = pending_drops + (issue ? {2'd0, lines_passed} : 4'd0);
-    assign window_count     = {1'b0, window_valid[0]} + {1'b0, window_valid[1]};
-    assign window_drop      = (drop_total < {2'd0, window_count}) ? drop_total[1:0] : window_count;
-    assign window_remaining = window_count - window_drop;
-    assign drop_left        = drop_total - {2'd0, window_drop};
-    assign head_drop        = drop_left != 4'd0 && head_line;
-    assign head_load        = drop_left == 4'd0 && head_line && window_remaining != 2'd2;
-    assign shift_second     = window_drop == 2'd1 && window_count == 2'd2;
-    assign load_first       = head_load && window_remaining == 2'd0;
-    assign load_second      = head_load && window_remaining == 2'd1;
+    assign remaining    = window_remaining[issue];
+    assign head_drop    = head_line && !drops_done[issue];
+    assign head_load    = head_line && drops_done[issue] && remaining != 2'd2;
+    assign shift_second = window_shift[issue];
+    assign load_first   = head_load && remaining == 2'd0;
+    assign load_second  = head_load && remaining == 2'd1;
 
     // Header hand-over
     assign current_step = issue && current_coded;
@@ -203,12 +236,18 @@ module tlu_slice_aligner (
     // Control state
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            queued_valid  <= 1'b0;
-            current_valid <= 1'b0;
-            current_index <= '0;
-            position      <= '0;
-            pending_drops <= '0;
-            window_valid  <= '0;
+            queued_valid    <= 1'b0;
+            current_valid   <= 1'b0;
+            current_index   <= '0;
+            position        <= '0;
+            following       <= '0;
+            reads_payload   <= 1'b0;
+            needs_second    <= 1'b0;
+            needs_third     <= 1'b0;
+            superblock_last <= 1'b0;
+            lines_passed    <= '0;
+            pending_drops   <= '0;
+            window_valid    <= '0;
         end else begin
             queued_valid  <= header_take || (queued_valid && !current_load);
             current_valid <= current_load || (current_valid && !(issue && superblock_last));
@@ -217,12 +256,20 @@ module tlu_slice_aligner (
             end else if (issue) begin
                 current_index <= current_index + 4'd1;
             end
-            if (issue) begin
-                position <= superblock_last ? 5'd0 : next_start[4:0];
+            if (current_load || issue) begin
+                position        <= current_load ? 5'd0 : following;
+                following       <= following_next[4:0];
+                reads_payload   <= current_load ? queued_coded && first_size >= 6'd3
+                                                : current_coded && step_size >= 6'd3;
+                needs_second    <= end_next > 7'd32;
+                needs_third     <= end_next > 7'd64;
+                superblock_last <= last_next;
+                lines_passed    <= following_next[6:5]
+                                 + {1'b0, last_next && following_next[4:0] != 5'd0};
             end
-            pending_drops   <= drop_left - {3'd0, head_drop};
-            window_valid[0] <= window_remaining != 2'd0 || head_load;
-            window_valid[1] <= window_remaining == 2'd2 || load_second;
+            pending_drops   <= drop_left[issue] - {3'd0, head_drop};
+            window_valid[0] <= remaining != 2'd0 || head_load;
+            window_valid[1] <= remaining == 2'd2 || load_second;
         end
     end
 

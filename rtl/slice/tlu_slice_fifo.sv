@@ -22,16 +22,18 @@ module tlu_slice_fifo (
 );
 
     localparam int DEPTH = 4;
-    localparam int WIDTH = 516;
+    localparam int WIDTH = 515;
 
     logic [DEPTH-1:0] write_select;
     logic [DEPTH-1:0] read_select;
-    logic [2:0]       count;
+    logic [1:0]       read_index;
+    logic [DEPTH-1:0] entry_valid;
+    logic [DEPTH-1:0] entry_header;
     logic [WIDTH-1:0] push_entry;
     logic [WIDTH-1:0] selected [DEPTH];
     logic [WIDTH-1:0] head_entry;
 
-    assign push_entry = {push_position_last, push_half, push_target, push_header, push_data};
+    assign push_entry = {push_position_last, push_half, push_target, push_data};
 
     // Entries
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
@@ -53,12 +55,14 @@ module tlu_slice_fifo (
         assign selected[slot] = stored & {WIDTH{read_select[slot]}};
     end
 
-    // Pointers and count
+    // Pointers and flags. The flags are read through their own binary index, away from the
+    // one-hot select that fans out to the data, because the issue decision depends on them.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_select <= 4'b0001;
             read_select  <= 4'b0001;
-            count        <= '0;
+            read_index   <= '0;
+            entry_valid  <= '0;
             pop_pulse    <= 1'b0;
         end else begin
             if (push_valid) begin
@@ -66,9 +70,19 @@ module tlu_slice_fifo (
             end
             if (pop) begin
                 read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+                read_index  <= read_index + 2'd1;
             end
-            count     <= count + {2'b0, push_valid} - {2'b0, pop};
-            pop_pulse <= pop;
+            entry_valid <= (entry_valid & ~({DEPTH{pop}} & read_select))
+                         | ({DEPTH{push_valid}} & write_select);
+            pop_pulse   <= pop;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int slot = 0; slot < DEPTH; slot++) begin
+            if (push_valid && write_select[slot]) begin
+                entry_header[slot] <= push_header;
+            end
         end
     end
 
@@ -80,18 +94,18 @@ module tlu_slice_fifo (
         end
     end
 
-    assign head_valid         = count != 3'd0;
+    assign head_valid         = entry_valid[read_index];
     assign head_data          = head_entry[511:0];
-    assign head_header        = head_entry[512];
-    assign head_target        = head_entry[513];
-    assign head_half          = head_entry[514];
-    assign head_position_last = head_entry[515];
+    assign head_header        = entry_header[read_index];
+    assign head_target        = head_entry[512];
+    assign head_half          = head_entry[513];
+    assign head_position_last = head_entry[514];
 
     // The top sends a beat only against a credit, so the FIFO never overflows
     overflow: assert property (@(posedge clk) disable iff (!rst_n)
-        !(push_valid && count == 3'(DEPTH)));
+        !(push_valid && entry_valid == '1));
 
     underflow: assert property (@(posedge clk) disable iff (!rst_n)
-        !(pop && count == 3'd0));
+        !(pop && !head_valid));
 
 endmodule

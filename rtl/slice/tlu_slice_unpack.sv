@@ -53,28 +53,18 @@ module tlu_slice_unpack #(
         .data_out (subblock)
     );
 
-    // Width checks
+    // Channel widths
     logic [3:0] width [4];
     logic [5:0] prefix [4];
-    logic [6:0] width_total;
-    logic       wide;
-    logic       mismatch;
-    logic       bases_only;
-    logic       malformed;
 
     for (genvar channel = 0; channel < 4; channel++) begin : g_width
         assign width[channel] = subblock[32 + 4*channel +: 4];
     end
 
-    assign prefix[0]   = 6'd0;
-    assign prefix[1]   = {2'd0, width[0]};
-    assign prefix[2]   = {2'd0, width[0]} + {2'd0, width[1]};
-    assign prefix[3]   = prefix[2] + {2'd0, width[2]};
-    assign width_total = 7'd3 + {1'b0, prefix[3]} + {3'd0, width[3]};
-    assign wide        = width[0] > 4'd8 || width[1] > 4'd8 || width[2] > 4'd8 || width[3] > 4'd8;
-    assign mismatch    = width_total != {1'b0, align_size};
-    assign bases_only  = align_constant || align_short || wide || mismatch;
-    assign malformed   = !align_constant && (align_short || wide || mismatch);
+    assign prefix[0] = 6'd0;
+    assign prefix[1] = {2'd0, width[0]};
+    assign prefix[2] = {2'd0, width[0]} + {2'd0, width[1]};
+    assign prefix[3] = prefix[2] + {2'd0, width[2]};
 
     // Sub-block held for its beats
     logic                 held_valid;
@@ -84,12 +74,14 @@ module tlu_slice_unpack #(
     logic [31:0]          held_bases;
     logic [511:0]         held_residuals;
     logic [3:0]           held_width [4];
+    logic [5:0]           held_size;
+    logic                 held_constant;
+    logic                 held_short;
     logic [3:0]           held_index;
     logic                 held_half;
     logic                 held_target;
     logic                 held_position_last;
     logic                 held_superblock_last;
-    logic                 held_malformed;
     logic                 held_clk;
 
     assign held_last_beat = held_beat == BEAT_BITS'(BEATS - 1);
@@ -112,9 +104,11 @@ module tlu_slice_unpack #(
         held_target          <= align_target;
         held_position_last   <= align_position_last;
         held_superblock_last <= align_superblock_last;
-        held_malformed       <= malformed;
+        held_size            <= align_size;
+        held_constant        <= align_constant;
+        held_short           <= align_short;
         for (int channel = 0; channel < 4; channel++) begin
-            held_width[channel] <= bases_only ? 4'd0 : width[channel];
+            held_width[channel] <= width[channel];
         end
     end
 
@@ -131,6 +125,22 @@ module tlu_slice_unpack #(
             end
         end
     end
+
+    // Width checks. A sub-block that fails them, or reads no payload, is written with its
+    // bases only, which a zero width selects.
+    logic [6:0] width_total;
+    logic       wide;
+    logic       mismatch;
+    logic       bases_only;
+    logic       malformed;
+
+    assign width_total = 7'd3 + {3'd0, held_width[0]} + {3'd0, held_width[1]}
+                       + {3'd0, held_width[2]} + {3'd0, held_width[3]};
+    assign wide        = held_width[0] > 4'd8 || held_width[1] > 4'd8
+                      || held_width[2] > 4'd8 || held_width[3] > 4'd8;
+    assign mismatch    = width_total != {1'b0, held_size};
+    assign bases_only  = held_constant || held_short || wide || mismatch;
+    assign malformed   = !held_constant && (held_short || wide || mismatch);
 
     // Beat register
     logic                 beat_valid;
@@ -160,7 +170,7 @@ module tlu_slice_unpack #(
         beat_target          <= held_target;
         beat_position_last   <= held_position_last;
         beat_superblock_last <= held_superblock_last && held_last_beat;
-        beat_malformed       <= held_malformed && held_last_beat;
+        beat_malformed       <= malformed && held_last_beat;
     end
 
     always_ff @(posedge clk) begin
@@ -214,7 +224,7 @@ module tlu_slice_unpack #(
         always_ff @(posedge beat_clk) begin
             beat_field <= field;
             for (int value = 0; value <= 8; value++) begin
-                beat_select[value] <= held_width[channel] == 4'(value);
+                beat_select[value] <= bases_only ? value == 0 : held_width[channel] == 4'(value);
             end
         end
 
