@@ -74,7 +74,9 @@ module tlu_slice_unpack #(
     logic [31:0]          held_bases;
     logic [511:0]         held_residuals;
     logic [3:0]           held_width [4];
-    logic [5:0]           held_size;
+    logic [4:0]           held_pair [2];
+    logic [5:0]           held_size_less;
+    logic                 held_wide;
     logic                 held_constant;
     logic                 held_short;
     logic [3:0]           held_index;
@@ -104,7 +106,10 @@ module tlu_slice_unpack #(
         held_target          <= align_target;
         held_position_last   <= align_position_last;
         held_superblock_last <= align_superblock_last;
-        held_size            <= align_size;
+        held_pair[0]         <= {1'b0, width[0]} + {1'b0, width[1]};
+        held_pair[1]         <= {1'b0, width[2]} + {1'b0, width[3]};
+        held_size_less       <= align_size - 6'd3;
+        held_wide            <= width[0] > 4'd8 || width[1] > 4'd8 || width[2] > 4'd8 || width[3] > 4'd8;
         held_constant        <= align_constant;
         held_short           <= align_short;
         for (int channel = 0; channel < 4; channel++) begin
@@ -128,19 +133,15 @@ module tlu_slice_unpack #(
 
     // Width checks. A sub-block that fails them, or reads no payload, is written with its
     // bases only, which a zero width selects.
-    logic [6:0] width_total;
-    logic       wide;
+    logic [5:0] width_sum;
     logic       mismatch;
     logic       bases_only;
     logic       malformed;
 
-    assign width_total = 7'd3 + {3'd0, held_width[0]} + {3'd0, held_width[1]}
-                       + {3'd0, held_width[2]} + {3'd0, held_width[3]};
-    assign wide        = held_width[0] > 4'd8 || held_width[1] > 4'd8
-                      || held_width[2] > 4'd8 || held_width[3] > 4'd8;
-    assign mismatch    = width_total != {1'b0, held_size};
-    assign bases_only  = held_constant || held_short || wide || mismatch;
-    assign malformed   = !held_constant && (held_short || wide || mismatch);
+    assign width_sum  = {1'b0, held_pair[0]} + {1'b0, held_pair[1]};
+    assign mismatch   = width_sum != held_size_less;
+    assign bases_only = held_constant || held_short || held_wide || mismatch;
+    assign malformed  = !held_constant && (held_short || held_wide || mismatch);
 
     // Beat register
     logic                 beat_valid;
