@@ -46,6 +46,7 @@
       "rtl/top/tlu_read_request_port.sv",
       "rtl/top/tlu_register_port.sv",
       "rtl/top/tlu_top.sv",
+      "rtl/sram/fakeregfile_64x64.v",
       "tb/tlu_tb_pkg.sv",
       "tb/tlu_tb_axi_memory.sv",
       "tb/tlu_tb_flush_unit.sv",
