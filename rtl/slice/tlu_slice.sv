@@ -78,6 +78,7 @@ module tlu_slice #(
     logic         align_ready;
     logic [607:0] align_data;
     logic [1:0]   align_offset;
+    logic [1:0]   align_offset_inverted;
     logic [5:0]   align_size;
     logic [3:0]   align_index;
     logic         align_half;
@@ -103,6 +104,7 @@ module tlu_slice #(
         .align_ready           (align_ready),
         .align_data            (align_data),
         .align_offset          (align_offset),
+        .align_offset_inverted (align_offset_inverted),
         .align_size            (align_size),
         .align_index           (align_index),
         .align_half            (align_half),
@@ -129,6 +131,7 @@ module tlu_slice #(
         .align_ready           (align_ready),
         .align_data            (align_data),
         .align_offset          (align_offset),
+        .align_offset_inverted (align_offset_inverted),
         .align_size            (align_size),
         .align_index           (align_index),
         .align_half            (align_half),

@@ -21,6 +21,7 @@ module tlu_slice_aligner (
     input  logic         align_ready,
     output logic [607:0] align_data,
     output logic [1:0]   align_offset,
+    output logic [1:0]   align_offset_inverted,
     output logic [5:0]   align_size,
     output logic [3:0]   align_index,
     output logic         align_half,
@@ -85,8 +86,15 @@ module tlu_slice_aligner (
     );
 
     // Sizes shift out as sub-blocks issue. A constant superblock keeps its color in the low bits.
+    // The gate opens for a load only while no superblock is current or its last sub-block is
+    // up, so those registers choose between load and shift without waiting for the issue.
+    logic superblock_last;
+    logic current_from_queue;
+
+    assign current_from_queue = !current_valid || superblock_last;
+
     always_ff @(posedge current_clk) begin
-        if (current_load) begin
+        if (current_from_queue) begin
             current_coded         <= queued_coded;
             current_fields        <= queued_fields;
             current_half          <= queued_half;
@@ -100,12 +108,13 @@ module tlu_slice_aligner (
     // Current sub-block. Its start, the start of the sub-block after it and the lines it
     // needs are computed one cycle ahead, so the issue decision starts from registers.
     logic [5:0] size;
-    logic [4:0] position;
+    logic [1:0] position_fine;
+    logic [2:0] position_low;
+    logic [2:0] position_high_inverted;
     logic [4:0] following;
     logic       reads_payload;
     logic       needs_second;
     logic       needs_third;
-    logic       superblock_last;
     logic [1:0] lines_passed;
 
     assign size = current_fields[5:0];
@@ -157,6 +166,9 @@ module tlu_slice_aligner (
     logic [6:0] end_next;
     logic       last_next;
 
+    logic [4:0] position_next;
+
+    assign position_next  = current_load ? 5'd0 : following;
     assign following_next = current_load ? {1'b0, first_advance} : step_following;
     assign end_next       = current_load ? {1'b0, first_length} : step_end;
     assign last_next      = !current_load && step_last;
@@ -225,8 +237,14 @@ module tlu_slice_aligner (
         .gated_clk   (window_second_clk)
     );
 
+    // The first line takes the second whenever that is held and at most one line is passed, so
+    // the select comes from registers and only the gate waits for the issue decision
+    logic first_from_second;
+
+    assign first_from_second = window_valid[1] && !lines_passed[1];
+
     always_ff @(posedge window_first_clk) begin
-        window_first <= shift_second ? window_second : head_data;
+        window_first <= first_from_second ? window_second : head_data;
     end
 
     always_ff @(posedge window_second_clk) begin
@@ -239,7 +257,9 @@ module tlu_slice_aligner (
             queued_valid    <= 1'b0;
             current_valid   <= 1'b0;
             current_index   <= '0;
-            position        <= '0;
+            position_fine          <= '0;
+            position_low           <= '0;
+            position_high_inverted <= '1;
             following       <= '0;
             reads_payload   <= 1'b0;
             needs_second    <= 1'b0;
@@ -257,7 +277,9 @@ module tlu_slice_aligner (
                 current_index <= current_index + 4'd1;
             end
             if (current_load || issue) begin
-                position        <= current_load ? 5'd0 : following;
+                position_fine          <= position_next[1:0];
+                position_low           <= position_next[4:2];
+                position_high_inverted <= ~position_next[4:2];
                 following       <= following_next[4:0];
                 reads_payload   <= current_load ? queued_coded && first_size >= 6'd3
                                                 : current_coded && step_size >= 6'd3;
@@ -273,19 +295,36 @@ module tlu_slice_aligner (
         end
     end
 
-    // Coarse shift by whole groups of four halfwords
-    logic [607:0] coarse_data;
+    // Coarse shift by whole groups of four halfwords. Each half of the output has its own copy
+    // of the start position, so that no register drives the selects of the whole shifter. The
+    // copy of the upper half is kept inverted, which stops synthesis from merging the two.
+    logic [1055:0] window_halfwords;
+    logic [607:0]  coarse_data;
+
+    assign window_halfwords = {head_data[31:0], window_second, window_first};
 
     tlu_slice_shifter #(
         .UNIT       (16),
-        .IN_UNITS   (66),
-        .OUT_UNITS  (38),
+        .IN_UNITS   (47),
+        .OUT_UNITS  (19),
         .STEP       (4),
         .SHIFT_BITS (3)
-    ) u_coarse (
-        .data_in  ({head_data[31:0], window_second, window_first}),
-        .shift    (position[4:2]),
-        .data_out (coarse_data)
+    ) u_coarse_low (
+        .data_in  (window_halfwords[751:0]),
+        .shift    (position_low),
+        .data_out (coarse_data[303:0])
+    );
+
+    tlu_slice_shifter #(
+        .UNIT       (16),
+        .IN_UNITS   (47),
+        .OUT_UNITS  (19),
+        .STEP       (4),
+        .SHIFT_BITS (3)
+    ) u_coarse_high (
+        .data_in  (window_halfwords[1055:304]),
+        .shift    (~position_high_inverted),
+        .data_out (coarse_data[607:304])
     );
 
     // Issued sub-block. Sub-blocks that read no payload carry their fill color as bases with
@@ -305,11 +344,13 @@ module tlu_slice_aligner (
 
     always_ff @(posedge align_clk) begin
         if (reads_payload) begin
-            align_data   <= coarse_data;
-            align_offset <= position[1:0];
+            align_data            <= coarse_data;
+            align_offset          <= position_fine;
+            align_offset_inverted <= ~position_fine;
         end else begin
-            align_data   <= {coarse_data[607:48], 16'd0, fill_color};
-            align_offset <= 2'd0;
+            align_data            <= {coarse_data[607:48], 16'd0, fill_color};
+            align_offset          <= 2'd0;
+            align_offset_inverted <= 2'd3;
         end
         align_size            <= size;
         align_index           <= current_index;

@@ -13,6 +13,7 @@ module tlu_slice_unpack #(
     output logic                          align_ready,
     input  logic [607:0]                  align_data,
     input  logic [1:0]                    align_offset,
+    input  logic [1:0]                    align_offset_inverted,
     input  logic [5:0]                    align_size,
     input  logic [3:0]                    align_index,
     input  logic                          align_half,
@@ -38,19 +39,31 @@ module tlu_slice_unpack #(
     localparam int RESIDUAL_UNITS = 512 / UNIT;
     localparam int FIELD_BITS     = 8 * PIXELS_PER_CYCLE;
 
-    // Fine shift
+    // Fine shift, in two halves with their own copies of the offset
     logic [559:0] subblock;
 
     tlu_slice_shifter #(
         .UNIT       (16),
-        .IN_UNITS   (38),
-        .OUT_UNITS  (35),
+        .IN_UNITS   (21),
+        .OUT_UNITS  (18),
         .STEP       (1),
         .SHIFT_BITS (2)
-    ) u_fine (
-        .data_in  (align_data),
+    ) u_fine_low (
+        .data_in  (align_data[335:0]),
         .shift    (align_offset),
-        .data_out (subblock)
+        .data_out (subblock[287:0])
+    );
+
+    tlu_slice_shifter #(
+        .UNIT       (16),
+        .IN_UNITS   (20),
+        .OUT_UNITS  (17),
+        .STEP       (1),
+        .SHIFT_BITS (2)
+    ) u_fine_high (
+        .data_in  (align_data[607:288]),
+        .shift    (~align_offset_inverted),
+        .data_out (subblock[559:288])
     );
 
     // Channel widths
