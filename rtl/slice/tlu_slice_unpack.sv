@@ -313,9 +313,11 @@ module tlu_slice_unpack #(
             write_superblock_last <= beat_valid && beat_superblock_last;
             write_malformed       <= beat_valid && beat_malformed;
             done_valid            <= write_superblock_last;
-            done_half             <= write_address[6];
-            done_position_last    <= write_position_last;
             error_pulse           <= write_malformed;
+            if (write_superblock_last) begin
+                done_half          <= write_address[6];
+                done_position_last <= write_position_last;
+            end
         end
     end
 
