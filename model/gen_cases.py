@@ -134,6 +134,21 @@ def case_targets(rng):
         tm.descriptor(0x13_0000_0017, 0xFF_FFFF_FFC5, 0xF0F1F2F3, across, down, 0, True),
     ]
     passes.append((tm.Pass(descriptors, tiles), True))
+
+    # the widest walk (128 across) and a tall one (34 down), mostly clear and constant
+    palette = [0x00FF00FF, 0x12345678]
+    for across, down, base in [(128, 1, 0x30_0000_0000), (2, 34, 0x31_0000_0000)]:
+        tiles = []
+        for position in range(across * down):
+            if position % 37 == 5:
+                tiles.append(coded_tile(rng, [2, 3, 2, 3]))
+                continue
+            blocks = []
+            for index in range(4):
+                kind = (position + index) % 3
+                blocks.append(tm.Clear() if kind == 0 else tm.Constant(palette[kind - 1]))
+            tiles.append(tm.Tile(blocks))
+        passes.append((single_target_pass(base, base + 0x4000_0000, 0xABCDEF01, across, down, tiles), True))
     return passes
 
 
@@ -367,6 +382,7 @@ def build_case(name, seed):
     descriptor_table = []
     position_table = []
     expected_table = []
+    blocks = {}
     total_lines = 0
     summary = []
     for pass_index, (render_pass, checked) in enumerate(passes):
@@ -381,10 +397,13 @@ def build_case(name, seed):
                                  render_pass.down, 1 if checked else 0]))
         descriptor_table.extend(render_pass.descriptors)
         for result in results:
+            # positions with equal words share one block of the expected table
+            words = tuple(word for target in result.targets for word in result.words[target])
+            if words not in blocks:
+                blocks[words] = len(expected_table)
+                expected_table.extend(words)
             position_table.append(field([result.tile_index, 1 if result.pass_last else 0, target_mask,
-                                         len(expected_table), pass_index, result.lines_read, result.errors]))
-            for target in result.targets:
-                expected_table.extend(result.words[target])
+                                         blocks[words], pass_index, result.lines_read, result.errors]))
         total_lines += lines
         payload = lines - len(results) * len(render_pass.target_order)
         summary.append(f"pass {pass_index}: {render_pass.across}x{render_pass.down} positions, targets "

@@ -192,8 +192,9 @@ module tlu_tb;
     // Descriptor port and core reset pin
     bit core_reset_request = 1'b1;
     logic [127:0] descriptor_queue [$];
-    int descriptors_accepted;
-    bit hold_check;
+    int descriptors_accepted = 0;
+    bit hold_check = 0;
+    bit descriptor_taken = 0;
 
     initial begin
         rst_n = 1'b0;
@@ -217,18 +218,21 @@ module tlu_tb;
         end
         if (hold_check && desc_ready)
             fail("desc_ready high while CTRL.HOLD is 1");
+        if (descriptor_taken && desc_ready)
+            fail("desc_ready high in the cycle after a descriptor was accepted");
+        descriptor_taken = desc_valid && desc_ready;
     end
 
     // Register port requester and its reset pin
     bit cfg_reset_request = 1'b1;
-    bit access_start;
-    bit access_write;
-    logic [3:0] access_address;
-    logic [31:0] access_wdata;
-    logic [31:0] access_rdata;
-    bit access_done;
-    bit access_aborted;
-    int access_wait;
+    bit access_start = 0;
+    bit access_write = 0;
+    logic [3:0] access_address = '0;
+    logic [31:0] access_wdata = '0;
+    logic [31:0] access_rdata = '0;
+    bit access_done = 0;
+    bit access_aborted = 0;
+    int access_wait = 0;
 
     initial begin
         cfg_rst_n = 1'b0;
@@ -376,8 +380,6 @@ module tlu_tb;
                 $display("interval %0d: %0d", position, full_cycle[position] - full_cycle[position - 1]);
     endtask
 
-    logic [31:0] run_errors;
-
     task automatic check_pass_registers(input logic [31:0] errors, input int tiles, input string what);
         expect_errors(errors, what);
         expect_register(ADDRESS_TILES, tiles, {what, ", TILES"});
@@ -385,7 +387,7 @@ module tlu_tb;
 
     // Runs
     string test;
-    bit reads_exact;
+    bit reads_exact = 0;
 
     task automatic run_stream(input string figure);
         run_pass(0);
@@ -409,6 +411,12 @@ module tlu_tb;
         flush_absent_reads = 1'b1;
         for (int pass = 0; pass < pass_count; pass++)
             send_pass(pass);
+
+        // The long walks of the last two passes are sampled
+        if (pass_count > 4) begin
+            wait_positions(pass_field(4, 2));
+            flush_drain = 1'b0;
+        end
         wait_pass(pass_count - 1);
         for (int pass = 0; pass < pass_count; pass++)
             state_compression($sformatf("%s pass %0d", test, pass), pass);

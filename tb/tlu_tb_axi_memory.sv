@@ -26,8 +26,8 @@ module tlu_tb_axi_memory (
     } read_t;
 
     read_t outstanding [$];
-    bit id_busy [128];
-    bit address_stalled;
+    bit id_busy [128] = '{default: 0};
+    bit address_stalled = 0;
     logic [39:0] stalled_address;
     logic [6:0] stalled_id;
     int ready_count;

@@ -43,16 +43,16 @@ module tlu_tb_flush_unit (
     pending_t head;
     request_t current;
 
-    bit reading;
-    bit expected_half;
-    bit released_low_seen [2];
-    bit previous_full [2];
-    longint rise_cycle [2];
-    bit second_release;
-    bit driven_from_list;
-    int released_check;
-    bit released_half;
-    bit ignore_data;
+    bit reading = 0;
+    bit expected_half = 0;
+    bit released_low_seen [2] = '{default: 1};
+    bit previous_full [2] = '{default: 0};
+    longint rise_cycle [2] = '{default: 0};
+    bit second_release = 0;
+    bit driven_from_list = 0;
+    int released_check = 0;
+    bit released_half = 0;
+    bit ignore_data = 0;
     int mask;
     int slot;
     int first_word;
@@ -64,8 +64,6 @@ module tlu_tb_flush_unit (
         flush_rd_word = '0;
         flush_release_valid = 1'b0;
         flush_release_half = 1'b0;
-        released_low_seen[0] = 1'b1;
-        released_low_seen[1] = 1'b1;
     end
 
     task automatic build_requests();

@@ -31,10 +31,10 @@ module tlu_tb_monitor (
     localparam int READY_OPEN = 9;
     localparam int CFG_CLOSED = 4;
 
-    int core_low;
-    int core_high;
-    bit core_was_reset;
-    int cfg_low;
+    int core_low = 0;
+    int core_high = 0;
+    bit core_was_reset = 0;
+    int cfg_low = 0;
 
     always @(posedge clk) begin
         if (!rst_n) begin

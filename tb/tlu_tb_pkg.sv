@@ -25,16 +25,16 @@ package tlu_tb_pkg;
 
     // Case file and its directory
     word_t case_words [CASE_WORDS];
-    int pass_count;
-    int position_count;
-    int descriptor_count;
-    int memory_count;
-    int pass_table;
-    int descriptor_table;
-    int position_table;
-    int memory_table;
-    int expected_table;
-    int total_lines;
+    int pass_count = 0;
+    int position_count = 0;
+    int descriptor_count = 0;
+    int memory_count = 0;
+    int pass_table = 0;
+    int descriptor_table = 0;
+    int position_table = 0;
+    int memory_table = 0;
+    int expected_table = 0;
+    int total_lines = 0;
 
     // Memory image
     word_t memory_data [longint unsigned];
@@ -43,7 +43,7 @@ package tlu_tb_pkg;
     int memory_owner [longint unsigned];
     int memory_index [longint unsigned];
     int owner_next [int];
-    int reads_accepted;
+    int reads_accepted = 0;
 
     // AXI slave settings
     int latency_min = 1;
@@ -52,31 +52,31 @@ package tlu_tb_pkg;
     bit responses_in_random_order = 1'b1;
 
     // Flush unit model controls
-    bit flush_drain;
-    bit flush_hold;
-    bit flush_reverse;
-    bit flush_double_release;
-    bit flush_absent_reads;
-    bit flush_eager;
-    int eager_reads_checked;
-    int flush_position;
-    bit flush_expected_half;
+    bit flush_drain = 0;
+    bit flush_hold = 0;
+    bit flush_reverse = 0;
+    bit flush_double_release = 0;
+    bit flush_absent_reads = 0;
+    bit flush_eager = 0;
+    int eager_reads_checked = 0;
+    int flush_position = 0;
+    bit flush_expected_half = 0;
     int flush_stop_position = 1 << 30;
-    int flush_positions_done;
+    int flush_positions_done = 0;
     longint full_cycle [int];
-    bit manual_read;
-    bit manual_read_half;
-    bit manual_read_target;
-    logic [5:0] manual_read_word;
-    bit manual_release;
-    bit manual_release_half;
-    int releases_accepted;
-    int reads_checked;
+    bit manual_read = 0;
+    bit manual_read_half = 0;
+    bit manual_read_target = 0;
+    logic [5:0] manual_read_word = '0;
+    bit manual_release = 0;
+    bit manual_release_half = 0;
+    int releases_accepted = 0;
+    int reads_checked = 0;
 
     // Run state
-    longint cycle;
-    longint progress_cycle;
-    int failures;
+    longint cycle = 0;
+    longint progress_cycle = 0;
+    int failures = 0;
 
     function automatic void fail(input string message);
         failures++;
