@@ -132,9 +132,10 @@ module tlu_fetch_release (
         header_has_payload <= line_has_payload;
     end
 
-    // Credit checks
+    // Credit checks. A credit returning in this cycle counts at once, which shortens the credit
+    // loop through the top and the slice by one cycle.
     for (genvar k = 0; k < 4; k++) begin : g_free
-        assign credit_free[k] = credit[k] != 3'd0;
+        assign credit_free[k] = (credit[k] != 3'd0) | slice_pop[k];
     end
 
     // Release decision
@@ -144,7 +145,7 @@ module tlu_fetch_release (
     assign payload_ready[1] = payload_phase & window_arrived[1] & ~window_header[1] & credit_free[window_slice[1]];
 
     assign header_beat = ~payload_phase & header_ready & header_fresh & walker_active & (&credit_free) &
-                         (tile_credit != 2'd0 | ~walker_position_first);
+                         (tile_credit != 2'd0 | half_freed | ~walker_position_first);
 
     always_comb begin
         payload_beat = 1'b0;
