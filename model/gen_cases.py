@@ -289,8 +289,26 @@ def case_axierr(rng):
     return passes
 
 
+def malformed_mix(rng):
+    """Every other sub-block has a width field above 8, so that MALFORMED fires all through."""
+    subblocks = []
+    for index in range(16):
+        size = rng.randint(3, 20)
+        if index % 2:
+            width_fields = [rng.randint(0, 8) for _ in range(4)]
+            width_fields[rng.randrange(4)] = rng.randint(9, 15)
+            subblocks.append(tm.malformed_subblock(rng, [rng.randrange(256) for _ in range(4)], width_fields, size))
+        else:
+            subblocks.append(tm.random_subblock(rng, tm.widths_for_size(rng, size)))
+    return tm.Coded(subblocks)
+
+
 def case_reset_core(rng):
-    """Long passes that a core reset cuts, each followed by a pass that must decode fully."""
+    """Long passes that a core reset cuts, each followed by a pass that must decode fully.
+
+    Target 1 of the cut passes is malformed all through, so that error events are in flight
+    when the reset comes.
+    """
     passes = []
     for round_index in range(2):
         tiles = []
@@ -306,7 +324,7 @@ def case_reset_core(rng):
         tile_map = {}
         for position in range(12):
             tile_map[(position, 0)] = tiles[position]
-            tile_map[(position, 1)] = coded_tile(rng, [rng.randint(3, 6) for _ in range(4)])
+            tile_map[(position, 1)] = tm.Tile([malformed_mix(rng) for _ in range(4)])
         passes.append((tm.Pass(descriptors, tile_map), False))
         tiles = [tm.Tile([random_superblock(rng) for _ in range(4)]) for _ in range(6)]
         passes.append((single_target_pass(base + 0x1_0000_0000, base + 0x1_4000_0000, 0x03030303, 3, 2, tiles),

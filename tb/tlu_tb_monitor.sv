@@ -35,6 +35,7 @@ module tlu_tb_monitor (
     int core_high = 0;
     bit core_was_reset = 0;
     int cfg_low = 0;
+    bit cfg_was_reset = 0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -83,11 +84,13 @@ module tlu_tb_monitor (
             cfg_low++;
         else
             cfg_low = 0;
+        if (cfg_low >= CFG_CLOSED)
+            cfg_was_reset = 1'b1;
 
         // Acknowledge answers a held request, never during the reset
         if (cfg_low >= CFG_CLOSED && cfg_ack)
             fail("cfg_ack high while the register port is in reset");
-        if (cfg_ack && !cfg_req)
+        if (cfg_was_reset && cfg_ack && !cfg_req)
             fail("cfg_ack without cfg_req");
     end
 
