@@ -40,8 +40,8 @@ module tlu_fetch_descriptors (
             target_valid <= 2'b00;
         end else begin
             pass_start <= accept & last_descriptor;
-            if (accept && last_descriptor) begin
-                desc_ready <= 1'b0;
+            if (accept) begin
+                desc_ready <= ~last_descriptor;
                 busy       <= 1'b1;
             end else if (pass_done) begin
                 desc_ready <= 1'b1;

@@ -72,7 +72,7 @@ module tlu_fetch_setup (
 
     // Header read, one step at a time
     assign read_enable = walker_active & (setup_step != prefetch_step) & line_arrived & ~release_read &
-                         ~read_pending & ~line_valid & ~sum_valid & (~load_valid | load_taken);
+                         ~read_pending & ~line_valid & ~sum_valid & ~load_valid;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -61,6 +61,10 @@ module tlu_fetch_tracker (
     logic               response_header;
     logic [5:0]         response_info;
     entry_t             response_entry;
+    logic               allocate;
+    logic [6:0]         allocate_index;
+    logic               allocate_header;
+    logic [5:0]         allocate_info;
     logic [127:0]       slot_header;
     logic [127:0][5:0]  slot_info;
     logic [127:0]       slot_arrived;
@@ -112,12 +116,29 @@ module tlu_fetch_tracker (
     assign payload_write      = response_valid & ~response_header;
     assign payload_write_slot = response_id;
 
-    // Slot metadata
+    // Slot metadata, written one cycle after the read is issued to keep the issue decision off
+    // the 128-way write decode. The response comes back several cycles later.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            allocate <= 1'b0;
+        end else begin
+            allocate <= slot_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (slot_write) begin
+            allocate_index  <= slot_write_index;
+            allocate_header <= slot_write_header;
+            allocate_info   <= slot_write_info;
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int s = 0; s < 128; s++) begin
-            if (slot_write && slot_write_index == 7'(s)) begin
-                slot_header[s] <= slot_write_header;
-                slot_info[s]   <= slot_write_info;
+            if (allocate && allocate_index == 7'(s)) begin
+                slot_header[s] <= allocate_header;
+                slot_info[s]   <= allocate_info;
             end
             if (response_valid && response_id == 7'(s)) begin
                 slot_error[s] <= response_error;
