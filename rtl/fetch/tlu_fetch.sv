@@ -50,6 +50,7 @@ module tlu_fetch (
     output logic         busy
 );
 
+    logic             reset_n;
     logic             test_enable;
     logic             pass_start;
     logic             pass_done;
@@ -61,7 +62,7 @@ module tlu_fetch (
     logic [1:0][31:0] clear_color;
     logic [6:0]       prefetch_step;
     logic [6:0]       setup_step;
-    logic [6:0]       release_step;
+    logic [5:0]       release_line;
     logic             payload_valid;
     logic [33:0]      payload_line_address;
     logic [1:0]       payload_slice;
@@ -106,6 +107,11 @@ module tlu_fetch (
     logic [6:0]       payload_read_slot;
     logic [511:0]     payload_read_data;
 
+    // Core reset, registered once more here for its fanout
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     assign test_enable = scan_en | scan_mode;
 
     // Chains are stitched after placement
@@ -113,7 +119,7 @@ module tlu_fetch (
 
     tlu_fetch_descriptors u_descriptors (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .test_enable       (test_enable),
         .desc_valid        (desc_valid),
         .desc_ready        (desc_ready),
@@ -131,14 +137,14 @@ module tlu_fetch (
 
     tlu_fetch_request u_request (
         .clk                  (clk),
-        .rst_n                (rst_n),
+        .rst_n                (reset_n),
         .pass_start           (pass_start),
         .target_valid         (target_valid),
         .across_last          (across_last),
         .down_last            (down_last),
         .header_line_base     (header_line_base),
-        .setup_step           (setup_step),
-        .release_step         (release_step),
+        .step_done            (step_done),
+        .header_release       (header_release),
         .prefetch_step        (prefetch_step),
         .payload_valid        (payload_valid),
         .payload_line_address (payload_line_address),
@@ -159,7 +165,7 @@ module tlu_fetch (
 
     tlu_fetch_setup u_setup (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .test_enable       (test_enable),
         .pass_start        (pass_start),
         .target_valid      (target_valid),
@@ -183,7 +189,7 @@ module tlu_fetch (
 
     tlu_fetch_chooser u_chooser (
         .clk                  (clk),
-        .rst_n                (rst_n),
+        .rst_n                (reset_n),
         .load_valid           (load_valid),
         .load_lines           (load_lines),
         .load_line_base       (load_line_base),
@@ -198,7 +204,7 @@ module tlu_fetch (
 
     tlu_fetch_tracker u_tracker (
         .clk                      (clk),
-        .rst_n                    (rst_n),
+        .rst_n                    (reset_n),
         .test_enable              (test_enable),
         .r_valid                  (r_valid),
         .r_id                     (r_id),
@@ -218,7 +224,7 @@ module tlu_fetch (
         .setup_line_error         (setup_line_error),
         .step_done                (step_done),
         .step_has_payload         (step_has_payload),
-        .release_line             (release_step[5:0]),
+        .release_line             (release_line),
         .release_line_arrived     (release_line_arrived),
         .release_line_error       (release_line_error),
         .release_line_has_payload (release_line_has_payload),
@@ -235,7 +241,7 @@ module tlu_fetch (
 
     tlu_fetch_release u_release (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .test_enable       (test_enable),
         .pass_start        (pass_start),
         .target_valid      (target_valid),
@@ -244,7 +250,7 @@ module tlu_fetch (
         .clear_color       (clear_color),
         .pass_done         (pass_done),
         .setup_step        (setup_step),
-        .release_step      (release_step),
+        .release_line      (release_line),
         .line_arrived      (release_line_arrived),
         .line_error        (release_line_error),
         .line_has_payload  (release_line_has_payload),
@@ -280,7 +286,7 @@ module tlu_fetch (
 
     // Header buffer, read by the release first and by the setup otherwise
     assign header_read_enable = release_header_read | setup_read;
-    assign header_read_line   = release_header_read ? release_step[5:0] : setup_step[5:0];
+    assign header_read_line   = release_header_read ? release_line : setup_step[5:0];
 
     tlu_fetch_line_buffer #(
         .DEPTH (64)

@@ -19,7 +19,7 @@ module tlu_fetch_release (
 
     // Steps
     input  logic [6:0]       setup_step,
-    output logic [6:0]       release_step,
+    output logic [5:0]       release_line,
     input  logic             line_arrived,
     input  logic             line_error,
     input  logic             line_has_payload,
@@ -61,6 +61,7 @@ module tlu_fetch_release (
     output logic [31:0]      out_color
 );
 
+    logic [6:0]       release_step;
     logic             walker_active;
     logic             walker_target;
     logic [13:0]      walker_tile;
@@ -170,6 +171,7 @@ module tlu_fetch_release (
     assign beat_error      = window_error[second];
 
     // Buffer reads
+    assign release_line      = release_step[5:0];
     assign header_read       = header_beat;
     assign header_release    = header_beat;
     assign payload_read      = payload_beat;

@@ -16,9 +16,9 @@ module tlu_fetch_request #(
     input  logic [6:0]       down_last,
     input  logic [1:0][33:0] header_line_base,
 
-    // Step counters
-    input  logic [6:0]       setup_step,
-    input  logic [6:0]       release_step,
+    // Steps
+    input  logic             step_done,
+    input  logic             header_release,
     output logic [6:0]       prefetch_step,
 
     // Payload reads
@@ -48,6 +48,7 @@ module tlu_fetch_request #(
     logic [1:0][33:0] header_line;
     logic [6:0]       lead;
     logic [6:0]       ahead;
+    logic [1:0]       released;
     logic             header_want;
     logic             header_urgent;
     logic             header_grant;
@@ -81,18 +82,22 @@ module tlu_fetch_request #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     // Header line addresses per target
-    always_ff @(posedge clk) begin
-        if (pass_start) begin
-            header_line <= header_line_base;
-        end else if (header_grant) begin
-            header_line[walker_target] <= header_line[walker_target] + 34'd1;
+    for (genvar t = 0; t < 2; t++) begin : g_header_line
+        logic [33:0] line;
+
+        always_ff @(posedge clk) begin
+            if (pass_start) begin
+                line <= header_line_base[t];
+            end else if (header_grant && walker_target == 1'(t)) begin
+                line <= line + 34'd1;
+            end
         end
+
+        assign header_line[t] = line;
     end
 
     // Arbitration
-    assign ahead         = prefetch_step - release_step;
-    assign lead          = prefetch_step - setup_step;
-    assign header_want   = walker_active & (ahead < 7'd64);
+    assign header_want   = walker_active & ~ahead[6];
     assign header_urgent = lead < 7'(HEADER_LEAD);
     assign can_push      = ~skid_valid & ~occupancy[7];
     assign header_grant  = can_push & header_want & (header_urgent | ~payload_valid);
@@ -106,16 +111,29 @@ module tlu_fetch_request #(
     assign slot_write_header = header_grant;
     assign slot_write_info   = header_grant ? prefetch_step[5:0] : {2'b00, payload_group_last, payload_last, payload_slice};
 
-    // Ring tail and occupancy
+    // Ring tail and occupancy. Released slots count a cycle late, which only delays their reuse.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            tail          <= '0;
-            occupancy     <= '0;
-            prefetch_step <= '0;
+            tail      <= '0;
+            occupancy <= '0;
+            released  <= '0;
         end else begin
-            tail          <= tail + 7'(push);
-            occupancy     <= occupancy + 8'(push) - 8'(release_count);
+            tail      <= tail + 7'(push);
+            occupancy <= occupancy + 8'(push) - 8'(released);
+            released  <= release_count;
+        end
+    end
+
+    // Prefetch distance to the released header beats (at most 64) and to the setup stage
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            prefetch_step <= '0;
+            ahead         <= '0;
+            lead          <= '0;
+        end else begin
             prefetch_step <= prefetch_step + 7'(header_grant);
+            ahead         <= ahead + 7'(header_grant) - 7'(header_release);
+            lead          <= lead + 7'(header_grant) - 7'(step_done);
         end
     end
 

@@ -35,21 +35,23 @@ module tlu_fetch_setup (
     input  logic             load_taken
 );
 
-    logic              walker_active;
-    logic              walker_target;
-    logic              read_pending;
-    logic              line_valid;
-    logic              line_error_q;
-    logic [511:0]      line;
-    logic              sum_valid;
-    logic [3:0]        coded;
-    logic [3:0][9:0]   size_sum;
-    logic [3:0][29:0]  offset;
-    logic [3:0][9:0]   size_sum_next;
-    logic [3:0][5:0]   lines_next;
-    logic              line_gated_clk;
-    logic              sum_gated_clk;
-    logic              load_gated_clk;
+    logic                       walker_active;
+    logic                       walker_target;
+    logic                       read_pending;
+    logic                       line_valid;
+    logic                       line_error_q;
+    logic [511:0]               line;
+    logic                       sum_valid;
+    logic [3:0]                 coded;
+    logic [3:0][3:0][7:0]       quad_sum;
+    logic [3:0][3:0][7:0]       quad_sum_next;
+    logic [3:0][9:0]            size_sum;
+    logic [3:0][17:0]           base_low;
+    logic [3:0][12:0]           offset_high;
+    logic [3:0][5:0]            lines_next;
+    logic                       line_gated_clk;
+    logic                       sum_gated_clk;
+    logic                       load_gated_clk;
 
     // Setup walk, only the target is needed here
     /* verilator lint_off PINCONNECTEMPTY */
@@ -113,22 +115,16 @@ module tlu_fetch_setup (
         line <= read_data;
     end
 
-    // Sub-block size sums
+    // Sub-block size sums, four sizes at a time here and the rest in the next stage
     for (genvar k = 0; k < 4; k++) begin : g_sum
         logic [7:0][6:0] sum_pair;
-        logic [3:0][7:0] sum_quad;
-        logic [1:0][8:0] sum_half;
 
         for (genvar j = 0; j < 8; j++) begin : g_pair
             assign sum_pair[j] = 7'(line[128*k + 32 + 12*j +: 6]) + 7'(line[128*k + 38 + 12*j +: 6]);
         end
         for (genvar j = 0; j < 4; j++) begin : g_quad
-            assign sum_quad[j] = 8'(sum_pair[2*j]) + 8'(sum_pair[2*j+1]);
+            assign quad_sum_next[k][j] = 8'(sum_pair[2*j]) + 8'(sum_pair[2*j+1]);
         end
-        for (genvar j = 0; j < 2; j++) begin : g_half
-            assign sum_half[j] = 9'(sum_quad[2*j]) + 9'(sum_quad[2*j+1]);
-        end
-        assign size_sum_next[k] = 10'(sum_half[0]) + 10'(sum_half[1]);
     end
 
     tlu_clock_gate u_sum_gate (
@@ -139,18 +135,21 @@ module tlu_fetch_setup (
         .gated_clk   (sum_gated_clk)
     );
 
+    // The first payload line is added in two halves over this stage and the next.
     always_ff @(posedge sum_gated_clk) begin
         for (int k = 0; k < 4; k++) begin
-            coded[k]    <= line[128*k +: 2] == 2'd2 && !line_error_q;
-            size_sum[k] <= size_sum_next[k];
-            offset[k]   <= line[128*k + 2 +: 30];
+            coded[k]       <= line[128*k +: 2] == 2'd2 && !line_error_q;
+            quad_sum[k]    <= quad_sum_next[k];
+            base_low[k]    <= 18'(payload_line_base[walker_target][16:0]) + 18'(line[128*k + 2 +: 17]);
+            offset_high[k] <= line[128*k + 19 +: 13];
         end
     end
 
     // Line counts, ceil(sum / 32)
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            lines_next[k] = coded[k] ? 6'((11'(size_sum[k]) + 11'd31) >> 5) : 6'd0;
+            size_sum[k]   = 10'(quad_sum[k][0]) + 10'(quad_sum[k][1]) + 10'(quad_sum[k][2]) + 10'(quad_sum[k][3]);
+            lines_next[k] = coded[k] ? 6'(size_sum[k][9:5]) + 6'(size_sum[k][4:0] != 5'd0) : 6'd0;
         end
     end
 
@@ -168,7 +167,8 @@ module tlu_fetch_setup (
     always_ff @(posedge load_gated_clk) begin
         for (int k = 0; k < 4; k++) begin
             load_lines[k]     <= lines_next[k];
-            load_line_base[k] <= payload_line_base[walker_target] + 34'(offset[k]);
+            load_line_base[k] <= {payload_line_base[walker_target][33:17] + 17'(offset_high[k]) + 17'(base_low[k][17]),
+                                  base_low[k][16:0]};
         end
     end
 

@@ -1,7 +1,7 @@
 // Ring slot and header line bookkeeping. Every ring slot keeps its kind, its metadata (header
 // buffer line, or slice, last line of the superblock and last line of the step), an arrived bit
-// and an error bit. Responses are registered and then written to the header buffer or to the
-// reorder buffer at their slot. The release looks only at a two-slot window at the release
+// and an error bit. Responses are registered with their slot's metadata and then written to the
+// header buffer or to the reorder buffer at their slot. The release looks only at a two-slot window at the release
 // pointer, and the next window entries are looked up one cycle ahead, with responses of the
 // current cycle bypassed into them.
 module tlu_fetch_tracker (
@@ -73,6 +73,8 @@ module tlu_fetch_tracker (
     logic [63:0]        line_error;
     logic [63:0]        line_has_payload;
     logic [3:0][6:0]    pointer;
+    logic [127:0]       select;
+    entry_t [127:0]     slot_entry;
     logic [3:0]         hit;
     entry_t [1:0]       window;
     entry_t [3:2]       lookup;
@@ -87,10 +89,14 @@ module tlu_fetch_tracker (
         end
     end
 
+    // The slot kind and metadata are looked up as the response enters, so that the registered
+    // response drives the buffer writes directly.
     always_ff @(posedge clk) begin
         if (r_valid) begin
-            response_id    <= r_id;
-            response_error <= r_error;
+            response_id     <= r_id;
+            response_error  <= r_error;
+            response_header <= slot_header[r_id];
+            response_info   <= slot_info[r_id];
         end
     end
 
@@ -107,9 +113,7 @@ module tlu_fetch_tracker (
     end
 
     // Response routing by slot kind
-    assign response_header = slot_header[response_id];
-    assign response_info   = slot_info[response_id];
-    assign response_entry  = {1'b1, response_header, response_error, response_info[3:0]};
+    assign response_entry = {1'b1, response_header, response_error, response_info[3:0]};
 
     assign header_write       = response_valid & response_header;
     assign header_write_line  = response_info;
@@ -154,8 +158,8 @@ module tlu_fetch_tracker (
             for (int s = 0; s < 128; s++) begin
                 if (response_valid && response_id == 7'(s)) begin
                     slot_arrived[s] <= 1'b1;
-                end else if ((release_count != 2'd0 && pointer[0] == 7'(s)) ||
-                             (release_count == 2'd2 && pointer[1] == 7'(s))) begin
+                end else if ((release_count != 2'd0 && select[(s + 2) % 128]) ||
+                             (release_count == 2'd2 && select[(s + 1) % 128])) begin
                     slot_arrived[s] <= 1'b0;
                 end
             end
@@ -194,10 +198,18 @@ module tlu_fetch_tracker (
     assign release_line_error       = line_error[release_line];
     assign release_line_has_payload = line_has_payload[release_line];
 
-    // Window lookups one cycle ahead
-    for (genvar k = 2; k < 4; k++) begin : g_lookup
-        assign lookup[k] = {slot_arrived[pointer[k]], slot_header[pointer[k]], slot_error[pointer[k]],
-                            slot_info[pointer[k]][3:0]};
+    // Window lookups one cycle ahead. A one-hot copy of the pointer two slots ahead selects
+    // through an AND-OR tree, which avoids the select fanout of a 128-way multiplexer.
+    for (genvar s = 0; s < 128; s++) begin : g_entry
+        assign slot_entry[s] = {slot_arrived[s], slot_header[s], slot_error[s], slot_info[s][3:0]};
+    end
+
+    always_comb begin
+        lookup = '0;
+        for (int s = 0; s < 128; s++) begin
+            lookup[2] = lookup[2] | (slot_entry[s] & {7{select[s]}});
+            lookup[3] = lookup[3] | (slot_entry[s] & {7{select[(s + 127) % 128]}});
+        end
     end
 
     for (genvar k = 0; k < 4; k++) begin : g_hit
@@ -213,15 +225,18 @@ module tlu_fetch_tracker (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pointer <= {7'd3, 7'd2, 7'd1, 7'd0};
+            select  <= 128'd4;
             window  <= '0;
         end else begin
             case (release_count)
                 2'd1: begin
                     pointer <= {pointer[3] + 7'd1, pointer[3], pointer[2], pointer[1]};
+                    select  <= {select[126:0], select[127]};
                     window  <= {fresh[2], fresh[1]};
                 end
                 2'd2: begin
                     pointer <= {pointer[3] + 7'd2, pointer[3] + 7'd1, pointer[3], pointer[2]};
+                    select  <= {select[125:0], select[127:126]};
                     window  <= {fresh[3], fresh[2]};
                 end
                 default: begin
