@@ -33,6 +33,10 @@ module tlu_fetch_chooser (
     logic [3:0][5:0]       remaining;
     logic [3:0][33:0]      line_address;
     logic [PAIRS-1:0][8:0] order;
+    logic [PAIRS-1:0][8:0] order_up;
+    logic [PAIRS-1:0][8:0] order_down;
+    logic [3:0][5:0]       remaining_next;
+    logic [3:0][33:0]      line_address_next;
     logic [3:0][3:0]       ahead_of;
     logic [3:0]            win;
     logic [3:0]            take;
@@ -72,6 +76,17 @@ module tlu_fetch_chooser (
     assign payload_valid      = |active;
     assign payload_group_last = single & payload_last;
 
+    // Next values, ready ahead of the grant
+    for (genvar i = 0; i < 4; i++) begin : g_next
+        assign remaining_next[i]    = remaining[i] - 6'd1;
+        assign line_address_next[i] = line_address[i] + 34'd1;
+    end
+
+    for (genvar p = 0; p < PAIRS; p++) begin : g_order
+        assign order_up[p]   = order[p] + 9'({2'b00, lines[PAIR_B[p]], 1'b0});
+        assign order_down[p] = order[p] - 9'({2'b00, lines[PAIR_A[p]], 1'b0});
+    end
+
     // Load the next step when idle or with the last read of this one
     assign load       = load_valid & (~payload_valid | (payload_grant & payload_group_last));
     assign load_taken = load;
@@ -103,15 +118,15 @@ module tlu_fetch_chooser (
         end else begin
             for (int i = 0; i < 4; i++) begin
                 if (take[i]) begin
-                    remaining[i]    <= remaining[i] - 6'd1;
-                    line_address[i] <= line_address[i] + 34'd1;
+                    remaining[i]    <= remaining_next[i];
+                    line_address[i] <= line_address_next[i];
                 end
             end
             for (int p = 0; p < PAIRS; p++) begin
                 if (take[PAIR_A[p]]) begin
-                    order[p] <= order[p] + 9'({2'b00, lines[PAIR_B[p]], 1'b0});
+                    order[p] <= order_up[p];
                 end else if (take[PAIR_B[p]]) begin
-                    order[p] <= order[p] - 9'({2'b00, lines[PAIR_A[p]], 1'b0});
+                    order[p] <= order_down[p];
                 end
             end
         end

@@ -53,6 +53,8 @@ module tlu_fetch_request #(
     logic             header_urgent;
     logic             header_grant;
     logic [7:0]       occupancy;
+    logic [7:0]       occupancy_stay;
+    logic [7:0]       occupancy_push;
     logic [6:0]       tail;
     logic             skid_valid;
     logic [33:0]      skid_line;
@@ -112,6 +114,9 @@ module tlu_fetch_request #(
     assign slot_write_info   = header_grant ? prefetch_step[5:0] : {2'b00, payload_group_last, payload_last, payload_slice};
 
     // Ring tail and occupancy. Released slots count a cycle late, which only delays their reuse.
+    assign occupancy_stay = occupancy - 8'(released);
+    assign occupancy_push = occupancy + 8'd1 - 8'(released);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             tail      <= '0;
@@ -119,7 +124,7 @@ module tlu_fetch_request #(
             released  <= '0;
         end else begin
             tail      <= tail + 7'(push);
-            occupancy <= occupancy + 8'(push) - 8'(released);
+            occupancy <= push ? occupancy_push : occupancy_stay;
             released  <= release_count;
         end
     end

@@ -41,6 +41,7 @@ module tlu_fetch_setup (
     logic                       line_valid;
     logic                       line_error_q;
     logic [511:0]               line;
+    logic [33:0]                step_base;
     logic                       sum_valid;
     logic [3:0]                 coded;
     logic [3:0][3:0][7:0]       quad_sum;
@@ -99,6 +100,7 @@ module tlu_fetch_setup (
     always_ff @(posedge clk) begin
         if (read_enable) begin
             line_error_q <= line_error;
+            step_base    <= payload_line_base[walker_target];
         end
     end
 
@@ -140,7 +142,7 @@ module tlu_fetch_setup (
         for (int k = 0; k < 4; k++) begin
             coded[k]       <= line[128*k +: 2] == 2'd2 && !line_error_q;
             quad_sum[k]    <= quad_sum_next[k];
-            base_low[k]    <= 18'(payload_line_base[walker_target][16:0]) + 18'(line[128*k + 2 +: 17]);
+            base_low[k]    <= 18'(step_base[16:0]) + 18'(line[128*k + 2 +: 17]);
             offset_high[k] <= line[128*k + 19 +: 13];
         end
     end
@@ -154,7 +156,7 @@ module tlu_fetch_setup (
     end
 
     assign step_done        = sum_valid;
-    assign step_has_payload = |lines_next;
+    assign step_has_payload = |(coded & {|quad_sum[3], |quad_sum[2], |quad_sum[1], |quad_sum[0]});
 
     tlu_clock_gate u_load_gate (
         .clk         (clk),
@@ -167,7 +169,7 @@ module tlu_fetch_setup (
     always_ff @(posedge load_gated_clk) begin
         for (int k = 0; k < 4; k++) begin
             load_lines[k]     <= lines_next[k];
-            load_line_base[k] <= {payload_line_base[walker_target][33:17] + 17'(offset_high[k]) + 17'(base_low[k][17]),
+            load_line_base[k] <= {step_base[33:17] + 17'(offset_high[k]) + 17'(base_low[k][17]),
                                   base_low[k][16:0]};
         end
     end
