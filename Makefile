@@ -10,11 +10,15 @@ NUM_CORES := 4
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 FLOW_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
+# Synthesis maps to RVT and LVT only. ABC's delay script otherwise takes SLVT for half of the
+# slice's cells, against the 28% limit; repair may still swap to SLVT where a path needs it.
+synth_settings = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS) *_ASAP7_75t_SL'
+
 # ORFS for one level, with its work, results, reports and logs under build/flow/LEVEL
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
-	$(FLOW_SETTINGS)
+	$(or $($(2)_settings),$(FLOW_SETTINGS))
 
 # Inputs of each stage
 # A stage reruns when the hash of its inputs changes, which includes the previous stage's result.
@@ -51,12 +55,12 @@ report_result = $(reports)/place_summary.txt
 define stage
 $(BUILD)/$(1)/$(2).inputs: $(if $(3),$(BUILD)/$(1)/$(3).done) FORCE
 	@mkdir -p $$(@D)
-	@{ echo "$$(FLOW_SETTINGS)"; sha256sum $$(call $(2)_inputs,$(1)) $(if $(3),$(BUILD)/$(1)/$(3).done); } > $$@.new
+	@{ echo "$$(or $$($(2)_settings),$$(FLOW_SETTINGS))"; sha256sum $$(call $(2)_inputs,$(1)) $(if $(3),$(BUILD)/$(1)/$(3).done); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).inputs
 	@echo "$(1): $(2) (log in $(BUILD)/$(1)/$(2).log)"
-	@$$(call orfs,$(1)) $$($(2)_steps) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@$$(call orfs,$(1),$(2)) $$($(2)_steps) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 	@sha256sum $$(call $(2)_result,$(1)) > $$@
 endef
 
@@ -75,6 +79,12 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.done
 
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/report.done
 	@cat $(call reports,$*)/place_summary.txt
+
+# Placement picture, cells coloured by module
+PYTHON_EXE ?= python3
+.PHONY: $(addprefix picture-,$(LEVELS))
+$(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/report.done
+	$(PYTHON_EXE) flow/common/picture.py $(call reports,$*)/place_shapes.txt $(BUILD)/$*/place.png
 
 .PHONY: FORCE
 FORCE:

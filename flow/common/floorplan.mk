@@ -4,7 +4,6 @@ export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export PDN_TCL = $(COMMON_DIR)/pdn.tcl
-export MAX_ROUTING_LAYER = M6
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

@@ -15,23 +15,22 @@ for line in open(shapes_file):
     kind, group, x0, y0, x1, y1 = line.split()
     key = (kind, group)
     if key not in layers:
-        layers[key] = layout.layer(db.LayerInfo(len(layers) + 1, 0, f"{kind}:{group}"))
-    top.shapes(layers[key]).insert(db.Box(int(x0), int(y0), int(x1), int(y1)))
+        layers[key] = len(layers) + 1
+        layout.layer(db.LayerInfo(layers[key], 0, f"{kind}:{group}"))
+    top.shapes(layout.layer(db.LayerInfo(layers[key], 0, f"{kind}:{group}"))).insert(db.Box(int(x0), int(y0), int(x1), int(y1)))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-index = view.add_cellview(layout, top)
+index = view.show_layout(layout, True)
 view.cellview(index).cell = top
 
 # One colour for each module; the die and core as frames, macros hatched, pins solid
 palette = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x7f7f7f, 0xbcbd22, 0x17becf]
 modules = sorted(group for kind, group in layers if kind == "cell")
-for (kind, group), layer in sorted(layers.items()):
+for (kind, group), number in sorted(layers.items()):
     node = lay.LayerPropertiesNode()
-    node.source = f"{layer + 1}/0@{index + 1}"
-    node.source_layer_index = layer
-    node.source_cellview = index
+    node.source = f"{number}/0@{index + 1}"
     if kind == "cell":
         color = palette[modules.index(group) % len(palette)]
         node.dither_pattern = 0

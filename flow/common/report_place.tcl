@@ -11,6 +11,28 @@ puts $summary "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_
 puts $summary "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 puts $summary "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
 
+# Functional paths apart from scan enable
+# scan_en reaches every scan flop; before placement repair builds its tree, its unbuffered fanout
+# hides the functional paths, so those are reported on their own.
+set functional_starts [all_registers -clock_pins]
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_name $port]]} {
+    lappend functional_starts $port
+  }
+}
+set functional_paths [find_timing_paths -path_delay max -from $functional_starts -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+set functional_tns 0.0
+foreach path $functional_paths {
+  set functional_tns [expr {$functional_tns + [get_property $path slack]}]
+}
+set worst_functional [find_timing_paths -path_delay max -from $functional_starts -group_path_count 1]
+set functional_wns [get_property [lindex $worst_functional 0] slack]
+puts $summary "functional_wns_ps [format %.1f $functional_wns]"
+puts $summary "functional_tns_ps [format %.1f $functional_tns]"
+puts $summary "functional_failing_endpoints [llength $functional_paths]"
+report_checks -path_delay max -from $functional_starts -group_path_count 40 -endpoint_path_count 1 -format end > $reports/place_functional_endpoints.rpt
+report_checks -path_delay max -from $functional_starts -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/place_functional_paths.rpt
+
 # Worst paths
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $reports/place_setup_endpoints.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/place_setup_paths.rpt
@@ -68,6 +90,9 @@ foreach inst [$block getInsts] {
   puts $shapes "$kind $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     set box [$bpin getBBox]
     puts $shapes "pin all [expr {[$box xMin] - 100}] [expr {[$box yMin] - 100}] [expr {[$box xMax] + 100}] [expr {[$box yMax] + 100}]"

@@ -1,7 +1,7 @@
 # Synthesis at the slow corner
-# RVT comes first, so flops and clock buffers are RVT; SLVT serves only where timing needs it.
+# RVT comes first, so flops and clock buffers are RVT; LVT and SLVT serve where timing needs them.
 export CORNER = WC
-export ASAP7_USE_VT = RVT SLVT
+export ASAP7_USE_VT = RVT LVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

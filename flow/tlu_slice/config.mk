@@ -11,6 +11,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 include $(COMMON_DIR)/synth.mk
 
 # Floorplan
+# Partitions route on M1 to M6; the top reaches their M6 supply pins from M7.
+export MAX_ROUTING_LAYER = M6
 include $(LEVEL_DIR)/floorplan.mk
 include $(COMMON_DIR)/floorplan.mk
 

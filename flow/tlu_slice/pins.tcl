@@ -6,6 +6,9 @@ set width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set middle [expr {$width / 2.0}]
 
+# North and south pins stay out of the eastmost 5% of the width, as on the top's own edges.
+set east_limit [expr {0.95 * $width - 1.0}]
+
 # Clock at the middle of the north edge
 spread_pins clk north [expr {$middle - 0.2}] [expr {$middle + 0.2}]
 
@@ -18,7 +21,7 @@ set east_bits [port_bits {in_target in_half in_position_last}]
 lappend east_bits {*}[port_bits in_data[256:511]]
 lappend east_bits {*}[port_bits {in_pop done_valid done_half done_position_last error_pulse}]
 spread_pins $west_bits north 1.0 [expr {$middle - 0.5}]
-spread_pins $east_bits north [expr {$middle + 0.5}] [expr {$width - 1.0}]
+spread_pins $east_bits north [expr {$middle + 0.5}] $east_limit
 
 # Flush data, south, below the channel that reads each half
 set flush_bits [port_bits flush_data]

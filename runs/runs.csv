@@ -1,0 +1,10 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,core_area_um2,utilization_pct,note
+001,tlu_fetch,3_3_place_gp,-42.9,-5902.6,-42.9,-2907.2,-2.3,0.099,n/a,3972.5,13386.5,60.45,trial at the planned 172 x 79 um outline
+002,tlu_slice,3_3_place_gp,-104.1,-50713.5,-40.3,-5443.3,-6.4,0.099,n/a,4484.8,8923.0,62.85,trial at the planned 163 x 56 um outline; SLVT 39.8%
+003,tlu_fetch,3_3_place_gp,-8.9,-180.3,19.4,0.0,-7.4,0.099,n/a,3991.6,17171.6,47.24,172 x 101.5 um; synthesis on RVT and LVT
+004,tlu_slice,3_3_place_gp,-177.6,-76425.4,47.6,0.0,-5.2,0.099,n/a,4542.9,13384.4,42.34,163 x 83.7 um; synthesis on RVT and LVT
+005,tlu_fetch,3_3_place_gp,-61.5,-18008.1,-5.7,-33.6,-7.6,0.099,n/a,3990.2,17171.6,47.23,new RTL
+006,tlu_slice,3_3_place_gp,-35.5,-6383.5,-18.5,-22.7,-5.7,0.099,n/a,4671.0,13384.4,43.29,new RTL
+007,tlu_slice,3_3_place_gp,-64.4,-3603.8,-37.6,-112.0,-5.6,0.099,n/a,4661.2,13384.4,43.22,new RTL
+008,tlu_slice,3_3_place_gp,-26.4,-57.4,-26.4,-57.4,-5.9,0.100,n/a,4656.9,13384.4,43.19,north pins out of the eastmost 5%
+009,tlu_fetch,3_3_place_gp,-17.2,-360.3,21.5,0.0,-8.0,0.099,n/a,3820.5,17171.6,46.24,new RTL
