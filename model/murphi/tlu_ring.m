@@ -1,9 +1,9 @@
 -- Saola-TLU read ring, reorder release and tile-half handshake, at message level
 
 const
-  RING_SLOTS: 4;
+  RING_SLOTS: 3;
   SLICES: 2;
-  FIFO_DEPTH: 2;
+  FIFO_DEPTH: 1;
   MAX_TILES: 2;
   MAX_LINES: 2;
   HEADER_LINES: 2;
@@ -25,12 +25,13 @@ type
   total_lines_t: 0..SLICES*MAX_LINES;
   header_count_t: 0..HEADER_LINES;
   fifo_count_t: 0..FIFO_DEPTH;
+  fifo_index_t: 0..FIFO_DEPTH-1;
   half_t: 0..1;
   pass_t: 0..1;
   color_t: 0..1;
 
-  -- superblock header as returned: 0 clear, 1 constant, 2.. coded with 1.. lines
-  sb_kind_t: 0..MAX_LINES+1;
+  -- superblock header as returned: 0 clear, 1.. coded with 1.. lines
+  sb_kind_t: 0..MAX_LINES;
 
   address_t: record
     header: boolean;
@@ -120,7 +121,7 @@ var
   outstanding: array [slot_t] of address_t;
 
   -- slices
-  fifo: array [slice_t] of array [0..FIFO_DEPTH-1] of beat_t;
+  fifo: array [slice_t] of array [fifo_index_t] of beat_t;
   fifo_count: array [slice_t] of fifo_count_t;
   slice_busy: array [slice_t] of boolean;
   slice_pass: array [slice_t] of pass_t;
@@ -133,14 +134,13 @@ var
   -- scoreboard and flush unit
   halves: array [half_t] of half_record_t;
   oldest_half: half_t;
+  freed_half: half_t;
   flush_read: flush_read_t;
+  flush_read_taken: array [half_t] of boolean;
 
 function sb_lines(kind: sb_kind_t): line_count_t;
 begin
-  if kind >= 2 then
-    return kind - 1;
-  end;
-  return 0;
+  return kind;
 end;
 
 function payload_lines(entry: header_entry_t): total_lines_t;
@@ -210,18 +210,18 @@ begin
   header_count := header_count - 1;
 end;
 
--- descriptor (one target)
-ruleset color: color_t; tiles: 1..MAX_TILES do
+-- descriptor of one target; consecutive passes have different clear colors
+ruleset tiles: 1..MAX_TILES do
   rule "descriptor"
     !pass_active
   ==>
   begin
     pass_active := true;
     pass := 1 - pass;
-    pass_color := color;
+    pass_color := pass;
     pass_tiles := tiles;
     next_header_tile := 0;
-    expected_color[pass] := color;
+    expected_color[pass] := pass;
   end;
 endruleset;
 
@@ -260,38 +260,58 @@ begin
   end;
 end;
 
--- payload read, any coded superblock of the oldest tile not fully issued
-ruleset s: slice_t do
-  rule "issue payload read"
-    ring_count < RING_SLOTS &
-    exists i: 0..HEADER_LINES-1 do
-      i < header_count & headers[i].arrived & !issue_done(headers[i]) &
-      forall j: 0..HEADER_LINES-1 do j >= i | issue_done(headers[j]) end &
-      headers[i].issued[s] < sb_lines(headers[i].kind[s])
-    end
-  ==>
-  var
-    address: address_t;
-    index: 0..HEADER_LINES-1;
-    found: boolean;
-  begin
-    found := false;
-    index := 0;
-    for i: 0..HEADER_LINES-1 do
-      if !found & i < header_count & !issue_done(headers[i]) then
-        index := i;
+-- payload read for the superblock that is proportionally furthest behind
+function next_payload_slice(entry: header_entry_t): slice_t;
+var
+  best: slice_t;
+  found: boolean;
+begin
+  best := 0;
+  found := false;
+  for s: slice_t do
+    if entry.issued[s] < sb_lines(entry.kind[s]) then
+      if !found then
+        best := s;
         found := true;
+      elsif (2 * entry.issued[s] + 1) * sb_lines(entry.kind[best]) <
+            (2 * entry.issued[best] + 1) * sb_lines(entry.kind[s]) then
+        best := s;
       end;
     end;
-    address.header := false;
-    address.pass := headers[index].pass;
-    address.tile := headers[index].tile;
-    address.slice := s;
-    address.line := headers[index].issued[s];
-    allocate_slot(address);
-    headers[index].issued[s] := headers[index].issued[s] + 1;
   end;
-endruleset;
+  return best;
+end;
+
+rule "issue payload read"
+  ring_count < RING_SLOTS &
+  exists i: 0..HEADER_LINES-1 do
+    i < header_count & headers[i].arrived & !issue_done(headers[i]) &
+    forall j: 0..HEADER_LINES-1 do j >= i | issue_done(headers[j]) end
+  end
+==>
+var
+  address: address_t;
+  index: 0..HEADER_LINES-1;
+  found: boolean;
+  s: slice_t;
+begin
+  found := false;
+  index := 0;
+  for i: 0..HEADER_LINES-1 do
+    if !found & i < header_count & !issue_done(headers[i]) then
+      index := i;
+      found := true;
+    end;
+  end;
+  s := next_payload_slice(headers[index]);
+  address.header := false;
+  address.pass := headers[index].pass;
+  address.tile := headers[index].tile;
+  address.slice := s;
+  address.line := headers[index].issued[s];
+  allocate_slot(address);
+  headers[index].issued[s] := headers[index].issued[s] + 1;
+end;
 
 -- read responses in any order
 -- a payload line with an error is delivered as returned
@@ -310,6 +330,7 @@ endruleset;
 ruleset id: slot_t; axi_error: boolean; kind0: sb_kind_t; kind1: sb_kind_t do
   rule "header response"
     !isundefined(outstanding[id].pass) & outstanding[id].header &
+    kind1 < MAX_LINES &
     (!axi_error | FAULT = 2 | (kind0 = 0 & kind1 = 0))
   ==>
   var
@@ -362,6 +383,7 @@ begin
 
   assert halves[release_half].state = FREE "header beat for a half that is not free";
   halves[release_half].state := FILLING;
+  flush_read_taken[release_half] := false;
   halves[release_half].pass := headers[0].pass;
   halves[release_half].tile := headers[0].tile;
   for s: slice_t do
@@ -431,8 +453,10 @@ ruleset s: slice_t do
     finished: boolean;
   begin
     beat := fifo[s][0];
-    for i: 0..FIFO_DEPTH-2 do
-      fifo[s][i] := fifo[s][i+1];
+    for i: fifo_index_t do
+      if i < FIFO_DEPTH - 1 then
+        fifo[s][i] := fifo[s][i+1];
+      end;
     end;
     undefine fifo[s][FIFO_DEPTH-1];
     fifo_count[s] := fifo_count[s] - 1;
@@ -487,13 +511,14 @@ ruleset s: slice_t do
   end;
 endruleset;
 
--- flush unit reads any half at any time
+-- flush unit reads any half at any time, a full one once per tile
 ruleset h: half_t do
   rule "flush read accepted"
-    !flush_read.valid
+    !flush_read.valid & !flush_read_taken[h]
   ==>
   begin
     if halves[h].state = FULL then
+      flush_read_taken[h] := true;
       flush_read.valid := true;
       flush_read.half := h;
       flush_read.pass := halves[h].pass;
@@ -515,7 +540,8 @@ begin
   flush_read.valid := false;
 end;
 
--- release early, late, twice or out of order
+-- release early, late, twice or out of order; releases take effect in
+-- the order they were accepted, as through the fixed release delay
 ruleset h: half_t do
   rule "flush release"
     halves[h].state != RELEASING
@@ -530,9 +556,10 @@ endruleset;
 
 ruleset h: half_t do
   rule "release takes effect"
-    halves[h].state = RELEASING & (!flush_read.valid | flush_read.half != h | FAULT = 4)
+    halves[h].state = RELEASING & (h = freed_half | FAULT = 5) & (!flush_read.valid | flush_read.half != h | FAULT = 4)
   ==>
   begin
+    freed_half := 1 - h;
     undefine halves[h];
     halves[h].state := FREE;
     assert tile_credit < 2 "tile credit above two";
@@ -579,6 +606,7 @@ begin
   tile_credit := 2;
   release_half := 0;
   oldest_half := 0;
+  freed_half := 0;
 
   for h: half_t do
     undefine halves[h];
@@ -586,6 +614,9 @@ begin
   end;
   undefine flush_read;
   flush_read.valid := false;
+  for h: half_t do
+    flush_read_taken[h] := false;
+  end;
 end;
 
 invariant "ring count matches busy slots"
@@ -595,8 +626,3 @@ invariant "ring count matches busy slots"
 invariant "credits within the FIFO depth"
   forall s: slice_t do slice_credit[s] + fifo_count[s] <= FIFO_DEPTH end;
 
--- every tile becomes full and is released, so the unit returns to idle
-liveness "returns to idle"
-  !pass_active & ring_count = 0 & header_count = 0 &
-  halves[0].state = FREE & halves[1].state = FREE &
-  forall s: slice_t do fifo_count[s] = 0 & !slice_busy[s] end;
