@@ -56,6 +56,7 @@ module tlu_fetch_tracker (
 
     logic               response_valid;
     logic [6:0]         response_id;
+    logic [127:0]       response_select;
     logic               response_error;
     logic               response_gated_clk;
     logic               response_header;
@@ -89,17 +90,6 @@ module tlu_fetch_tracker (
         end
     end
 
-    // The slot kind and metadata are looked up as the response enters, so that the registered
-    // response drives the buffer writes directly.
-    always_ff @(posedge clk) begin
-        if (r_valid) begin
-            response_id     <= r_id;
-            response_error  <= r_error;
-            response_header <= slot_header[r_id];
-            response_info   <= slot_info[r_id];
-        end
-    end
-
     tlu_clock_gate u_response_gate (
         .clk         (clk),
         .enable      (r_valid),
@@ -108,11 +98,25 @@ module tlu_fetch_tracker (
         .gated_clk   (response_gated_clk)
     );
 
+    // The response slot is also registered one-hot, which selects its metadata through an AND-OR
+    // tree and sets its arrived bit without a second decode.
     always_ff @(posedge response_gated_clk) begin
-        write_data <= r_data;
+        response_id     <= r_id;
+        response_error  <= r_error;
+        response_select <= 128'd1 << r_id;
+        write_data      <= r_data;
     end
 
     // Response routing by slot kind
+    always_comb begin
+        response_header = 1'b0;
+        response_info   = '0;
+        for (int s = 0; s < 128; s++) begin
+            response_header = response_header | (slot_header[s] & response_select[s]);
+            response_info   = response_info | (slot_info[s] & {6{response_select[s]}});
+        end
+    end
+
     assign response_entry = {1'b1, response_header, response_error, response_info[3:0]};
 
     assign header_write       = response_valid & response_header;
@@ -144,7 +148,7 @@ module tlu_fetch_tracker (
                 slot_header[s] <= allocate_header;
                 slot_info[s]   <= allocate_info;
             end
-            if (response_valid && response_id == 7'(s)) begin
+            if (response_valid && response_select[s]) begin
                 slot_error[s] <= response_error;
             end
         end
@@ -156,7 +160,7 @@ module tlu_fetch_tracker (
             slot_arrived <= '0;
         end else begin
             for (int s = 0; s < 128; s++) begin
-                if (response_valid && response_id == 7'(s)) begin
+                if (response_valid && response_select[s]) begin
                     slot_arrived[s] <= 1'b1;
                 end else if ((release_count != 2'd0 && select[(s + 2) % 128]) ||
                              (release_count == 2'd2 && select[(s + 1) % 128])) begin
