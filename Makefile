@@ -32,6 +32,7 @@ tapcell_inputs = flow/common/tapcell.tcl
 pdn_inputs = flow/common/pdn.tcl
 place_inputs = flow/common/place.mk flow/common/scan_stitch.tcl
 report_inputs = flow/common/report_place.tcl
+legal_inputs = flow/common/supplies.tcl
 
 # ORFS steps of each stage, and the result it leaves
 synth_steps = do-yosys-canonicalize do-yosys do-1_synth
@@ -41,6 +42,7 @@ tapcell_steps = do-2_3_floorplan_tapcell
 pdn_steps = do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 place_steps = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 report_steps = run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report
+legal_steps = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 synth_result = $(results)/1_synth.odb
@@ -50,6 +52,7 @@ tapcell_result = $(results)/2_3_floorplan_tapcell.odb
 pdn_result = $(results)/2_floorplan.odb
 place_result = $(results)/3_3_place_gp.odb
 report_result = $(reports)/place_summary.txt
+legal_result = $(results)/3_place.odb
 
 # stage LEVEL, NAME, PREVIOUS
 define stage
@@ -71,13 +74,14 @@ $(foreach level,$(LEVELS),$(eval $(call stage,$(level),tapcell,macros)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),pdn,tapcell)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),place,pdn)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),report,place)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),legal,report)))
 
 # Stage targets
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS))
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.done
 	@grep -E "cells$$|Chip area" $(call reports,$*)/synth_stat.txt | tail -3
 
-$(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/report.done
+$(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/legal.done
 	@cat $(call reports,$*)/place_summary.txt
 
 # Placement picture, cells coloured by module

@@ -96,3 +96,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $buffer setPlacementStatus PLACED
   puts "Scan chain $chain: [llength $order] flops"
 }
+
+# Supplies of the cells added since the grid: port buffers, placement repair and the scan_out buffers
+global_connect
