@@ -10,3 +10,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 009,tlu_fetch,3_3_place_gp,-17.2,-360.3,21.5,0.0,-8.0,0.099,n/a,3820.5,17171.6,46.24,new RTL
 010,tlu_fetch,3_3_place_gp,-139.3,-35464.3,16.8,0.0,-6.9,0.099,n/a,3853.0,17171.6,46.43,new RTL; scan_en without its tree sets the all-path figures
 011,tlu_slice,3_place (legal),-27.4,-68.9,-27.4,-68.9,-6.4,0.100,n/a,4656.9,13384.4,43.19,placement repair and legalisation; supplies of added cells connected
+012,tlu_fetch,3_place (legal),-75.8,-15228.3,33.7,0.0,-8.6,0.099,n/a,3940.5,17171.6,46.94,new RTL; functional WNS at global placement; scan_en tree from repair_design misses by 76 ps until timing repair
