@@ -92,3 +92,29 @@ $(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/report.done
 
 .PHONY: FORCE
 FORCE:
+
+# Top level stages
+-include flow/tlu_top/stages.mk
+
+# Protocol models (outside CI)
+.PHONY: model model-faults
+model:
+	$(MAKE) -C model/murphi model
+
+model-faults:
+	$(MAKE) -C model/murphi model-faults
+
+# Testbench on the RTL, through sign-off's own bench check
+.PHONY: bench
+bench:
+	signoff run signoff/tlu_top.toml -j 4 --only design,bench --out build/bench/signoff
+
+# CI: source checks, bench and mutants, the slice through placement, early checks on every level
+.PHONY: ci
+ci:
+	@mkdir -p build/ci
+	-scripts/ci_signoff.sh design
+	-scripts/ci_place.sh
+	-$(MAKE) --no-print-directory synth-tlu_fetch > build/ci/synth_tlu_fetch.log 2>&1 && \
+		scripts/ci_signoff.sh early tlu_fetch $(call results,tlu_fetch)/1_synth.v || echo "ci: FAIL early tlu_fetch"
+	-scripts/ci_signoff.sh early tlu_top build/flow/tlu_top/results/asap7/tlu_top/base/1_2_yosys.v
