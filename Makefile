@@ -116,5 +116,5 @@ ci:
 	-scripts/ci_signoff.sh design
 	-scripts/ci_place.sh
 	-$(MAKE) --no-print-directory synth-tlu_fetch > build/ci/synth_tlu_fetch.log 2>&1 && \
-		scripts/ci_signoff.sh early tlu_fetch $(call results,tlu_fetch)/1_synth.v || echo "ci: FAIL early tlu_fetch"
+		scripts/ci_signoff.sh early tlu_fetch $(call results,tlu_fetch)/1_2_yosys.v || echo "ci: FAIL early tlu_fetch"
 	-scripts/ci_signoff.sh early tlu_top build/flow/tlu_top/results/asap7/tlu_top/base/1_2_yosys.v
