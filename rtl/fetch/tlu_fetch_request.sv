@@ -1,8 +1,7 @@
 // Read issue: header prefetch, arbitration against payload reads, ring slot allocation and the
-// AR output stage. Header reads run up to 64 walk steps ahead of the released header beats (the
-// header buffer depth). Payload reads go first while the prefetch is at least HEADER_LEAD steps
-// ahead of the setup stage, so that headers do not crowd the ring. Every read takes the ring
-// slot at the tail, and the ring holds 128 slots until the release pointer passes them.
+// AR output stage. Header reads run up to 64 walk steps ahead of the released header beats, the
+// header buffer depth. Payload reads go first while the prefetch is at least HEADER_LEAD steps
+// ahead of the setup stage, so that headers do not crowd the 128-slot ring.
 module tlu_fetch_request #(
     parameter int HEADER_LEAD = 8
 ) (

@@ -1,9 +1,8 @@
 // Ring slot and header line bookkeeping. Every ring slot keeps its kind, its metadata (header
 // buffer line, or slice, last line of the superblock and last line of the step), an arrived bit
-// and an error bit. Responses are registered with their slot's metadata and then written to the
-// header buffer or to the reorder buffer at their slot. The release looks only at a two-slot window at the release
-// pointer, and the next window entries are looked up one cycle ahead, with responses of the
-// current cycle bypassed into them.
+// and an error bit, and a registered response is written to the header buffer or to the reorder
+// buffer by its slot's kind. The release sees a two-slot window at the release pointer, whose
+// next entries are looked up a cycle ahead with the current cycle's response bypassed into them.
 module tlu_fetch_tracker (
     input  logic            clk,
     input  logic            rst_n,
