@@ -45,9 +45,9 @@ module tlu_slice #(
     assign test_enable = scan_en | scan_mode;
 
     // Input FIFO
-    logic         head_valid;
-    logic [511:0] head_data;
+    logic         head_line;
     logic         head_header;
+    logic [511:0] head_data;
     logic         head_target;
     logic         head_half;
     logic         head_position_last;
@@ -64,9 +64,9 @@ module tlu_slice #(
         .push_half          (in_half),
         .push_position_last (in_position_last),
         .pop                (head_pop),
-        .head_valid         (head_valid),
-        .head_data          (head_data),
+        .head_line          (head_line),
         .head_header        (head_header),
+        .head_data          (head_data),
         .head_target        (head_target),
         .head_half          (head_half),
         .head_position_last (head_position_last),
@@ -93,9 +93,9 @@ module tlu_slice #(
         .rst_n                 (rst_n),
         .test_enable           (test_enable),
         .slice_id              (slice_id),
-        .head_valid            (head_valid),
-        .head_data             (head_data),
+        .head_line             (head_line),
         .head_header           (head_header),
+        .head_data             (head_data),
         .head_target           (head_target),
         .head_half             (head_half),
         .head_position_last    (head_position_last),

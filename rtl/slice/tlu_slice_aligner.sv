@@ -9,9 +9,9 @@ module tlu_slice_aligner (
     input  logic         test_enable,
     input  logic [1:0]   slice_id,
 
-    input  logic         head_valid,
-    input  logic [511:0] head_data,
+    input  logic         head_line,
     input  logic         head_header,
+    input  logic [511:0] head_data,
     input  logic         head_target,
     input  logic         head_half,
     input  logic         head_position_last,
@@ -120,14 +120,11 @@ module tlu_slice_aligner (
     assign size = current_fields[5:0];
 
     // Issue decision
-    logic       head_line;
     logic [3:0] pending_drops;
     logic [1:0] window_valid;
     logic       payload_ready;
     logic       stage_free;
     logic       issue;
-
-    assign head_line = head_valid && !head_header;
 
     assign payload_ready = pending_drops == 4'd0
                         && window_valid[0]
@@ -212,7 +209,7 @@ module tlu_slice_aligner (
     // Header hand-over
     assign current_step = issue && current_coded;
     assign current_load = queued_valid && (!current_valid || (issue && superblock_last));
-    assign header_take  = head_valid && head_header && (!queued_valid || current_load);
+    assign header_take  = head_header && (!queued_valid || current_load);
     assign head_pop     = head_drop || head_load || header_take;
 
     // Window

@@ -1,4 +1,4 @@
-// Slice input FIFO of four beats with a one-hot read pointer and a credit return pulse
+// Slice input FIFO of four beats with a one-hot read pointer, registered head flags and a credit return pulse
 module tlu_slice_fifo (
     input  logic         clk,
     input  logic         rst_n,
@@ -12,9 +12,9 @@ module tlu_slice_fifo (
     input  logic         push_position_last,
 
     input  logic         pop,
-    output logic         head_valid,
-    output logic [511:0] head_data,
+    output logic         head_line,
     output logic         head_header,
+    output logic [511:0] head_data,
     output logic         head_target,
     output logic         head_half,
     output logic         head_position_last,
@@ -26,8 +26,7 @@ module tlu_slice_fifo (
 
     logic [DEPTH-1:0] write_select;
     logic [DEPTH-1:0] read_select;
-    logic [1:0]       read_index;
-    logic [DEPTH-1:0] entry_valid;
+    logic [DEPTH-1:0] filled;
     logic [DEPTH-1:0] entry_header;
     logic [WIDTH-1:0] push_entry;
     logic [WIDTH-1:0] selected [DEPTH];
@@ -55,34 +54,58 @@ module tlu_slice_fifo (
         assign selected[slot] = stored & {WIDTH{read_select[slot]}};
     end
 
-    // Pointers and flags. The flags are read through their own binary index, away from the
-    // one-hot select that fans out to the data, because the issue decision depends on them.
+    always_ff @(posedge clk) begin
+        for (int slot = 0; slot < DEPTH; slot++) begin
+            if (push_valid && write_select[slot]) begin
+                entry_header[slot] <= push_header;
+            end
+        end
+    end
+
+    // Kind of the entry behind the head
+    logic [DEPTH-1:0] second_select;
+    logic             second_header;
+
+    assign second_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    assign second_header = |(entry_header & second_select);
+
+    // Head flags of the next cycle. The head kind is kept in registers because the pop decision
+    // depends on it, and both outcomes are prepared so that the pop only selects between them.
+    logic hold_line;
+    logic hold_header;
+    logic advance_line;
+    logic advance_header;
+
+    assign hold_line      = filled[0] ? head_line   : push_valid && !push_header;
+    assign hold_header    = filled[0] ? head_header : push_valid && push_header;
+    assign advance_line   = filled[1] ? !second_header : push_valid && !push_header;
+    assign advance_header = filled[1] ? second_header  : push_valid && push_header;
+
+    // Pointers, occupancy and flags
+    // Occupancy is a thermometer code: filled[i] is set while more than i entries are held.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_select <= 4'b0001;
             read_select  <= 4'b0001;
-            read_index   <= '0;
-            entry_valid  <= '0;
+            filled       <= '0;
+            head_line    <= 1'b0;
+            head_header  <= 1'b0;
             pop_pulse    <= 1'b0;
         end else begin
             if (push_valid) begin
                 write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
             end
             if (pop) begin
-                read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-                read_index  <= read_index + 2'd1;
+                read_select <= second_select;
             end
-            entry_valid <= (entry_valid & ~({DEPTH{pop}} & read_select))
-                         | ({DEPTH{push_valid}} & write_select);
+            if (push_valid && !pop) begin
+                filled <= {filled[DEPTH-2:0], 1'b1};
+            end else if (pop && !push_valid) begin
+                filled <= {1'b0, filled[DEPTH-1:1]};
+            end
+            head_line   <= pop ? advance_line : hold_line;
+            head_header <= pop ? advance_header : hold_header;
             pop_pulse   <= pop;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        for (int slot = 0; slot < DEPTH; slot++) begin
-            if (push_valid && write_select[slot]) begin
-                entry_header[slot] <= push_header;
-            end
         end
     end
 
@@ -94,18 +117,19 @@ module tlu_slice_fifo (
         end
     end
 
-    assign head_valid         = entry_valid[read_index];
     assign head_data          = head_entry[511:0];
-    assign head_header        = entry_header[read_index];
     assign head_target        = head_entry[512];
     assign head_half          = head_entry[513];
     assign head_position_last = head_entry[514];
 
     // The top sends a beat only against a credit, so the FIFO never overflows
     overflow: assert property (@(posedge clk) disable iff (!rst_n)
-        !(push_valid && entry_valid == '1));
+        !(push_valid && filled[DEPTH-1]));
 
     underflow: assert property (@(posedge clk) disable iff (!rst_n)
-        !(pop && !head_valid));
+        !(pop && !filled[0]));
+
+    head_flags: assert property (@(posedge clk) disable iff (!rst_n)
+        (head_line || head_header) == filled[0] && !(head_line && head_header));
 
 endmodule
