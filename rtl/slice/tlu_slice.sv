@@ -17,9 +17,6 @@ module tlu_slice #(
     input  logic         in_valid,
     input  logic [511:0] in_data,
     input  logic         in_header,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic         in_last,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic         in_target,
     input  logic         in_half,
     input  logic         in_position_last,

@@ -1,4 +1,4 @@
-// Slice input FIFO of four beats with a one-hot read pointer, registered head flags and a credit return pulse
+// Slice input FIFO of four beats with registered head flags and a credit return pulse
 module tlu_slice_fifo (
     input  logic         clk,
     input  logic         rst_n,
@@ -54,6 +54,7 @@ module tlu_slice_fifo (
         assign selected[slot] = stored & {WIDTH{read_select[slot]}};
     end
 
+    // Entry kinds
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < DEPTH; slot++) begin
             if (push_valid && write_select[slot]) begin
