@@ -29,7 +29,7 @@ model = ["rtl/sram/fakeregfile_128x64.v"]
 
 # Port budgets of the partition, from the floorplan's wire delays (flow/budgets.rst)
 [[timing.port]]
-name = ["rst_n", "slice_id*", "in_valid", "in_data*", "in_header", "in_last", "in_target", "in_half", "in_position_last"]
+name = ["rst_n", "slice_id*", "in_valid", "in_data*", "in_header", "in_target", "in_half", "in_position_last"]
 input_ns = [0.035, 0.215]
 
 [[timing.port]]
