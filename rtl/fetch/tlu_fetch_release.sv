@@ -206,7 +206,7 @@ module tlu_fetch_release (
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                credit[k] <= 3'd4;
+                credit[k] <= 3'd6;
             end else begin
                 credit[k] <= credit[k] - 3'(take[k]) + 3'(slice_pop[k]);
             end

@@ -1,4 +1,4 @@
-// Slice input FIFO of four beats with registered head flags and a credit return pulse
+// Slice input FIFO of six beats with registered head flags and a credit return pulse
 module tlu_slice_fifo (
     input  logic         clk,
     input  logic         rst_n,
@@ -21,7 +21,7 @@ module tlu_slice_fifo (
     output logic         pop_pulse
 );
 
-    localparam int DEPTH = 4;
+    localparam int DEPTH = 6;
     localparam int WIDTH = 515;
 
     logic [DEPTH-1:0] write_select;
@@ -86,8 +86,8 @@ module tlu_slice_fifo (
     // Occupancy is a thermometer code: filled[i] is set while more than i entries are held.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            write_select <= 4'b0001;
-            read_select  <= 4'b0001;
+            write_select <= DEPTH'(1);
+            read_select  <= DEPTH'(1);
             filled       <= '0;
             head_line    <= 1'b0;
             head_header  <= 1'b0;
