@@ -35,4 +35,8 @@ expect_failure floorplan_check_bad openroad -python -exit scripts/floorplan_chec
 expect_failure channel_width_bad openroad -python -exit scripts/channel_width.py tests/cases/channel_wide.def
 expect_failure slvt_share_bad python3 scripts/slvt_share.py tests/cases/slvt_heavy.v
 expect_failure pin_compare_bad python3 scripts/pin_compare.py tests/cases/pins_first.pins tests/cases/pins_moved.pins
+expect_failure clock_insertion_bad scripts/clock_insertion.sh tests/cases/flat_late tests/cases/flat_late/clock.sdc
+expect_failure flat_timing_bad scripts/flat_timing.sh tests/cases/flat_late tests/cases/flat_late/clock.sdc
+expect_failure scan_shift_bad scripts/scan_shift.sh tests/cases/top_faulty.v tests/cases/no_partition.v tests/cases/no_partition.v
+expect_failure reset_x_bad scripts/reset_x.sh tests/cases/top_faulty.v tests/cases/no_partition.v tests/cases/no_partition.v
 exit $failed

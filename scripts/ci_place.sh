@@ -1,15 +1,17 @@
 #!/bin/bash
-# The slice partition's flow through global placement, then sign-off's early checks on it
+# The slice partition's flow through legal placement, then sign-off's early checks on it
 # (unconstrained endpoints, names that match nothing) and its macro and supply checks
+# Macros and supplies are judged on the legal placement: in the global placement's database the
+# cells are not yet legalised and overlap the macros.
 set -u
 cd "$(dirname "$0")/.."
-placed=build/flow/tlu_slice/results/asap7/tlu_slice/base/3_3_place_gp.odb
+placed=build/flow/tlu_slice/results/asap7/tlu_slice/base/3_place.odb
 
 if make place-tlu_slice > build/ci/place_tlu_slice.log 2>&1; then
-    echo "ci: PASS flow tlu_slice through global placement"
+    echo "ci: PASS flow tlu_slice through legal placement"
 else
     tail -30 build/ci/place_tlu_slice.log
-    echo "ci: FAIL flow tlu_slice through global placement"
+    echo "ci: FAIL flow tlu_slice through legal placement"
     exit 1
 fi
 status=0

@@ -1,0 +1,55 @@
+# Flat design of the three levels from their final netlists and parasitics, for one corner and mode
+# Set before sourcing: corner (SS or FF), mode (func or shift), levels (folder of LEVEL/layout/final.v
+# and LEVEL/parasitics/CORNER.spef, as sign-off writes them) and sdc_files.
+set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+
+# Kit cells at this corner; the register files have only their typical view
+foreach threshold {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${threshold}_${corner}_nldm_*.lib*]
+        if {![llength $found]} {
+            error "no $group $threshold Liberty at $corner"
+        }
+        foreach lib $found {
+            read_liberty $lib
+        }
+    }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+# Netlists, linked at the top
+foreach level {tlu_slice tlu_fetch tlu_top} {
+    set netlist $levels/$level/layout/final.v
+    if {![file exists $netlist]} {
+        error "no netlist $netlist"
+    }
+    read_verilog $netlist
+}
+link_design tlu_top
+
+# Parasitics, one copy for each instance of a partition
+proc read_parasitics {spef args} {
+    if {![file exists $spef]} {
+        error "no parasitics $spef"
+    }
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef {*}$args $spef
+    sta::set_path_divider /
+}
+read_parasitics $levels/tlu_top/parasitics/$corner.spef
+read_parasitics $levels/tlu_fetch/parasitics/$corner.spef -path u_fetch
+foreach k {0 1 2 3} {
+    read_parasitics $levels/tlu_slice/parasitics/$corner.spef -path u_slice$k
+}
+
+# Constraints of the mode, with the tree built
+set clock_tree_built 1
+if {$mode eq "shift"} {
+    set clk_period 10000
+    set cfg_clk_period 10000
+}
+foreach sdc $sdc_files {
+    source $sdc
+}
+set_propagated_clock [all_clocks]

@@ -1,0 +1,49 @@
+#!/bin/bash
+# Scan shift through all 24 chains of the final netlists, in Verilator with the kit's cells
+# usage: scripts/scan_shift.sh [TOP FETCH SLICE]   netlists, by default sign-off's final ones
+set -u
+cd "$(dirname "$0")/.."
+top=${1:-build/signoff/tlu_top/layout/final.v}
+fetch=${2:-build/signoff/tlu_fetch/layout/final.v}
+slice=${3:-build/signoff/tlu_slice/layout/final.v}
+work=build/scan_shift
+mkdir -p $work
+
+for netlist in $top $fetch $slice; do
+    if [ ! -s $netlist ]; then
+        echo "scan_shift: FAIL: no netlist $netlist"
+        exit 1
+    fi
+done
+if ! scripts/cell_models.sh $work/cells.v; then
+    echo "scan_shift: FAIL: no cell models"
+    exit 1
+fi
+
+# Physical cells without a model
+used=$(cat $top $fetch $slice | awk '/^ *[A-Za-z]\w*_ASAP7_75t_\w+ / { print $1 }' | sort -u)
+: > $work/physical.v
+for cell in $used; do
+    if ! grep -q "^module $cell(" $work/cells.v tb/icg_models.v; then
+        case $cell in
+        TAPCELL* | FILLER* | DECAP*) echo "module $cell(); endmodule" >> $work/physical.v ;;
+        *) echo "scan_shift: FAIL: no model for $cell"; exit 1 ;;
+        esac
+    fi
+done
+
+# Scan flops in the whole design: the top's own, the fetch partition's and four slices'
+count() { grep -cE '^ *SDF[HL]x[0-9]_ASAP7_75t_[A-Z]+ ' $1; }
+flops=$(( $(count $top) + $(count $fetch) + 4 * $(count $slice) ))
+echo "scan_shift: $flops scan flops in $top, $fetch and four copies of $slice"
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
+    -Mdir $work/obj -o scan_shift tb/scan_shift_tb.sv tb/icg_models.v $work/cells.v $work/physical.v \
+    rtl/sram/fakeregfile_128x64.v rtl/sram/fakeregfile_64x64.v $top $fetch $slice > $work/build.log 2>&1
+if [ $? -ne 0 ]; then
+    tail -20 $work/build.log
+    echo "scan_shift: FAIL: the netlist did not build (log in $work/build.log)"
+    exit 1
+fi
+$work/obj/scan_shift +expected_flops=$flops | tee $work/run.log | grep '^scan_shift'
+grep -q '^scan_shift: PASS' $work/run.log

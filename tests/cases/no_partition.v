@@ -1,0 +1,1 @@
+// No partition netlist: the faulty top of top_faulty.v instantiates none
