@@ -39,15 +39,13 @@ module tlu_fetch (
     output logic [511:0] out_data,
     output logic         out_header,
     output logic [1:0]   out_slice,
-    output logic         out_last,
     output logic         out_target,
     output logic         out_half,
     output logic         out_position_last,
     output logic         out_pass_last,
     output logic [13:0]  out_tile,
     output logic         out_error,
-    output logic [31:0]  out_color,
-    output logic         busy
+    output logic [31:0]  out_color
 );
 
     logic             reset_n;
@@ -66,7 +64,6 @@ module tlu_fetch (
     logic             payload_valid;
     logic [33:0]      payload_line_address;
     logic [1:0]       payload_slice;
-    logic             payload_last;
     logic             payload_group_last;
     logic             payload_grant;
     logic             load_valid;
@@ -97,7 +94,6 @@ module tlu_fetch (
     logic [1:0]       window_header;
     logic [1:0]       window_error;
     logic [1:0][1:0]  window_slice;
-    logic [1:0]       window_last;
     logic [1:0]       window_group_last;
     logic             release_header_read;
     logic             header_read_enable;
@@ -125,7 +121,6 @@ module tlu_fetch (
         .desc_ready        (desc_ready),
         .desc_data         (desc_data),
         .pass_done         (pass_done),
-        .busy              (busy),
         .pass_start        (pass_start),
         .target_valid      (target_valid),
         .across_last       (across_last),
@@ -149,7 +144,6 @@ module tlu_fetch (
         .payload_valid        (payload_valid),
         .payload_line_address (payload_line_address),
         .payload_slice        (payload_slice),
-        .payload_last         (payload_last),
         .payload_group_last   (payload_group_last),
         .payload_grant        (payload_grant),
         .release_count        (release_count),
@@ -197,7 +191,6 @@ module tlu_fetch (
         .payload_valid        (payload_valid),
         .payload_line_address (payload_line_address),
         .payload_slice        (payload_slice),
-        .payload_last         (payload_last),
         .payload_group_last   (payload_group_last),
         .payload_grant        (payload_grant)
     );
@@ -235,7 +228,6 @@ module tlu_fetch (
         .window_header            (window_header),
         .window_error             (window_error),
         .window_slice             (window_slice),
-        .window_last              (window_last),
         .window_group_last        (window_group_last)
     );
 
@@ -260,7 +252,6 @@ module tlu_fetch (
         .window_header     (window_header),
         .window_error      (window_error),
         .window_slice      (window_slice),
-        .window_last       (window_last),
         .window_group_last (window_group_last),
         .release_count     (release_count),
         .header_read       (release_header_read),
@@ -274,7 +265,6 @@ module tlu_fetch (
         .out_data          (out_data),
         .out_header        (out_header),
         .out_slice         (out_slice),
-        .out_last          (out_last),
         .out_target        (out_target),
         .out_half          (out_half),
         .out_position_last (out_position_last),

@@ -17,7 +17,6 @@ module tlu_fetch_chooser (
     output logic             payload_valid,
     output logic [33:0]      payload_line_address,
     output logic [1:0]       payload_slice,
-    output logic             payload_last,
     output logic             payload_group_last,
     input  logic             payload_grant
 );
@@ -41,6 +40,7 @@ module tlu_fetch_chooser (
     logic [3:0]            win;
     logic [3:0]            take;
     logic                  single;
+    logic                  payload_last;
     logic                  load;
 
     // Pairwise order

@@ -13,7 +13,6 @@ module tlu_fetch_descriptors (
     input  logic [127:0]     desc_data,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic             pass_done,
-    output logic             busy,
     output logic             pass_start,
     output logic [1:0]       target_valid,
     output logic [6:0]       across_last,
@@ -24,6 +23,7 @@ module tlu_fetch_descriptors (
 );
 
     logic accept;
+    logic busy;
     logic last_descriptor;
     logic target;
 

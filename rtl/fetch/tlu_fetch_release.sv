@@ -31,7 +31,6 @@ module tlu_fetch_release (
     input  logic [1:0]       window_header,
     input  logic [1:0]       window_error,
     input  logic [1:0][1:0]  window_slice,
-    input  logic [1:0]       window_last,
     input  logic [1:0]       window_group_last,
     output logic [1:0]       release_count,
 
@@ -51,7 +50,6 @@ module tlu_fetch_release (
     output logic [511:0]     out_data,
     output logic             out_header,
     output logic [1:0]       out_slice,
-    output logic             out_last,
     output logic             out_target,
     output logic             out_half,
     output logic             out_position_last,
@@ -84,14 +82,12 @@ module tlu_fetch_release (
     logic             payload_beat;
     logic             second;
     logic [1:0]       beat_slice;
-    logic             beat_last;
     logic             beat_group_last;
     logic             beat_error;
     logic [3:0]       take;
     logic             stage_valid;
     logic             stage_header;
     logic [1:0]       stage_slice;
-    logic             stage_last;
     logic             stage_target;
     logic             stage_half;
     logic             stage_position_last;
@@ -166,7 +162,6 @@ module tlu_fetch_release (
     end
 
     assign beat_slice      = window_slice[second];
-    assign beat_last       = window_last[second];
     assign beat_group_last = window_group_last[second];
     assign beat_error      = window_error[second];
 
@@ -234,7 +229,6 @@ module tlu_fetch_release (
         if (header_beat || payload_beat) begin
             stage_header        <= header_beat;
             stage_slice         <= beat_slice;
-            stage_last          <= beat_last;
             stage_target        <= header_beat ? walker_target : payload_target;
             stage_half          <= half;
             stage_position_last <= walker_position_last;
@@ -260,7 +254,6 @@ module tlu_fetch_release (
         if (stage_valid) begin
             out_header        <= stage_header;
             out_slice         <= stage_slice;
-            out_last          <= stage_last;
             out_target        <= stage_target;
             out_half          <= stage_half;
             out_position_last <= stage_position_last;

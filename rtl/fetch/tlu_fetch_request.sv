@@ -24,7 +24,6 @@ module tlu_fetch_request #(
     input  logic             payload_valid,
     input  logic [33:0]      payload_line_address,
     input  logic [1:0]       payload_slice,
-    input  logic             payload_last,
     input  logic             payload_group_last,
     output logic             payload_grant,
 
@@ -110,7 +109,7 @@ module tlu_fetch_request #(
     assign slot_write        = push;
     assign slot_write_index  = tail;
     assign slot_write_header = header_grant;
-    assign slot_write_info   = header_grant ? prefetch_step[5:0] : {2'b00, payload_group_last, payload_last, payload_slice};
+    assign slot_write_info   = header_grant ? prefetch_step[5:0] : {3'b000, payload_group_last, payload_slice};
 
     // Ring tail and occupancy. Released slots count a cycle late, which only delays their reuse.
     assign occupancy_stay = occupancy - 8'(released);

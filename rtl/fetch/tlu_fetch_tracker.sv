@@ -1,8 +1,8 @@
 // Ring slot and header line bookkeeping. Every ring slot keeps its kind, its metadata (header
-// buffer line, or slice, last line of the superblock and last line of the step), an arrived bit
-// and an error bit, and a registered response is written to the header buffer or to the reorder
-// buffer by its slot's kind. The release sees a two-slot window at the release pointer, whose
-// next entries are looked up a cycle ahead with the current cycle's response bypassed into them.
+// buffer line, or slice and last line of the step), an arrived bit and an error bit, and a
+// registered response is written to the header buffer or to the reorder buffer by its slot's
+// kind. The release sees a two-slot window at the release pointer, whose next entries are looked
+// up a cycle ahead with the current cycle's response bypassed into them.
 module tlu_fetch_tracker (
     input  logic            clk,
     input  logic            rst_n,
@@ -46,12 +46,11 @@ module tlu_fetch_tracker (
     output logic [1:0]      window_header,
     output logic [1:0]      window_error,
     output logic [1:0][1:0] window_slice,
-    output logic [1:0]      window_last,
     output logic [1:0]      window_group_last
 );
 
-    // Window entry: {arrived, header, error, group last, last, slice}
-    typedef logic [6:0] entry_t;
+    // Window entry: {arrived, header, error, group last, slice}
+    typedef logic [5:0] entry_t;
 
     logic               response_valid;
     logic [6:0]         response_id;
@@ -116,7 +115,7 @@ module tlu_fetch_tracker (
         end
     end
 
-    assign response_entry = {1'b1, response_header, response_error, response_info[3:0]};
+    assign response_entry = {1'b1, response_header, response_error, response_info[2:0]};
 
     assign header_write       = response_valid & response_header;
     assign header_write_line  = response_info;
@@ -204,14 +203,14 @@ module tlu_fetch_tracker (
     // Window lookups one cycle ahead. A one-hot copy of the pointer two slots ahead selects
     // through an AND-OR tree, which avoids the select fanout of a 128-way multiplexer.
     for (genvar s = 0; s < 128; s++) begin : g_entry
-        assign slot_entry[s] = {slot_arrived[s], slot_header[s], slot_error[s], slot_info[s][3:0]};
+        assign slot_entry[s] = {slot_arrived[s], slot_header[s], slot_error[s], slot_info[s][2:0]};
     end
 
     always_comb begin
         lookup = '0;
         for (int s = 0; s < 128; s++) begin
-            lookup[2] = lookup[2] | (slot_entry[s] & {7{select[s]}});
-            lookup[3] = lookup[3] | (slot_entry[s] & {7{select[(s + 127) % 128]}});
+            lookup[2] = lookup[2] | (slot_entry[s] & {6{select[s]}});
+            lookup[3] = lookup[3] | (slot_entry[s] & {6{select[(s + 127) % 128]}});
         end
     end
 
@@ -252,11 +251,10 @@ module tlu_fetch_tracker (
     assign window_slot = {pointer[1], pointer[0]};
 
     for (genvar k = 0; k < 2; k++) begin : g_window
-        assign window_arrived[k]    = window[k][6];
-        assign window_header[k]     = window[k][5];
-        assign window_error[k]      = window[k][4];
-        assign window_group_last[k] = window[k][3];
-        assign window_last[k]       = window[k][2];
+        assign window_arrived[k]    = window[k][5];
+        assign window_header[k]     = window[k][4];
+        assign window_error[k]      = window[k][3];
+        assign window_group_last[k] = window[k][2];
         assign window_slice[k]      = window[k][1:0];
     end
 

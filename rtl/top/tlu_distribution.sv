@@ -13,7 +13,6 @@ module tlu_distribution (
     input  logic [511:0] beat_data,
     input  logic         beat_header,
     input  logic [1:0]   beat_slice,
-    input  logic         beat_last,
     input  logic         beat_target,
     input  logic         beat_half,
     input  logic         beat_position_last,
@@ -27,7 +26,6 @@ module tlu_distribution (
     output logic [3:0]   in_valid,
     output logic [511:0] in_data,
     output logic         in_header,
-    output logic         in_last,
     output logic         in_target,
     output logic         in_half,
     output logic         in_position_last,
@@ -96,7 +94,6 @@ module tlu_distribution (
     always_ff @(posedge data_clk) begin
         in_data          <= rewritten;
         in_header        <= beat_header;
-        in_last          <= beat_last;
         in_target        <= beat_target;
         in_half          <= beat_half;
         in_position_last <= beat_position_last;

@@ -87,7 +87,6 @@ module tlu_top (
     logic [511:0] beat_data;
     logic         beat_header;
     logic [1:0]   beat_slice;
-    logic         beat_last;
     logic         beat_target;
     logic         beat_half;
     logic         beat_position_last;
@@ -95,8 +94,6 @@ module tlu_top (
     logic [13:0]  beat_tile;
     logic         beat_error;
     logic [31:0]  beat_color;
-    logic         fetch_busy;
-    logic         unused_fetch_busy;
     logic         pass_end;
     logic         busy;
 
@@ -104,7 +101,6 @@ module tlu_top (
     logic [3:0]   in_valid;
     logic [511:0] in_data;
     logic         in_header;
-    logic         in_last;
     logic         in_target;
     logic         in_half;
     logic         in_position_last;
@@ -250,19 +246,14 @@ module tlu_top (
         .out_data          (beat_data),
         .out_header        (beat_header),
         .out_slice         (beat_slice),
-        .out_last          (beat_last),
         .out_target        (beat_target),
         .out_half          (beat_half),
         .out_position_last (beat_position_last),
         .out_pass_last     (beat_pass_last),
         .out_tile          (beat_tile),
         .out_error         (beat_error),
-        .out_color         (beat_color),
-        .busy              (fetch_busy)
+        .out_color         (beat_color)
     );
-
-    // STATUS.busy comes from the descriptor port, which also counts a pass's first descriptor
-    assign unused_fetch_busy = fetch_busy;
 
     // Payload distribution
     tlu_distribution u_distribution (
@@ -273,7 +264,6 @@ module tlu_top (
         .beat_data            (beat_data),
         .beat_header          (beat_header),
         .beat_slice           (beat_slice),
-        .beat_last            (beat_last),
         .beat_target          (beat_target),
         .beat_half            (beat_half),
         .beat_position_last   (beat_position_last),
@@ -286,7 +276,6 @@ module tlu_top (
         .in_valid             (in_valid),
         .in_data              (in_data),
         .in_header            (in_header),
-        .in_last              (in_last),
         .in_target            (in_target),
         .in_half              (in_half),
         .in_position_last     (in_position_last),
