@@ -234,11 +234,19 @@ payload reads. Nor does a constant, clear or reserved superblock.
 
 Payload reads of one (tile position, target) are interleaved in proportion to the coded
 superblocks' line counts. The next read goes to the superblock that is furthest behind,
-that is, the one with the smallest (2 x issued + 1) / lines, with ties to the lower index.
-For payloads of 18, 4, 4 and 4 lines the order is 0 0 1 2 3 0 0 0 0 0 1 2 3 0 0 0 0 1 2 3
-0 0 0 0 0 1 2 3 0 0. Because release is in order, a long run of one slice's lines would
+that is, the one with the smallest (2 x issued - 1) / lines, with ties to the lower index.
+For payloads of 18, 4, 4 and 4 lines the order is 1 2 3 0 0 0 1 2 3 0 0 0 0 0 1 2 3 0 0 0
+0 1 2 3 0 0 0 0 0 0. Because release is in order, a long run of one slice's lines would
 stop the release at that slice's credits while the other slices starve. The proportional
 order feeds each slice at the rate it decodes.
+
+Each line is scheduled half a line's share ahead of its place in the proportion, because a
+slice needs its first two lines as soon as it starts a superblock whose first sub-block
+crosses a line. With the earlier rule, (2 x issued + 1) / lines, the second line of a
+4-line superblock came about 12 cycles into the step. In the bench's unequal run (test=unequal)
+that slice then waited for it at the start of every other tile, and intervals of 33 cycles
+remained between tiles of 17, 4, 4 and 4 lines. With the present rule every interval after the
+first is 32 cycles.
 
 Credits
 -------

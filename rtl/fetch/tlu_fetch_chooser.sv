@@ -1,7 +1,7 @@
 // Payload read order within one walk step. Each coded superblock i has lines[i] payload lines
 // and the next read goes to the superblock whose next line is proportionally furthest behind,
-// the smallest (2*issued[i]+1)/lines[i], ties to the lower index. For each pair a < b we keep
-// order = (2*issued[a]+1)*lines[b] - (2*issued[b]+1)*lines[a] - 1, so a goes before b exactly
+// the smallest (2*issued[i]-1)/lines[i], ties to the lower index. For each pair a < b we keep
+// order = (2*issued[a]-1)*lines[b] - (2*issued[b]-1)*lines[a] - 1, so a goes before b exactly
 // when order is negative, and a read only adds 2*lines[b] or subtracts 2*lines[a].
 module tlu_fetch_chooser (
     input  logic             clk,
@@ -21,8 +21,9 @@ module tlu_fetch_chooser (
     input  logic             payload_grant
 );
 
-    // While both superblocks of a pair are active the difference stays within -2*lines[a] and
-    // 2*lines[b], at most 64, so nine bits hold it. Pairs with a finished superblock are unused.
+    // The difference starts within lines[a] + lines[b] of zero and then only moves towards the
+    // range from -2*lines[a] to 2*lines[b] while both superblocks of the pair are active, so
+    // nine bits hold it. Pairs with a finished superblock are unused.
     localparam int PAIRS = 6;
     localparam int PAIR_A [PAIRS] = '{0, 0, 0, 1, 1, 2};
     localparam int PAIR_B [PAIRS] = '{1, 2, 3, 2, 3, 3};
@@ -113,7 +114,7 @@ module tlu_fetch_chooser (
             remaining    <= load_lines;
             line_address <= load_line_base;
             for (int p = 0; p < PAIRS; p++) begin
-                order[p] <= 9'({3'b000, load_lines[PAIR_B[p]]}) - 9'({3'b000, load_lines[PAIR_A[p]]}) - 9'd1;
+                order[p] <= 9'({3'b000, load_lines[PAIR_A[p]]}) - 9'({3'b000, load_lines[PAIR_B[p]]}) - 9'd1;
             end
         end else begin
             for (int i = 0; i < 4; i++) begin
