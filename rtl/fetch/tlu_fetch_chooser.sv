@@ -25,8 +25,10 @@ module tlu_fetch_chooser (
     // range from -2*lines[a] to 2*lines[b] while both superblocks of the pair are active, so
     // nine bits hold it. Pairs with a finished superblock are unused.
     localparam int PAIRS = 6;
-    localparam int PAIR_A [PAIRS] = '{0, 0, 0, 1, 1, 2};
-    localparam int PAIR_B [PAIRS] = '{1, 2, 3, 2, 3, 3};
+    // Pair members, two bits each. The tables are flat vectors because Icarus takes no array
+    // parameters.
+    localparam logic [2*PAIRS-1:0] PAIR_A = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
+    localparam logic [2*PAIRS-1:0] PAIR_B = {2'd3, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1};
 
     logic [3:0]            active;
     logic [3:0][5:0]       lines;
@@ -45,12 +47,13 @@ module tlu_fetch_chooser (
     logic                  load;
 
     // Pairwise order
-    always_comb begin
-        ahead_of = '1;
-        for (int p = 0; p < PAIRS; p++) begin
-            ahead_of[PAIR_A[p]][PAIR_B[p]] = order[p][8] | ~active[PAIR_B[p]];
-            ahead_of[PAIR_B[p]][PAIR_A[p]] = ~order[p][8] | ~active[PAIR_A[p]];
-        end
+    for (genvar i = 0; i < 4; i++) begin : g_self
+        assign ahead_of[i][i] = 1'b1;
+    end
+
+    for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+        assign ahead_of[PAIR_A[2*p +: 2]][PAIR_B[2*p +: 2]] = order[p][8] | ~active[PAIR_B[2*p +: 2]];
+        assign ahead_of[PAIR_B[2*p +: 2]][PAIR_A[2*p +: 2]] = ~order[p][8] | ~active[PAIR_A[2*p +: 2]];
     end
 
     // Winner
@@ -84,8 +87,8 @@ module tlu_fetch_chooser (
     end
 
     for (genvar p = 0; p < PAIRS; p++) begin : g_order
-        assign order_up[p]   = order[p] + 9'({2'b00, lines[PAIR_B[p]], 1'b0});
-        assign order_down[p] = order[p] - 9'({2'b00, lines[PAIR_A[p]], 1'b0});
+        assign order_up[p]   = order[p] + 9'({2'b00, lines[PAIR_B[2*p +: 2]], 1'b0});
+        assign order_down[p] = order[p] - 9'({2'b00, lines[PAIR_A[2*p +: 2]], 1'b0});
     end
 
     // Load the next step when idle or with the last read of this one
@@ -114,7 +117,7 @@ module tlu_fetch_chooser (
             remaining    <= load_lines;
             line_address <= load_line_base;
             for (int p = 0; p < PAIRS; p++) begin
-                order[p] <= 9'({3'b000, load_lines[PAIR_A[p]]}) - 9'({3'b000, load_lines[PAIR_B[p]]}) - 9'd1;
+                order[p] <= 9'({3'b000, load_lines[PAIR_A[2*p +: 2]]}) - 9'({3'b000, load_lines[PAIR_B[2*p +: 2]]}) - 9'd1;
             end
         end else begin
             for (int i = 0; i < 4; i++) begin
@@ -124,9 +127,9 @@ module tlu_fetch_chooser (
                 end
             end
             for (int p = 0; p < PAIRS; p++) begin
-                if (take[PAIR_A[p]]) begin
+                if (take[PAIR_A[2*p +: 2]]) begin
                     order[p] <= order_up[p];
-                end else if (take[PAIR_B[p]]) begin
+                end else if (take[PAIR_B[2*p +: 2]]) begin
                     order[p] <= order_down[p];
                 end
             end

@@ -50,6 +50,7 @@ module tlu_fetch_setup (
     logic [3:0][17:0]           base_low;
     logic [3:0][12:0]           offset_high;
     logic [3:0][5:0]            lines_next;
+    logic [3:0][33:0]           base_next;
     logic                       line_gated_clk;
     logic                       sum_gated_clk;
     logic                       load_gated_clk;
@@ -147,12 +148,11 @@ module tlu_fetch_setup (
         end
     end
 
-    // Line counts, ceil(sum / 32)
-    always_comb begin
-        for (int k = 0; k < 4; k++) begin
-            size_sum[k]   = 10'(quad_sum[k][0]) + 10'(quad_sum[k][1]) + 10'(quad_sum[k][2]) + 10'(quad_sum[k][3]);
-            lines_next[k] = coded[k] ? 6'(size_sum[k][9:5]) + 6'(size_sum[k][4:0] != 5'd0) : 6'd0;
-        end
+    // Line counts, ceil(sum / 32), and first payload lines
+    for (genvar k = 0; k < 4; k++) begin : g_count
+        assign size_sum[k]   = 10'(quad_sum[k][0]) + 10'(quad_sum[k][1]) + 10'(quad_sum[k][2]) + 10'(quad_sum[k][3]);
+        assign lines_next[k] = coded[k] ? 6'(size_sum[k][9:5]) + 6'(size_sum[k][4:0] != 5'd0) : 6'd0;
+        assign base_next[k]  = {step_base[33:17] + 17'(offset_high[k]) + 17'(base_low[k][17]), base_low[k][16:0]};
     end
 
     assign step_done        = sum_valid;
@@ -167,11 +167,8 @@ module tlu_fetch_setup (
     );
 
     always_ff @(posedge load_gated_clk) begin
-        for (int k = 0; k < 4; k++) begin
-            load_lines[k]     <= lines_next[k];
-            load_line_base[k] <= {step_base[33:17] + 17'(offset_high[k]) + 17'(base_low[k][17]),
-                                  base_low[k][16:0]};
-        end
+        load_lines     <= lines_next;
+        load_line_base <= base_next;
     end
 
 endmodule
