@@ -148,3 +148,39 @@ The refinements made while writing the specification were reviewed the same way.
        the SRAM, including both spare stages.
      - Fixed
      - ``test=flush_rules``
+
+Design changes
+==============
+
+Changes to the architecture after the specification were reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 12 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - C1
+     - Tiles of 17 + 4 + 4 + 4 payload lines take 34.8 cycles with slice FIFOs of four
+       entries. The credit loop is 5 to 6 cycles, and the slice of the long superblock, fed
+       runs of up to 5 lines (7 across a tile boundary), waits for credits.
+     - Serious
+     - Slice FIFOs of six entries and six credits per slice. Credits equal the FIFO depth,
+       the rule that the Murphi models check at depths of 1 and 2 entries.
+     - Fixed in the design. The figures stay above 32 cycles (see C2).
+     - ``test=unequal``, ``test=workload``
+   * - C2
+     - With six entries the same tiles still take 32.73 cycles. The second line of a 4-line
+       superblock is issued about 12 cycles into the step, and its slice waits for it at the
+       start of a superblock whose first sub-block crosses a line.
+     - Moderate
+     - Payload reads go by the smallest (2 x issued - 1) / lines instead of
+       (2 x issued + 1) / lines, so every line comes half a share earlier.
+     - Fixed in the design. Every interval of ``test=unequal`` after the first is 32 cycles,
+       and the first, set by the second tile's header latency, keeps the figure at 32.33.
+       ``test=workload`` gives 32.39.
+     - ``test=unequal``, ``test=workload``

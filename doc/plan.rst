@@ -224,8 +224,7 @@ header and payload reads share in issue order, and an ID is reused only after it
 been released. A header response goes to the header buffer together with its error flag,
 and the release pointer skips its slot. A payload response is written into the reorder
 buffer at the slot given by its ID, together with its error flag, and the lines are
-released in slot order. Each released beat carries its tile, target, slice and a
-last-line flag.
+released in slot order. Each released beat carries its tile, target and slice.
 
 The output to the top is one 512-bit beat a cycle. For each (tile position, target) the
 fetch releases the header beat, carrying all four headers and the target's clear color,
@@ -240,18 +239,17 @@ For payloads of 18, 4, 4 and 4 lines the order is 1 2 3 0 0 0 1 2 3 0 0 0 0 0 1 
 stop the release at that slice's credits while the other slices starve. The proportional
 order feeds each slice at the rate it decodes.
 
-Each line is scheduled half a line's share ahead of its place in the proportion, because a
+Each line is placed half a line's share earlier than its place in the proportion, because a
 slice needs its first two lines as soon as it starts a superblock whose first sub-block
-crosses a line. With the earlier rule, (2 x issued + 1) / lines, the second line of a
-4-line superblock came about 12 cycles into the step. In the bench's unequal run (test=unequal)
-that slice then waited for it at the start of every other tile, and intervals of 33 cycles
-remained between tiles of 17, 4, 4 and 4 lines. With the present rule every interval after the
-first is 32 cycles.
+crosses a line. The first line of every superblock therefore goes first, the shortest
+superblock's first. With the earlier rule, (2 x issued + 1) / lines, the second line of a
+4-line superblock was released about 12 cycles into the step, and its slice waited for it
+at the start of some tiles. The measured effect is given under Credits below.
 
 Credits
 -------
 
-Flow control is by credits, counted in the fetch at the release point. The fetch holds 4
+Flow control is by credits, counted in the fetch at the release point. The fetch holds 6
 credits for each slice, one per input FIFO entry. A payload beat takes one credit of its
 slice and a header beat takes one credit of each slice. A slice pulses a pop for every
 entry it removes from its FIFO, and the top registers the pops and relays them to the
@@ -262,10 +260,38 @@ A second credit counter holds 2 tile credits, one for each half. The first heade
 a tile position takes one, and the top returns it when the flush unit's release of a half
 takes effect.
 
+The FIFO depth is set by the credit loop. A credit comes back 5 to 6 cycles after the
+release decision that spent it. The beat passes the fetch's read stage and output register,
+the top's distribution register and the slice FIFO, and the pop passes the slice's pop
+register and the top's relay register, where the fetch counts it in the cycle it arrives. A
+17-line superblock beside three of 4 lines takes a line about every 2 cycles, and the
+proportional order sends it runs of up to 5 lines, or 7 across a tile boundary with the
+header beat. With four entries its slice waited for credits, so uneven tiles took 34.8
+cycles. The table gives the figures of ``signoff run signoff/tlu_top.toml --only
+design,bench`` (seed 1) for each step of the change.
+
+================= ========================== ================= ================= ==================
+FIFO and credits  Issue order                ``test=unequal``  ``test=workload`` ``test=ratio2to1``
+================= ========================== ================= ================= ==================
+4                 (2 x issued + 1) / lines   34.80             33.29             33.87
+6                 (2 x issued + 1) / lines   32.73             32.45             33.87
+6                 (2 x issued - 1) / lines   32.33             32.39             33.87
+================= ========================== ================= ================= ==================
+
+With six entries and the present order, a trace of the same run shows every interval of
+``test=unequal`` after the first at 32 cycles. The first interval is 37 cycles, and 41 in
+``test=workload``, because the memory model returns the second tile's header after 98 cycles
+against 59 for the first, and that tile's payload reads can start only once its header has
+arrived. ``test=workload`` also
+has one later interval of 35 cycles, at a tile whose superblock 2 starts with large
+sub-blocks and needs lines faster than its quarter of the bus brings them. Both runs stay
+above 32 cycles, and ``test=unequal`` fails its check. At exactly 2:1 the release carries 33
+beats a tile, and the intervals after the first are 32 to 36 cycles, 33.3 on average.
+
 Decode slice
 ------------
 
-The slice has an input FIFO of four lines followed by the aligner. The aligner keeps a
+The slice has an input FIFO of six lines followed by the aligner. The aligner keeps a
 two-line window and also reads the FIFO head as a third line, because a 35-halfword
 sub-block that starts at halfword 30 or 31 reaches into a third line. The current
 sub-block always starts in the window's first line, so the aligner selects 560 bits at one
