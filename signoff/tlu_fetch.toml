@@ -47,7 +47,7 @@ name = ["desc_ready"]
 output_ns = [0.0, 0.175]
 
 [[timing.port]]
-name = ["out_*", "busy"]
+name = ["out_*"]
 output_ns = [0.0, 0.115]
 
 # Scan ports, half a period plus the wire to the east edge
