@@ -14,6 +14,13 @@ FLOW_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 # slice's cells, against the 28% limit; repair may still swap to SLVT where a path needs it.
 synth_settings = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS) *_ASAP7_75t_SL'
 
+# Hold repair may use the HB delay cells, which the platform's *xp* bars with the weak gates.
+# With buffers alone it took 6,454 of them at the register file inputs and scan paths (run 015).
+WEAK_CELLS := A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O2A1O1*xp* OAI*xp* XNOR2xp* XOR2xp*
+REPAIR_DONT_USE_CELLS := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(WEAK_CELLS)) SDF* ICG* DFFHQx4_ASAP7_75t_*
+cts_settings = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(REPAIR_DONT_USE_CELLS)'
+grt_settings = $(cts_settings)
+
 # ORFS for one level, with its work, results, reports and logs under build/flow/LEVEL
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -30,9 +37,15 @@ floorplan_inputs = flow/$(1)/floorplan.mk flow/common/floorplan.mk flow/$(1)/lay
 macros_inputs = flow/$(1)/macros.tcl
 tapcell_inputs = flow/common/tapcell.tcl
 pdn_inputs = flow/common/pdn.tcl
-place_inputs = flow/common/place.mk flow/common/scan_stitch.tcl
+place_inputs = flow/common/place.mk flow/common/global_place_done.tcl flow/common/scan_stitch.tcl \
+	flow/common/scan_enable_tree.tcl
 report_inputs = flow/common/report_place.tcl
 legal_inputs = flow/common/supplies.tcl
+cts_inputs = flow/common/cts.mk flow/common/clock_pre.tcl flow/common/clock_post.tcl flow/common/clock_report.tcl
+grt_inputs = flow/common/route.mk
+route_inputs = flow/common/route.mk
+final_inputs =
+views_inputs = flow/common/views.tcl
 
 # ORFS steps of each stage, and the result it leaves
 synth_steps = do-yosys-canonicalize do-yosys do-1_synth
@@ -43,6 +56,10 @@ pdn_steps = do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 place_steps = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 report_steps = run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report
 legal_steps = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+cts_steps = do-4_1_cts do-4_cts
+grt_steps = do-5_1_grt
+route_steps = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+final_steps = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 synth_result = $(results)/1_synth.odb
@@ -53,6 +70,11 @@ pdn_result = $(results)/2_floorplan.odb
 place_result = $(results)/3_3_place_gp.odb
 report_result = $(reports)/place_summary.txt
 legal_result = $(results)/3_place.odb
+cts_result = $(results)/4_cts.odb
+grt_result = $(results)/5_1_grt.odb
+route_result = $(results)/5_route.odb
+final_result = $(results)/6_final.odb $(results)/6_final.gds
+views_result = $(addprefix $(results)/$(1),.lef _slow.lib _typical.lib _fast.lib)
 
 # stage LEVEL, NAME, PREVIOUS
 define stage
@@ -63,7 +85,7 @@ $(BUILD)/$(1)/$(2).inputs: $(if $(3),$(BUILD)/$(1)/$(3).done) FORCE
 
 $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).inputs
 	@echo "$(1): $(2) (log in $(BUILD)/$(1)/$(2).log)"
-	@$$(call orfs,$(1),$(2)) $$($(2)_steps) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@$$(if $$($(2)_recipe),$$(call $(2)_recipe,$(1)),$$(call orfs,$(1),$(2)) $$($(2)_steps)) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 	@sha256sum $$(call $(2)_result,$(1)) > $$@
 endef
 
@@ -75,6 +97,16 @@ $(foreach level,$(LEVELS),$(eval $(call stage,$(level),pdn,tapcell)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),place,pdn)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),report,place)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),legal,report)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),cts,legal)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),grt,cts)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),route,grt)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),final,route)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),views,final)))
+
+# Timing views, one corner a session, from the level's constraints without the input driver
+views_recipe = for corner in slow typical fast; do \
+	$(call orfs,$(1),views) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
 
 # Stage targets
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS))
@@ -84,11 +116,20 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.done
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/legal.done
 	@cat $(call reports,$*)/place_summary.txt
 
+STAGES := cts grt route final views
+$(foreach stage,$(STAGES),$(eval .PHONY: $(addprefix $(stage)-,$(LEVELS))))
+$(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).done)))
+
 # Placement picture, cells coloured by module
 PYTHON_EXE ?= python3
 .PHONY: $(addprefix picture-,$(LEVELS))
 $(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/report.done
 	$(PYTHON_EXE) flow/common/picture.py $(call reports,$*)/place_shapes.txt $(BUILD)/$*/place.png
+
+# Routed layout picture from the GDS
+.PHONY: $(addprefix layout-picture-,$(LEVELS))
+$(addprefix layout-picture-,$(LEVELS)): layout-picture-%: $(BUILD)/%/final.done
+	$(PYTHON_EXE) flow/common/layout_picture.py $(call results,$*)/6_final.gds $(BUILD)/$*/layout.png
 
 .PHONY: FORCE
 FORCE:

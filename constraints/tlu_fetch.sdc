@@ -18,7 +18,11 @@ if {[llength $register_files]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+# Timing views are written without the driver, since write_timing_model would count its delay
+# into every arc of the view.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets from the mean clock arrival
@@ -43,7 +47,7 @@ set_output_delay {*}$core_clock -max 175 [get_ports desc_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports desc_ready]
 
 # Output beat to the distribution strip
-set beat_outputs [get_ports {out_* busy}]
+set beat_outputs [get_ports {out_*}]
 set_output_delay {*}$core_clock -max 115 $beat_outputs
 set_output_delay {*}$core_clock -min 0 $beat_outputs
 

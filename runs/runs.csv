@@ -11,3 +11,8 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 010,tlu_fetch,3_3_place_gp,-139.3,-35464.3,16.8,0.0,-6.9,0.099,n/a,3853.0,17171.6,46.43,new RTL; scan_en without its tree sets the all-path figures
 011,tlu_slice,3_place (legal),-27.4,-68.9,-27.4,-68.9,-6.4,0.100,n/a,4656.9,13384.4,43.19,placement repair and legalisation; supplies of added cells connected
 012,tlu_fetch,3_place (legal),-75.8,-15228.3,33.7,0.0,-8.6,0.099,n/a,3940.5,17171.6,46.94,new RTL; functional WNS at global placement; scan_en tree from repair_design misses by 76 ps until timing repair
+013,tlu_fetch,3_3_place_gp,-179.7,-99966.5,64.1,0.0,-3.8,n/a,n/a,3947.1,17120.7,47.12,201.7 x 86.4 um; first scan enable tree (four levels from a root at the centre) misses by 180 ps; stopped
+014,tlu_slice,3_3_place_gp,-16.2,-2071.2,28.0,0.0,-6.5,n/a,n/a,5147.1,14148.7,44.32,190.9 x 75.6 um; RTL with the six-entry FIFO; 44.3% at placement leaves no room for the tree and repair; stopped
+015,tlu_fetch,4_cts,-98.8,-845.7,n/a,n/a,11.8,0 (5_1_grt),n/a,4492,17120.7,50.3,scan enable tree from a root at the port; RVT clock tree with 391 ps mean insertion at SS; 6454 hold buffers; clock gates' test enable -98.8 ps; stopped in global route
+101,tlu_top,3_place (legal),-387.3,-215763.1,n/a,n/a,-8.3,n/a,n/a,1570.8,88416.8,83.32,die 208.0 x 426.6 um on stand-in partition views scaled to the planned outlines; figures of the top's own logic only
+102,tlu_top,3_place (legal),-355.7,-290838.6,-216.7,n/a,-7.8,n/a,n/a,1600.0,92675.2,82.84,die 207.968 x 447.12 um on stand-in views at the rebuilt outlines; 12 flush registers in the slice channels

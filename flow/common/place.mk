@@ -3,7 +3,7 @@
 export PLACE_DENSITY_LB_ADDON = 0.2
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_done.tcl
 
 # Placement repair and legalisation; repair adds buffers, which need their supplies
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl

@@ -6,6 +6,9 @@ set width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set middle [expr {$width / 2.0}]
 lassign $centre_span centre_left centre_right
 
+# North and south pins stay out of the eastmost 5% of the width, as on the top's own edges.
+set east_limit [expr {0.95 * $width - 1.0}]
+
 # Clock at the middle of the north edge
 spread_pins clk north [expr {$middle - 0.2}] [expr {$middle + 0.2}]
 
@@ -16,7 +19,7 @@ foreach lane {0 1 2 3 4 5 6 7} {
   lassign [lindex $channel_spans [expr {$lane / 2}]] channel_left channel_right
   set half [expr {($channel_right - $channel_left) / 2.0}]
   set from [expr {$channel_left + ($lane % 2) * $half + 0.5}]
-  set to [expr {$from + $half - 1.0}]
+  set to [expr {min($from + $half - 1.0, $east_limit)}]
   set first [expr {64 * $lane}]
   spread_pins [lrange $read_bits $first [expr {$first + 63}]] north $from $to
   spread_pins [lrange $out_bits $first [expr {$first + 63}]] south $from $to
@@ -27,8 +30,8 @@ spread_pins [port_bits {rst_n r_valid r_id r_error}] north [expr {$centre_left +
 spread_pins [port_bits {ar_valid ar_ready ar_addr ar_id}] north [expr {$middle + 0.5}] [expr {$centre_right - 0.5}]
 
 # Output beat control and credits under the centre, south
-set control_bits [port_bits {out_valid out_header out_slice out_last out_target out_half out_position_last}]
-lappend control_bits {*}[port_bits {out_pass_last out_tile out_error out_color busy slice_pop half_freed}]
+set control_bits [port_bits {out_valid out_header out_slice out_target out_half out_position_last}]
+lappend control_bits {*}[port_bits {out_pass_last out_tile out_error out_color slice_pop half_freed}]
 spread_pins $control_bits south [expr {$centre_left + 0.5}] [expr {$centre_right - 0.5}]
 
 # Descriptors, west, beside the band between the macro rows

@@ -18,3 +18,9 @@ include $(COMMON_DIR)/floorplan.mk
 
 # Placement
 include $(COMMON_DIR)/place.mk
+
+# Clock tree
+include $(COMMON_DIR)/cts.mk
+
+# Routing
+include $(COMMON_DIR)/route.mk

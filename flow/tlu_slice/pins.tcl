@@ -1,4 +1,4 @@
-# Slice pins: payload, control and flush requests north, flush data south, scan east
+# Slice pins: payload, control and status north, flush port south, scan east
 source $::env(COMMON_DIR)/pins.tcl
 source $::env(LEVEL_DIR)/layout.tcl
 
@@ -14,9 +14,9 @@ spread_pins clk north [expr {$middle - 0.2}] [expr {$middle + 0.2}]
 
 # Payload bus and control, north
 # The shared bus runs straight down over the four slices, so the bit order is the bus's own.
-set west_bits [port_bits {rst_n slice_id flush_valid flush_half flush_target flush_word}]
+set west_bits [port_bits {rst_n slice_id}]
 lappend west_bits {*}[port_bits in_data[0:255]]
-lappend west_bits {*}[port_bits {in_valid in_header in_last}]
+lappend west_bits {*}[port_bits {in_valid in_header}]
 set east_bits [port_bits {in_target in_half in_position_last}]
 lappend east_bits {*}[port_bits in_data[256:511]]
 lappend east_bits {*}[port_bits {in_pop done_valid done_half done_position_last error_pulse}]
@@ -29,6 +29,10 @@ foreach half {0 1} {
   lassign [lindex $channel_spans $half] from to
   spread_pins [lrange $flush_bits [expr {64 * $half}] [expr {64 * $half + 63}]] south [expr {$from + 1.0}] [expr {$to - 1.0}]
 }
+
+# Flush requests, south, between the macro pairs
+# The read address register feeds both pairs, and the south strip sends the requests up from below.
+spread_pins [port_bits {flush_valid flush_half flush_target flush_word}] south [expr {$middle - 2.0}] [expr {$middle + 2.0}]
 
 # Scan, east
 # Chain k is stitched through the k-th quarter of the height from the south, so its pins sit there.
