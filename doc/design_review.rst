@@ -184,3 +184,18 @@ Changes to the architecture after the specification were reviewed the same way.
        and the first, set by the second tile's header latency, keeps the figure at 32.33.
        ``test=workload`` gives 32.39.
      - ``test=unequal``, ``test=workload``
+   * - C3
+     - With six entries and the proportional order, a workload tile whose superblock 2 starts
+       with large sub-blocks takes 35 cycles, because the order assumes that each slice
+       consumes its lines evenly. The figures over the whole pass also carry the pass start
+       (first interval 37 to 46 cycles), so they stay above 32 while most later intervals are
+       at 32.
+     - Moderate
+     - The rate figures are measured in steady state, from the fourth tile to the last of 48,
+       and the figures from the first tile are printed beside them. An earliest-deadline
+       issue order, taken from the header's sizes, was built and measured. It removed the
+       35-cycle interval but added 14% to the fetch and left single 33-cycle intervals, so it
+       was not adopted.
+     - Open. ``tile_cycles`` is 32.14 at seed 1 (32.07 to 32.14 over seeds 1 to 6), above
+       the goal of 32. ``test=unequal`` is 32.00 at every seed.
+     - ``test=workload``, ``test=unequal``, ``test=ratio2to1``

@@ -57,37 +57,37 @@ def case_workload(rng):
     """Sustained coded stream at 29 to 31 lines a tile, one uneven tile (18, 4, 4, 4) in four."""
     patterns = [[7, 7, 7, 7], [8, 8, 7, 7], [7, 8, 7, 8], [6, 8, 8, 8], [8, 7, 8, 7]]
     tiles = []
-    for position in range(32):
+    for position in range(48):
         if position % 4 == 2:
             counts = [4, 4, 4, 4]
             counts[(position // 4) % 4] = 18
         else:
             counts = rng.choice(patterns)
         tiles.append(coded_tile(rng, counts))
-    return [(single_target_pass(0x5A_1234_0000, 0x7B_0000_0000, 0xFF00FF00, 8, 4, tiles), True)]
+    return [(single_target_pass(0x5A_1234_0000, 0x7B_0000_0000, 0xFF00FF00, 8, 6, tiles), True)]
 
 
 def case_ratio2to1(rng):
     """Four 512-byte superblock payloads a tile: 33 lines a tile with the header."""
     tiles = []
-    for _ in range(16):
+    for _ in range(48):
         tiles.append(tm.Tile([tm.Coded(tm.coded_subblocks_for_total(rng, 256)) for _ in range(4)]))
-    return [(single_target_pass(0x01_0000_0000, 0x02_0000_0000, 0x11223344, 4, 4, tiles), True)]
+    return [(single_target_pass(0x01_0000_0000, 0x02_0000_0000, 0x11223344, 8, 6, tiles), True)]
 
 
 def case_drain(rng):
     tiles = []
-    for _ in range(12):
+    for _ in range(48):
         tiles.append(coded_tile(rng, [rng.randint(2, 8) for _ in range(4)]))
-    return [(single_target_pass(0xC0_0000_0000, 0xC1_0000_0000, 0x00000000, 6, 2, tiles), True)]
+    return [(single_target_pass(0xC0_0000_0000, 0xC1_0000_0000, 0x00000000, 8, 6, tiles), True)]
 
 
 def case_readbound(rng):
     """12 to 18 lines a superblock: 49 to 73 lines a tile."""
     tiles = []
-    for _ in range(10):
+    for _ in range(48):
         tiles.append(coded_tile(rng, [rng.randint(12, 18) for _ in range(4)]))
-    return [(single_target_pass(0x00_0004_0000, 0x00_8000_0000, 0x80808080, 5, 2, tiles), True)]
+    return [(single_target_pass(0x00_0004_0000, 0x00_8000_0000, 0x80808080, 8, 6, tiles), True)]
 
 
 def case_targets(rng):
@@ -179,11 +179,11 @@ def case_widths8(rng):
 def case_unequal(rng):
     """One superblock of 17 lines beside three of 4, each slice taking the long one in turn."""
     tiles = []
-    for position in range(16):
+    for position in range(48):
         counts = [4, 4, 4, 4]
         counts[position % 4] = 17
         tiles.append(coded_tile(rng, counts))
-    return [(single_target_pass(0x06_0000_0000, 0x07_0000_0000, 0x12345678, 4, 4, tiles), True)]
+    return [(single_target_pass(0x06_0000_0000, 0x07_0000_0000, 0x12345678, 8, 6, tiles), True)]
 
 
 def last_empty_after_64(rng):

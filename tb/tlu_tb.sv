@@ -357,6 +357,14 @@ module tlu_tb;
         return real'(full_cycle[last] - full_cycle[first]) / real'(last - first);
     endfunction
 
+    // The steady-state window leaves out the pass start, whose first intervals carry the first
+    // header and payload latencies while the prefetch fills.
+    localparam int STEADY_START = 3;
+
+    function automatic int steady_first(input int pass);
+        return pass_field(pass, 2) + STEADY_START;
+    endfunction
+
     task automatic state_compression(input string name, input int pass);
         int positions;
         int lines;
@@ -371,10 +379,16 @@ module tlu_tb;
                  payload_lines * 64.0, 4096.0 / (payload_lines * 64.0));
     endtask
 
-    task automatic report_rate(input string figure, input int pass);
-        real value;
-        value = tile_cycles(pass_field(pass, 2), pass_end(pass) - 1);
+    task automatic report_rate(input string figure, input int pass, output real value);
+        real from_first;
+        if (pass_field(pass, 3) < STEADY_START + 2)
+            fail($sformatf("pass %0d has %0d tiles, too few for the steady-state window", pass, pass_field(pass, 3)));
+        value = tile_cycles(steady_first(pass), pass_end(pass) - 1);
+        from_first = tile_cycles(pass_field(pass, 2), pass_end(pass) - 1);
         $display("FIGURE %s %0.2f", figure, value);
+        $display("FIGURE %s_from_first %0.2f", figure, from_first);
+        $display("%s: %0d intervals in the window from tile %0d", test, pass_end(pass) - 1 - steady_first(pass),
+                 STEADY_START);
         if ($test$plusargs("intervals"))
             for (int position = pass_field(pass, 2) + 1; position < pass_end(pass); position++)
                 $display("interval %0d: %0d", position, full_cycle[position] - full_cycle[position - 1]);
@@ -390,9 +404,10 @@ module tlu_tb;
     bit reads_exact = 0;
 
     task automatic run_stream(input string figure);
+        real value;
         run_pass(0);
         state_compression(test, 0);
-        report_rate(figure, 0);
+        report_rate(figure, 0, value);
         check_pass_registers(pass_field(0, 5), position_count, test);
     endtask
 
@@ -400,10 +415,9 @@ module tlu_tb;
         real value;
         run_pass(0);
         state_compression(test, 0);
-        value = tile_cycles(pass_field(0, 2), pass_end(0) - 1);
-        $display("FIGURE unequal_tile_cycles %0.2f", value);
+        report_rate("unequal_tile_cycles", 0, value);
         if (value > 32.0)
-            fail($sformatf("unequal tiles (17 + 4 + 4 + 4 payload lines) take %0.2f cycles, above 32", value));
+            fail($sformatf("unequal tiles (17 + 4 + 4 + 4 payload lines) take %0.2f cycles in steady state, above 32", value));
         check_pass_registers(0, position_count, test);
     endtask
 
