@@ -150,12 +150,24 @@ model-faults:
 bench:
 	signoff run signoff/tlu_top.toml -j 4 --only design,bench --out build/bench/signoff
 
-# CI: source checks, bench and mutants, the slice through placement, early checks on every level
-.PHONY: ci
+# CI: source checks, bench and mutants on the top, the slice through placement with its own
+# checks, and the early checks of the fetch and the top on their synthesised netlists. The four
+# parts run side by side and each prints its own ci: lines.
+.PHONY: ci ci-design ci-slice ci-fetch ci-top
 ci:
 	@mkdir -p build/ci
-	-scripts/ci_signoff.sh design
-	-scripts/ci_place.sh
-	-$(MAKE) --no-print-directory synth-tlu_fetch > build/ci/synth_tlu_fetch.log 2>&1 && \
-		scripts/ci_signoff.sh early tlu_fetch $(call results,tlu_fetch)/1_2_yosys.v || echo "ci: FAIL early tlu_fetch"
-	-scripts/ci_signoff.sh early tlu_top build/flow/tlu_top/results/asap7/tlu_top/base/1_2_yosys.v
+	-@$(MAKE) --no-print-directory -k -j4 ci-design ci-slice ci-fetch ci-top
+
+ci-design:
+	scripts/ci_signoff.sh design
+
+ci-slice:
+	scripts/ci_place.sh
+
+ci-fetch:
+	$(MAKE) --no-print-directory synth-tlu_fetch > build/ci/synth_tlu_fetch.log 2>&1 || { echo "ci: FAIL synthesis of tlu_fetch"; exit 1; }
+	scripts/ci_signoff.sh early tlu_fetch $(call results,tlu_fetch)/1_2_yosys.v
+
+ci-top:
+	$(MAKE) --no-print-directory synth-tlu_top > build/ci/synth_tlu_top.log 2>&1 || { echo "ci: FAIL synthesis of tlu_top"; exit 1; }
+	scripts/ci_signoff.sh early tlu_top build/flow/tlu_top/results/asap7/tlu_top/base/1_2_yosys.v

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 case "$1" in
 design)
     out=build/ci/top
-    signoff run signoff/tlu_top.toml -j 4 --only lock,design,bench --out $out > $out.log 2>&1
+    signoff run signoff/tlu_top.toml -j 4 --only lock,design,bench,mutants --out $out > $out.log 2>&1
     ;;
 early)
     level=$2
