@@ -16,3 +16,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 015,tlu_fetch,4_cts,-98.8,-845.7,n/a,n/a,11.8,0 (5_1_grt),n/a,4492,17120.7,50.3,scan enable tree from a root at the port; RVT clock tree with 391 ps mean insertion at SS; 6454 hold buffers; clock gates' test enable -98.8 ps; stopped in global route
 101,tlu_top,3_place (legal),-387.3,-215763.1,n/a,n/a,-8.3,n/a,n/a,1570.8,88416.8,83.32,die 208.0 x 426.6 um on stand-in partition views scaled to the planned outlines; figures of the top's own logic only
 102,tlu_top,3_place (legal),-355.7,-290838.6,-216.7,n/a,-7.8,n/a,n/a,1600.0,92675.2,82.84,die 207.968 x 447.12 um on stand-in views at the rebuilt outlines; 12 flush registers in the slice channels
+103,tlu_top,3_place (legal),-764.6,-251547.1,-717.1,n/a,-38.1,n/a,n/a,1633.7,98054.1,83.38,die 207.968 x 473.04 um on views of the partitions' 4_cts databases; channel rows cut to a clock opening; repair buffers legalised up to 136 um away

@@ -10,24 +10,28 @@ export PLATFORM = asap7
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/tlu_top.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
 
 # Partition views, written by each partition's flow
 PARTITION_RESULTS ?= $(PROJECT_ROOT)/build/flow
 FETCH_VIEWS ?= $(PARTITION_RESULTS)/tlu_fetch/results/asap7/tlu_fetch/base
 SLICE_VIEWS ?= $(PARTITION_RESULTS)/tlu_slice/results/asap7/tlu_slice/base
+export FETCH_VIEWS SLICE_VIEWS
 export ADDITIONAL_LEFS = $(FETCH_VIEWS)/tlu_fetch.lef $(SLICE_VIEWS)/tlu_slice.lef
 export ADDITIONAL_LIBS = $(FETCH_VIEWS)/tlu_fetch_slow.lib $(SLICE_VIEWS)/tlu_slice_slow.lib
 export ADDITIONAL_GDS = $(wildcard $(FETCH_VIEWS)/6_final.gds $(SLICE_VIEWS)/6_final.gds)
 
-# Synthesis, flat, with the partitions as black boxes from their Liberty
-# RVT comes first, as in the partitions, so flops and clock buffers are RVT.
+# Synthesis at the slow corner, with the partitions as cells of their Liberty
+# RVT comes first, so flops and clock buffers are RVT.
 export CORNER = WC
-export ASAP7_USE_VT = RVT SLVT
+export ASAP7_USE_VT = RVT LVT SLVT
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 937
 export GDS_ALLOW_EMPTY = fake.*
 
 # Timing corners
@@ -35,23 +39,55 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FETCH_VIEWS)/tlu_fetch_slow.lib $(SLICE_VIEWS)/tlu_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FETCH_VIEWS)/tlu_fetch_fast.lib $(SLICE_VIEWS)/tlu_slice_fast.lib
 
-# Floorplan (um), from the plan's floorplan table
-export DIE_AREA = 0 0 178 357
+# Floorplan (um)
+# The die is built around the partitions' outlines as their LEFs give them: slices stacked
+# north to south between the south port strip and the distribution strip, the fetch partition
+# above, and the east column beside the slices. Partition origins lie on a grid of 0.432 by
+# 2.16 um, where the partitions' M4 and M5 pin tracks meet the top's, so the strips and channels
+# are whole steps of that grid and the east column takes what is left of the 208 um width.
+export TOP_PARTITION_GRID_X = 0.432
+export TOP_PARTITION_GRID_Y = 2.16
+export TOP_NORTH_STRIP = 8.64
+export TOP_DISTRIBUTION_STRIP = 10.8
+export TOP_SLICE_CHANNEL = 8.64
+export TOP_SOUTH_STRIP = 12.96
+export TOP_EAST_COLUMN = 14
+export TOP_WEST_CHANNEL = 3.024
+TOP_SLICE_COUNT = 4
+TOP_ROW_HEIGHT = 0.27
+TOP_CORE_MARGIN_X = 0.216
+
+lef_size = $(shell awk '/^ *SIZE / { print $$2, $$4; exit }' $(1) 2>/dev/null)
+TOP_SLICE_SIZE := $(call lef_size,$(SLICE_VIEWS)/tlu_slice.lef)
+TOP_FETCH_SIZE := $(call lef_size,$(FETCH_VIEWS)/tlu_fetch.lef)
+TOP_DIE_WIDTH := $(shell echo $(TOP_SLICE_SIZE) | awk '{ printf "%.3f", $(TOP_WEST_CHANNEL) + $$1 + $(TOP_EAST_COLUMN) }')
+TOP_DIE_HEIGHT := $(shell echo $(TOP_SLICE_SIZE) $(TOP_FETCH_SIZE) | awk '{ \
+    h = $(TOP_SOUTH_STRIP) + $(TOP_SLICE_COUNT) * $$2 + ($(TOP_SLICE_COUNT) - 1) * $(TOP_SLICE_CHANNEL) \
+        + $(TOP_DISTRIBUTION_STRIP) + $$4 + $(TOP_NORTH_STRIP); \
+    rows = int(h / $(TOP_ROW_HEIGHT)); if (rows * $(TOP_ROW_HEIGHT) < h - 1e-6) rows++; \
+    printf "%.3f", rows * $(TOP_ROW_HEIGHT) }')
+export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
 # The core stops one row short of the die, so the outer rails lie on it
-export CORE_AREA = 0.216 0.27 177.784 356.73
-export TOP_SOUTH_STRIP = 12
-export TOP_SLICE_CHANNEL = 8
-export TOP_DISTRIBUTION_STRIP = 10
-export TOP_EAST_COLUMN = 12
-export TOP_PIN_KEEPOUT_EAST = 8.9
+export CORE_AREA = $(TOP_CORE_MARGIN_X) $(TOP_ROW_HEIGHT) \
+    $(shell awk 'BEGIN { printf "%.3f %.3f", $(TOP_DIE_WIDTH) - $(TOP_CORE_MARGIN_X), $(TOP_DIE_HEIGHT) - $(TOP_ROW_HEIGHT) }')
+
+# Pins
+# North and south pins are placed against the first revision's width: clk at its middle and no
+# pin in its eastmost 5%, so a narrower second revision keeps every north and south pin.
+export TOP_PIN_REFERENCE_WIDTH ?= $(TOP_DIE_WIDTH)
+export TOP_PIN_KEEPOUT_EAST_PCT = 5
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+
+# Scan flops in place of plain flops, ahead of the grid
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 
 # Every partition is placed by floorplan.tcl; the macro placer then finds them all fixed
 export MACRO_PLACE_HALO = 0 0
 
-# Rows stop 3.1 um from a partition, so no sliver of rows is left in the 3 um west channel
-export MACRO_ROWS_HALO_X = 3.1
+# Rows stop a micron from a partition beside it and 2 um above and below it
+export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -60,8 +96,16 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement
+# Placement, with the top's own chains stitched after global placement
 export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supplies.tcl
+
+# Global placement leaves some of the top's cells over the partitions, and the nearest legal rows
+# can lie some 100 um away beyond a channel, so legalisation may move a cell that far (um).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -1,18 +1,13 @@
 # Top floorplan: partitions, channel keep-outs and pins, all found by query
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-set site [[lindex [$block getRows] 0] getSite]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set site_width [expr {[$site getWidth] / double($dbu)}]
-
 proc snap {value step} {
-    return [expr {round($value / $step) * $step}]
+    return [format %.3f [expr {round($value / $step) * $step}]]
 }
 
 # Partitions
@@ -35,44 +30,84 @@ if {[llength $slices] != 4 || ![info exists fetch]} {
     error "expected u_fetch and four slices, found [llength $slices] slices"
 }
 
-# Slices stacked north to south, west of the east column
+# Slices stacked north to south, u_slice0 at the top, west edges on the west channel
+# Origins lie on the partitions' grid, where their pin tracks meet the top's.
+set grid_x $::env(TOP_PARTITION_GRID_X)
+set grid_y $::env(TOP_PARTITION_GRID_Y)
 set south_strip $::env(TOP_SOUTH_STRIP)
 set channel $::env(TOP_SLICE_CHANNEL)
-set slice_x [snap [expr {$die_width - $::env(TOP_EAST_COLUMN) - $slice_width}] $site_width]
+set west_x [snap $::env(TOP_WEST_CHANNEL) $grid_x]
+set slice_pitch [snap [expr {$slice_height + $channel}] $grid_y]
 set slice_y {}
 foreach name $slices {
     set from_south [expr {[llength $slices] - 1 - [lsearch $slices $name]}]
-    set y [snap [expr {$south_strip + $from_south * ($slice_height + $channel)}] $row_height]
-    place_macro -macro_name $name -location [list $slice_x $y] -orientation R0 -exact
+    set y [snap [expr {$south_strip + $from_south * $slice_pitch}] $grid_y]
+    place_macro -macro_name $name -location [list $west_x $y] -orientation R0 -exact
     dict set slice_y $name $y
 }
 
-# Fetch partition above the distribution strip, west edge in line with the slices
+# Fetch partition above the distribution strip
 set slices_top [expr {[dict get $slice_y [lindex $slices 0]] + $slice_height}]
-set fetch_x $slice_x
-set fetch_y [snap [expr {$slices_top + $::env(TOP_DISTRIBUTION_STRIP)}] $row_height]
-place_macro -macro_name $fetch -location [list $fetch_x $fetch_y] -orientation R0 -exact
+set fetch_y [snap [expr {$slices_top + $::env(TOP_DISTRIBUTION_STRIP)}] $grid_y]
+place_macro -macro_name $fetch -location [list $west_x $fetch_y] -orientation R0 -exact
 set fetch_top [expr {$fetch_y + $fetch_height}]
+set slice_east [expr {$west_x + $slice_width}]
 
-puts [format "Floorplan: die %.3f x %.3f, slices %.3f x %.3f at x %.3f, fetch %.3f x %.3f at (%.3f, %.3f)" \
-    $die_width $die_height $slice_width $slice_height $slice_x $fetch_width $fetch_height $fetch_x $fetch_y]
-puts [format "Floorplan: south strip %.3f, distribution strip %.3f, north strip %.3f, east column %.3f, west channel %.3f" \
+puts [format "Floorplan: die %.3f x %.3f, slices %.3f x %.3f at x %.3f, fetch %.3f x %.3f at y %.3f" \
+    $die_width $die_height $slice_width $slice_height $west_x $fetch_width $fetch_height $fetch_y]
+puts [format "Floorplan: south strip %.3f, distribution strip %.3f, north strip %.3f, east column %.3f, west channel %.3f, east of fetch %.3f" \
     [dict get $slice_y [lindex $slices end]] [expr {$fetch_y - $slices_top}] [expr {$die_height - $fetch_top}] \
-    [expr {$die_width - $slice_x - $slice_width}] $slice_x]
+    [expr {$die_width - $slice_east}] $west_x [expr {$die_width - $west_x - $fetch_width}]]
 
-# Keep-outs in the channels between slices
-# Soft, so that clock and repair buffers may still be legalised there while the placer keeps
-# the top's own logic in the strips and the east column.
-set channel_right [expr {round(($slice_x + $slice_width) * $dbu)}]
+# Rows in the channels between slices
+# The top's own logic stays in the strips and the east column, so the rows in each channel are
+# cut back to an opening above the slices' clock pins, where the clock trunk and its taps sit and
+# where repair may put buffers, and to the east column.
+set clock_opening 10.0
+set slice_clock [[[$block findInst [lindex $slices 0]] findITerm clk] getBBox]
+set trunk_x [expr {([$slice_clock xMin] + [$slice_clock xMax]) / 2.0 / $dbu}]
+set kept [list [list [expr {$trunk_x - $clock_opening / 2}] [expr {$trunk_x + $clock_opening / 2}]] \
+    [list $slice_east [expr {[[$block getCoreArea] xMax] / double($dbu)}]]]
+set channels {}
 for {set k 1} {$k < [llength $slices]} {incr k} {
-    set lower [dict get $slice_y [lindex $slices $k]]
-    set upper [dict get $slice_y [lindex $slices [expr {$k - 1}]]]
-    set bottom [expr {round(($lower + $slice_height) * $dbu)}]
-    set top [expr {round($upper * $dbu)}]
-    set keepout [odb::dbBlockage_create $block 0 $bottom $channel_right $top]
-    $keepout setSoft
-    puts [format "Floorplan: channel %d is %.3f um" $k [expr {($top - $bottom) / double($dbu)}]]
+    lappend channels [list [expr {[dict get $slice_y [lindex $slices $k]] + $slice_height}] \
+        [dict get $slice_y [lindex $slices [expr {$k - 1}]]]]
 }
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_bottom [expr {[$box yMin] / double($dbu)}]
+    set inside 0
+    foreach span $channels {
+        if {$row_bottom >= [lindex $span 0] && $row_bottom < [lindex $span 1]} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        continue
+    }
+    set site [$row getSite]
+    set site_step [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set name [$row getName]
+    odb::dbRow_destroy $row
+    foreach span $kept {
+        lassign $span west east
+        set first [expr {max(0, int(ceil((round($west * $dbu) - $origin_x) / double($site_step))))}]
+        set last [expr {int(floor((round($east * $dbu) - $origin_x) / double($site_step)))}]
+        if {$last > $first} {
+            odb::dbRow_create $block ${name}_$first $site [expr {$origin_x + $first * $site_step}] $origin_y \
+                $orient HORIZONTAL [expr {$last - $first}] $site_step
+        }
+    }
+    incr cut
+}
+foreach span $channels k {1 2 3} {
+    puts [format "Floorplan: channel %d is %.3f um, rows open from x %.3f to %.3f" $k \
+        [expr {[lindex $span 1] - [lindex $span 0]}] {*}[lindex $kept 0]]
+}
+puts "Floorplan: $cut rows cut back in the channels"
 
 # Pins
 # Spread pins along one edge between low and high, each as near its wanted place as the pitch
@@ -118,45 +153,64 @@ proc partition_pin {instance pin axis} {
     return [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-proc bus_names {port width} {
+proc bus_names {port low high} {
     set names {}
-    for {set i 0} {$i < $width} {incr i} {
+    for {set i $low} {$i <= $high} {incr i} {
         lappend names "$port\[$i\]"
     }
     return $names
 }
 
+# M5 tracks for north and south pins, M4 tracks for east and west pins
 set vertical_track 0.048
 set vertical_offset 0.012
 set horizontal_track 0.048
 set horizontal_offset 0.012
 set pin_pitch 2
 set pin_length 0.24
-set pin_low 1.0
-set pin_high [expr {$die_width - $::env(TOP_PIN_KEEPOUT_EAST) - 0.5}]
+set pin_margin 1.0
 
-# North: AXI read port, each pin above the fetch pin it feeds, and clk with rst_n in the middle
-set clock_x [snap [expr {$die_width / 2.0}] 0.048]
+# North and south pins lie west of the first revision's eastmost 5%.
+set reference_width $::env(TOP_PIN_REFERENCE_WIDTH)
+set pin_low $pin_margin
+set pin_high [expr {$reference_width * (1 - $::env(TOP_PIN_KEEPOUT_EAST_PCT) / 100.0) - $pin_margin}]
+
+# Revision two: every pin where the first revision's pin order puts it, east pins on the new edge
+if {[info exists ::env(TOP_PIN_FILE)] && $::env(TOP_PIN_FILE) ne ""} {
+    set file [open $::env(TOP_PIN_FILE)]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+        if {[llength $line] != 5 || [lindex $line 0] ni {north south east west}} {
+            continue
+        }
+        lassign $line edge name x y layer
+        switch $edge {
+            north { place_pin -pin_name $name -layer $layer -location [list $x $die_height] -pin_size [list 0.024 $pin_length] }
+            south { place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size [list 0.024 $pin_length] }
+            west { place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size [list $pin_length 0.024] }
+            east { place_pin -pin_name $name -layer $layer -location [list $die_width $y] -pin_size [list $pin_length 0.024] }
+        }
+    }
+    puts "Floorplan: pins from $::env(TOP_PIN_FILE)"
+    return
+}
+
+# North: AXI read port above the fetch pins it feeds, with clk at the middle and rst_n beside it
+set clock_x [expr {$vertical_offset + round(($reference_width / 2.0 - $vertical_offset) / $vertical_track) * $vertical_track}]
 set axi {}
-lappend axi [list m_axi_arvalid [partition_pin $fetch ar_valid x]]
-lappend axi [list m_axi_arready [partition_pin $fetch ar_ready x]]
-lappend axi [list m_axi_rvalid [partition_pin $fetch r_valid x]]
-lappend axi [list m_axi_rready [partition_pin $fetch r_valid x]]
-lappend axi [list m_axi_rlast [partition_pin $fetch r_valid x]]
-lappend axi [list {m_axi_rresp[0]} [partition_pin $fetch r_error x]]
-lappend axi [list {m_axi_rresp[1]} [partition_pin $fetch r_error x]]
-foreach name [concat [bus_names m_axi_arlen 8] [bus_names m_axi_arsize 3] [bus_names m_axi_arburst 2]] {
+foreach pair {{m_axi_arvalid ar_valid} {m_axi_arready ar_ready} {m_axi_rvalid r_valid} {m_axi_rready r_valid}
+              {m_axi_rlast r_valid} {m_axi_rresp[0] r_error} {m_axi_rresp[1] r_error}} {
+    lassign $pair port pin
+    lappend axi [list $port [partition_pin $fetch $pin x]]
+}
+foreach name [concat [bus_names m_axi_arlen 0 7] [bus_names m_axi_arsize 0 2] [bus_names m_axi_arburst 0 1]] {
     lappend axi [list $name [partition_pin $fetch ar_valid x]]
 }
-for {set i 0} {$i < 40} {incr i} {
-    lappend axi [list "m_axi_araddr\[$i\]" [partition_pin $fetch "ar_addr\[$i\]" x]]
-}
-for {set i 0} {$i < 7} {incr i} {
-    lappend axi [list "m_axi_arid\[$i\]" [partition_pin $fetch "ar_id\[$i\]" x]]
-    lappend axi [list "m_axi_rid\[$i\]" [partition_pin $fetch "r_id\[$i\]" x]]
-}
-for {set i 0} {$i < 512} {incr i} {
-    lappend axi [list "m_axi_rdata\[$i\]" [partition_pin $fetch "r_data\[$i\]" x]]
+foreach {port pin width} {m_axi_araddr ar_addr 40 m_axi_arid ar_id 7 m_axi_rid r_id 7 m_axi_rdata r_data 512} {
+    for {set i 0} {$i < $width} {incr i} {
+        lappend axi [list "$port\[$i\]" [partition_pin $fetch "$pin\[$i\]" x]]
+    }
 }
 set west_of_clock {}
 set east_of_clock {}
@@ -176,8 +230,10 @@ foreach item $north {
     place_pin -pin_name [lindex $item 0] -layer M5 -location [list [lindex $item 1] $die_height] \
         -pin_size [list 0.024 $pin_length] -force_to_die_boundary
 }
+puts [format "Floorplan: clk at x %.3f on the north edge" $clock_x]
 
-# South: flush port, slice k's read data below its own data pins, control pins to the east
+# South: slice k's flush data under its own flush_data pins, the four slices' copies of a bit
+# side by side, and the flush control pins east of them
 set flush {}
 foreach name $slices {
     set k [lsearch $slices $name]
@@ -186,9 +242,9 @@ foreach name $slices {
         lappend flush [list "flush_rd_data\[$bit\]" [expr {[partition_pin $name "flush_data\[$i\]" x] + 0.001 * $k}]]
     }
 }
-set flush_control [concat flush_ready flush_rd_valid flush_rd_half flush_rd_target [bus_names flush_rd_word 6] \
-    flush_rd_data_valid flush_release_valid flush_release_half [bus_names flush_full 2] [bus_names flush_last 2] \
-    [bus_names flush_tile 28]]
+set flush_control [concat flush_ready flush_rd_valid flush_rd_half flush_rd_target [bus_names flush_rd_word 0 5] \
+    flush_rd_data_valid flush_release_valid flush_release_half [bus_names flush_full 0 1] [bus_names flush_last 0 1] \
+    [bus_names flush_tile 0 27]]
 set position [expr {$pin_high - [llength $flush_control] * $pin_pitch * $vertical_track}]
 foreach name $flush_control {
     lappend flush [list $name $position]
@@ -206,29 +262,33 @@ lappend descriptor [list desc_ready [partition_pin $fetch desc_ready y]]
 for {set i 0} {$i < 128} {incr i} {
     lappend descriptor [list "desc_data\[$i\]" [partition_pin $fetch "desc_data\[$i\]" y]]
 }
-foreach item [spread $descriptor [expr {$fetch_y + 1}] [expr {$fetch_top - 1}] $pin_pitch $horizontal_track $horizontal_offset] {
+foreach item [spread $descriptor [expr {$fetch_y + $pin_margin}] [expr {$fetch_top - $pin_margin}] \
+        $pin_pitch $horizontal_track $horizontal_offset] {
     place_pin -pin_name [lindex $item 0] -layer M4 -location [list 0 [lindex $item 1]] \
         -pin_size [list $pin_length 0.024] -force_to_die_boundary
 }
 
 # East: register port and scan, only at the heights of strips and channels
-set bands {}
+# Each slice's chains leave through the band below it, the fetch partition's through the
+# distribution strip, and the register port with its cfg_clk chain 3 through the middle channels
+# beside the east column.
 set slice_bottom [dict get $slice_y [lindex $slices end]]
-lappend bands [list 1 [expr {$slice_bottom - 1}] \
-    [concat [bus_names scan_in 4] [bus_names scan_out 4]]]
-lappend bands [list [expr {$slices_top + 1}] [expr {$fetch_y - 1}] \
-    [concat scan_en scan_mode [lrange [bus_names scan_in 12] 4 11] [lrange [bus_names scan_out 12] 4 11]]]
-set channel_pins [list \
-    [concat [lrange [bus_names scan_in 16] 12 15] [lrange [bus_names scan_out 16] 12 15]] \
-    [concat cfg_clk cfg_rst_n cfg_req cfg_write [bus_names cfg_addr 4] [bus_names cfg_wdata 32]] \
-    [concat cfg_ack [bus_names cfg_rdata 32] [lrange [bus_names scan_in 24] 16 23] [lrange [bus_names scan_out 24] 16 23]]]
-for {set k 1} {$k < [llength $slices]} {incr k} {
-    set bottom [expr {[dict get $slice_y [lindex $slices $k]] + $slice_height + 0.5}]
-    set top [expr {[dict get $slice_y [lindex $slices [expr {$k - 1}]]] - 0.5}]
-    lappend bands [list $bottom $top [lindex $channel_pins [expr {$k - 1}]]]
-}
+set bands {}
+lappend bands [list $pin_margin [expr {$slice_bottom - $pin_margin}] \
+    [concat scan_in\[0\] scan_out\[0\] [bus_names scan_in 20 23] [bus_names scan_out 20 23]]]
+lappend bands [list {*}[lindex $channels 2] \
+    [concat [bus_names scan_in 16 19] [bus_names scan_out 16 19] cfg_ack [bus_names cfg_rdata 0 31]]]
+lappend bands [list {*}[lindex $channels 1] \
+    [concat [bus_names scan_in 12 15] [bus_names scan_out 12 15] scan_in\[3\] scan_out\[3\] \
+        cfg_clk cfg_rst_n cfg_req cfg_write [bus_names cfg_addr 0 3] [bus_names cfg_wdata 0 31]]]
+lappend bands [list {*}[lindex $channels 0] [concat [bus_names scan_in 8 11] [bus_names scan_out 8 11]]]
+lappend bands [list $slices_top $fetch_y \
+    [concat scan_en scan_mode [bus_names scan_in 4 7] [bus_names scan_out 4 7] \
+        scan_in\[1\] scan_out\[1\] scan_in\[2\] scan_out\[2\]]]
 foreach band $bands {
     lassign $band bottom top names
+    set bottom [expr {$bottom + $pin_margin}]
+    set top [expr {$top - $pin_margin}]
     set step [expr {($top - $bottom) / ([llength $names] + 1)}]
     set wanted {}
     foreach name $names {
@@ -238,4 +298,15 @@ foreach band $bands {
         place_pin -pin_name [lindex $item 0] -layer M4 -location [list $die_width [lindex $item 1]] \
             -pin_size [list $pin_length 0.024] -force_to_die_boundary
     }
+}
+
+# Every port must have a place
+set missing {}
+foreach bterm [$block getBTerms] {
+    if {![llength [$bterm getBPins]]} {
+        lappend missing [$bterm getName]
+    }
+}
+if {[llength $missing]} {
+    error "ports without a pin place: [lrange $missing 0 20]"
 }

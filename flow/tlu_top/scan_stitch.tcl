@@ -1,0 +1,131 @@
+# Top scan chains 0 to 3, stitched by location after global placement
+# Chain 3 holds the cfg_clk flops (the register port) and shifts on cfg_clk; chains 0 to 2 share
+# the clk flops in thirds from the south, so no chain mixes the two clocks.
+set block [ord::get_db_block]
+
+# The clock port behind a flop, through clock gates and buffers
+proc clock_source {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        foreach input {CLK A} {
+            set pin [$inst findITerm $input]
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+                return [clock_source [$pin getNet]]
+            }
+        }
+    }
+    return ""
+}
+
+# Remove the constant that drove a scan output in the netlist, with any port buffer in front of it
+proc drop_constant_driver {net} {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^(TIEHI|TIELO|BUF)} $master_name]} {
+            utl::error FLW 940 "[$net getName] is driven by [$inst getName] ($master_name), not by a tie"
+        }
+        set inputs {}
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend inputs [$input getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            drop_constant_driver $input
+        }
+    }
+    odb::dbNet_destroy $net
+}
+
+# Scan flops by clock
+set core_flops {}
+set register_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set source [clock_source [[$inst findITerm CLK] getNet]]
+    switch $source {
+        clk { lappend core_flops $entry }
+        cfg_clk { lappend register_flops $entry }
+        default { utl::error FLW 941 "[$inst getName] is clocked from '$source'" }
+    }
+}
+set core_flops [lsort -integer -index 2 $core_flops]
+set core_count [llength $core_flops]
+set chains {}
+for {set chain 0} {$chain < 3} {incr chain} {
+    lappend chains [lrange $core_flops [expr {$chain * $core_count / 3}] [expr {($chain + 1) * $core_count / 3 - 1}]]
+}
+lappend chains $register_flops
+
+# Snake through rows of about 10 um, westward first
+set band_um 10.0
+set dbu [$block getDbUnitsPerMicron]
+for {set chain 0} {$chain < 4} {incr chain} {
+    set rows {}
+    foreach entry [lindex $chains $chain] {
+        dict lappend rows [expr {int([lindex $entry 2] / ($band_um * $dbu))}] $entry
+    }
+    set order {}
+    set westward 1
+    foreach row [lsort -integer [dict keys $rows]] {
+        set row_flops [lsort -integer -index 1 [dict get $rows $row]]
+        if {$westward} {
+            set row_flops [lreverse $row_flops]
+        }
+        lappend order {*}[lmap entry $row_flops { lindex $entry 0 }]
+        set westward [expr {!$westward}]
+    }
+
+    # A chain must not end on a synchroniser's first stage, whose output would reach scan_out.
+    if {[string match *stage1* [[lindex $order end] getName]]} {
+        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+
+    # Stitch
+    set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
+    set scan_in [$scan_in_port getNet]
+    if {$scan_in eq "NULL"} {
+        set scan_in [odb::dbNet_create $block "scan_in_$chain"]
+        $scan_in_port connect $scan_in
+    }
+    set scan_out_port [$block findBTerm "scan_out\[$chain\]"]
+    set constant [$scan_out_port getNet]
+    if {$constant ne "NULL"} {
+        $scan_out_port disconnect
+        drop_constant_driver $constant
+    }
+    set scan_out [odb::dbNet_create $block "scan_out_$chain"]
+    $scan_out_port connect $scan_out
+    set previous $scan_in
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "[$inst getName]_scan_out"]
+        }
+        set previous [$output getNet]
+    }
+
+    # The last flop also drives logic, so the port gets a buffer of its own.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $scan_out
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "Scan chain $chain: [llength $order] flops"
+}

@@ -1,0 +1,114 @@
+# Top level stages, included by the Makefile: make place-tlu_top, clock-tlu_top, route-tlu_top, picture-tlu_top
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_BUILD := build/flow/tlu_top
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/tlu_top/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/tlu_top/base
+TOP_CORES ?= 4
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Partition views: the partitions' own results unless named on make's command line
+TOP_FETCH_VIEWS ?= build/flow/tlu_fetch/results/asap7/tlu_fetch/base
+TOP_SLICE_VIEWS ?= build/flow/tlu_slice/results/asap7/tlu_slice/base
+TOP_VIEW_FILES = $(foreach corner,slow typical fast,$(TOP_FETCH_VIEWS)/tlu_fetch_$(corner).lib $(TOP_SLICE_VIEWS)/tlu_slice_$(corner).lib) \
+	$(TOP_FETCH_VIEWS)/tlu_fetch.lef $(TOP_SLICE_VIEWS)/tlu_slice.lef
+
+# Flow settings given on make's command line
+# Synthesis maps to RVT and LVT only, as in the partitions; repair may still take SLVT.
+top_settings = NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	FETCH_VIEWS=$(abspath $(TOP_FETCH_VIEWS)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS))
+top_synth_settings = $(subst DONT_USE_CELLS=',DONT_USE_CELLS='*_ASAP7_75t_SL ,$(top_settings))
+
+top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/tlu_top/config.mk \
+	WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
+	$(or $(top_$(1)_settings),$(top_settings))
+
+# Inputs of each stage
+# A stage reruns when the hash of its inputs changes, which includes the previous stage's result.
+top_synth_inputs = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) constraints/tlu_top.sdc \
+	flow/tlu_top/config.mk $(TOP_VIEW_FILES)
+top_floorplan_inputs = flow/tlu_top/floorplan.tcl flow/common/scan_replace.tcl
+top_macros_inputs =
+top_tapcell_inputs = flow/tlu_top/tapcell.tcl
+top_pdn_inputs = flow/tlu_top/pdn.tcl
+top_place_inputs = flow/tlu_top/scan_stitch.tcl
+top_report_inputs = flow/common/report_place.tcl
+top_legal_inputs = flow/common/supplies.tcl
+top_placed_inputs = flow/tlu_top/report_place.tcl
+top_clock_inputs = flow/tlu_top/clock.tcl
+top_route_inputs =
+
+# ORFS steps of each stage, and the result it leaves
+top_synth_steps = do-yosys-canonicalize do-yosys do-1_synth
+top_floorplan_steps = do-2_1_floorplan
+top_macros_steps = do-2_2_floorplan_macro
+top_tapcell_steps = do-2_3_floorplan_tapcell
+top_pdn_steps = do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+top_place_steps = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+top_report_steps = run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report
+top_legal_steps = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+top_placed_steps = run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/report_place.tcl RUN_LOG_NAME_STEM=3_report_legal
+top_clock_steps = run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/clock.tcl RUN_LOG_NAME_STEM=4_1_cts
+top_route_steps = do-5_1_grt
+top_synth_result = $(TOP_RESULTS)/1_synth.odb
+top_floorplan_result = $(TOP_RESULTS)/2_1_floorplan.odb
+top_macros_result = $(TOP_RESULTS)/2_2_floorplan_macro.odb
+top_tapcell_result = $(TOP_RESULTS)/2_3_floorplan_tapcell.odb
+top_pdn_result = $(TOP_RESULTS)/2_floorplan.odb
+top_place_result = $(TOP_RESULTS)/3_3_place_gp.odb
+top_report_result = $(TOP_REPORTS)/place_summary.txt
+top_legal_result = $(TOP_RESULTS)/3_place.odb
+top_placed_result = $(TOP_REPORTS)/place_legal_summary.txt
+top_clock_result = $(TOP_RESULTS)/4_cts.odb
+top_route_result = $(TOP_RESULTS)/5_1_grt.odb
+
+# top_stage NAME, PREVIOUS
+define top_stage
+$(TOP_BUILD)/$(1).inputs: $(if $(2),$(TOP_BUILD)/$(2).done) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$$(or $$(top_$(1)_settings),$$(top_settings))"; sha256sum $$(top_$(1)_inputs) $(if $(2),$(TOP_BUILD)/$(2).done) /dev/null; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(TOP_BUILD)/$(1).done: $(TOP_BUILD)/$(1).inputs
+	@echo "tlu_top: $(1) (log in $(TOP_BUILD)/$(1).log)"
+	@$$(call top_orfs,$(1)) $$(top_$(1)_steps) > $(TOP_BUILD)/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/$(1).log; exit 1; }
+	@sha256sum $$(top_$(1)_result) > $$@
+endef
+
+$(eval $(call top_stage,synth,))
+$(eval $(call top_stage,floorplan,synth))
+$(eval $(call top_stage,macros,floorplan))
+$(eval $(call top_stage,tapcell,macros))
+$(eval $(call top_stage,pdn,tapcell))
+$(eval $(call top_stage,place,pdn))
+$(eval $(call top_stage,report,place))
+$(eval $(call top_stage,legal,report))
+$(eval $(call top_stage,placed,legal))
+$(eval $(call top_stage,clock,placed))
+$(eval $(call top_stage,route,clock))
+
+# Stage targets
+.PHONY: synth-tlu_top floorplan-tlu_top place-tlu_top clock-tlu_top route-tlu_top picture-tlu_top
+synth-tlu_top: $(TOP_BUILD)/synth.done
+	@grep -E "cells$$|Chip area" $(TOP_REPORTS)/synth_stat.txt | tail -3
+
+floorplan-tlu_top: $(TOP_BUILD)/pdn.done
+	@grep "^Floorplan:" $(TOP_BUILD)/logs/asap7/tlu_top/base/2_1_floorplan.log
+
+place-tlu_top: $(TOP_BUILD)/placed.done
+	@cat $(TOP_REPORTS)/place_legal_summary.txt
+
+clock-tlu_top: $(TOP_BUILD)/clock.done
+	@grep "^Clock:" $(TOP_BUILD)/logs/asap7/tlu_top/base/4_1_cts.log
+
+route-tlu_top: $(TOP_BUILD)/route.done
+	@grep -E "GRT-0(096|018)|overflow" $(TOP_BUILD)/logs/asap7/tlu_top/base/5_1_grt.log | tail -5
+
+# Placement picture, cells coloured by module
+PYTHON_EXE ?= python3
+picture-tlu_top: $(TOP_BUILD)/placed.done
+	$(PYTHON_EXE) flow/common/picture.py $(TOP_REPORTS)/place_legal_shapes.txt $(TOP_BUILD)/place.png
+
+.PHONY: FORCE
+FORCE:
