@@ -176,8 +176,10 @@ Handshake
 The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and holds
 all four steady until the cycle in which ``cfg_ack`` is high. The access completes in that
 cycle, and on a read ``cfg_rdata`` holds the data. ``cfg_ack`` is high for one cycle. A
-``cfg_req`` that is high in the cycle after ``cfg_ack`` starts a new access. The number of
-cycles to ``cfg_ack`` is not specified, and is at most 16 ``cfg_clk`` cycles while ``clk`` runs.
+``cfg_req`` that is high in the cycle after ``cfg_ack`` starts a new access. The handshake
+makes no assumption about the ratio of the two clocks, so the port also works with ``clk``
+lowered below 1,067 MHz, for example to save power. The number of cycles to ``cfg_ack`` is
+not specified, and is at most 16 ``cfg_clk`` cycles while ``clk`` runs at 100 MHz or faster.
 
 Registers
 ---------

@@ -153,13 +153,14 @@ module tlu_tb;
     real high_ns;
     real low_ns;
 
+    // The registers run lowers the core clock for a while, so each cycle takes the current period.
     initial begin
         period_ns = 0.937;
         void'($value$plusargs("period_ns=%f", period_ns));
-        high_ns = real'(int'(period_ns * 1000.0) / 2) / 1000.0;
-        low_ns = period_ns - high_ns;
         clk = 1'b0;
         forever begin
+            high_ns = real'(int'(period_ns * 1000.0) / 2) / 1000.0;
+            low_ns = period_ns - high_ns;
             #(low_ns) clk = 1'b1;
             #(high_ns) clk = 1'b0;
         end
@@ -544,6 +545,8 @@ module tlu_tb;
     task automatic run_registers();
         logic [31:0] value;
         int accepted;
+        int tiles;
+        logic [31:0] errors;
 
         // ID and unused addresses
         expect_register(ADDRESS_ID, ID_VALUE, "ID");
@@ -645,6 +648,31 @@ module tlu_tb;
 
         // Register port reset alone, in mid-traffic
         run_register_port_reset(3, pass_field(2, 3));
+
+        // Register port with the core clock lowered. At 9.93 ns the phase to cfg_clk drifts.
+        tiles = pass_field(2, 3) + pass_field(3, 3) + pass_field(4, 3);
+        errors = pass_field(3, 5) | pass_field(4, 5);
+        run_slow_core(2.3, tiles, errors);
+        run_slow_core(9.93, tiles, 0);
+    endtask
+
+    task automatic run_slow_core(input real period, input int tiles, input logic [31:0] errors);
+        real spec_period;
+        string what;
+        spec_period = period_ns;
+        what = $sformatf("clk period %0.2f ns", period);
+        @(negedge clk);
+        period_ns = period;
+        wait_clk(4);
+        expect_register(ADDRESS_STATUS, 32'd0, {"STATUS, ", what});
+        expect_register(ADDRESS_TILES, tiles, {"TILES, ", what});
+        manual_release_half = 1'b0;
+        manual_release = 1'b1;
+        wait_manual_flush();
+        expect_errors(errors | ERROR_RELEASE, {"release of a free half, ", what});
+        clear_errors(errors | ERROR_RELEASE, {"release of a free half, ", what});
+        @(negedge clk);
+        period_ns = spec_period;
     endtask
 
     task automatic run_flush_rules();
