@@ -17,3 +17,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 101,tlu_top,3_place (legal),-387.3,-215763.1,n/a,n/a,-8.3,n/a,n/a,1570.8,88416.8,83.32,die 208.0 x 426.6 um on stand-in partition views scaled to the planned outlines; figures of the top's own logic only
 102,tlu_top,3_place (legal),-355.7,-290838.6,-216.7,n/a,-7.8,n/a,n/a,1600.0,92675.2,82.84,die 207.968 x 447.12 um on stand-in views at the rebuilt outlines; 12 flush registers in the slice channels
 103,tlu_top,3_place (legal),-764.6,-251547.1,-717.1,n/a,-38.1,n/a,n/a,1633.7,98054.1,83.38,die 207.968 x 473.04 um on views of the partitions' 4_cts databases; channel rows cut to a clock opening; repair buffers legalised up to 136 um away
+104,tlu_top,4_cts (own tree; repair not judged),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,first top clock tree on run 103: groups balanced within 20 ps at 686 to 706 ps at SS; about 180 ps over the 590 ps insertion limit with the partitions' ranges
