@@ -17,9 +17,18 @@ PARTITION_RESULTS ?= $(PROJECT_ROOT)/build/flow
 FETCH_VIEWS ?= $(PARTITION_RESULTS)/tlu_fetch/results/asap7/tlu_fetch/base
 SLICE_VIEWS ?= $(PARTITION_RESULTS)/tlu_slice/results/asap7/tlu_slice/base
 export FETCH_VIEWS SLICE_VIEWS
+PARTITION_LIBS := $(wildcard $(FETCH_VIEWS)/tlu_fetch_slow.lib $(SLICE_VIEWS)/tlu_slice_slow.lib)
+ifneq ($(words $(PARTITION_LIBS)),2)
+# Without the partitions' views, as in CI on a clean checkout, synthesis reads the partitions'
+# RTL as black boxes; the netlist then serves the early checks only.
+export VERILOG_FILES += $(sort $(wildcard $(PROJECT_ROOT)/rtl/fetch/*.sv)) $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
+export SYNTH_BLACKBOXES = tlu_fetch tlu_slice
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+else
 export ADDITIONAL_LEFS = $(FETCH_VIEWS)/tlu_fetch.lef $(SLICE_VIEWS)/tlu_slice.lef
-export ADDITIONAL_LIBS = $(FETCH_VIEWS)/tlu_fetch_slow.lib $(SLICE_VIEWS)/tlu_slice_slow.lib
+export ADDITIONAL_LIBS = $(PARTITION_LIBS)
 export ADDITIONAL_GDS = $(wildcard $(FETCH_VIEWS)/6_final.gds $(SLICE_VIEWS)/6_final.gds)
+endif
 
 # Synthesis at the slow corner, with the partitions as cells of their Liberty
 # RVT comes first, so flops and clock buffers are RVT.

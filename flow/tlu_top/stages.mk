@@ -1,7 +1,7 @@
 # Top level stages, included by the Makefile: make place-tlu_top, clock-tlu_top, route-tlu_top, picture-tlu_top
 
 FLOW_HOME ?= /opt/orfs/flow
-TOP_BUILD := build/flow/tlu_top
+TOP_BUILD ?= build/flow/tlu_top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/tlu_top/base
 TOP_REPORTS := $(TOP_BUILD)/reports/asap7/tlu_top/base
 TOP_CORES ?= 4
@@ -10,8 +10,12 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # Partition views: the partitions' own results unless named on make's command line
 TOP_FETCH_VIEWS ?= build/flow/tlu_fetch/results/asap7/tlu_fetch/base
 TOP_SLICE_VIEWS ?= build/flow/tlu_slice/results/asap7/tlu_slice/base
-TOP_VIEW_FILES = $(foreach corner,slow typical fast,$(TOP_FETCH_VIEWS)/tlu_fetch_$(corner).lib $(TOP_SLICE_VIEWS)/tlu_slice_$(corner).lib) \
-	$(TOP_FETCH_VIEWS)/tlu_fetch.lef $(TOP_SLICE_VIEWS)/tlu_slice.lef
+TOP_VIEW_FILES = $(wildcard $(foreach corner,slow typical fast,$(TOP_FETCH_VIEWS)/tlu_fetch_$(corner).lib $(TOP_SLICE_VIEWS)/tlu_slice_$(corner).lib) \
+	$(TOP_FETCH_VIEWS)/tlu_fetch.lef $(TOP_SLICE_VIEWS)/tlu_slice.lef)
+
+# Without the views (CI on a clean checkout) synthesis stops at the netlist, with the partitions
+# as black boxes, for the early checks.
+TOP_HAS_VIEWS = $(and $(wildcard $(TOP_FETCH_VIEWS)/tlu_fetch_slow.lib),$(wildcard $(TOP_SLICE_VIEWS)/tlu_slice_slow.lib))
 
 # Flow settings given on make's command line
 # Synthesis maps to RVT and LVT only, as in the partitions; repair may still take SLVT.
@@ -40,7 +44,7 @@ top_clock_inputs = flow/tlu_top/clock.tcl
 top_route_inputs =
 
 # ORFS steps of each stage, and the result it leaves
-top_synth_steps = do-yosys-canonicalize do-yosys do-1_synth
+top_synth_steps = do-yosys-canonicalize do-yosys $(if $(TOP_HAS_VIEWS),do-1_synth)
 top_floorplan_steps = do-2_1_floorplan
 top_macros_steps = do-2_2_floorplan_macro
 top_tapcell_steps = do-2_3_floorplan_tapcell
@@ -51,7 +55,7 @@ top_legal_steps = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 top_placed_steps = run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/report_place.tcl RUN_LOG_NAME_STEM=3_report_legal
 top_clock_steps = run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/clock.tcl RUN_LOG_NAME_STEM=4_1_cts
 top_route_steps = do-5_1_grt
-top_synth_result = $(TOP_RESULTS)/1_synth.odb
+top_synth_result = $(TOP_RESULTS)/$(if $(TOP_HAS_VIEWS),1_synth.odb,1_2_yosys.v)
 top_floorplan_result = $(TOP_RESULTS)/2_1_floorplan.odb
 top_macros_result = $(TOP_RESULTS)/2_2_floorplan_macro.odb
 top_tapcell_result = $(TOP_RESULTS)/2_3_floorplan_tapcell.odb
