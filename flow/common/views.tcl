@@ -1,5 +1,7 @@
 # Liberty view of the routed partition at one corner, and its LEF abstract
 # One corner a session: with several loaded, every view gets the slow clock-to-output.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
