@@ -22,8 +22,8 @@ fi
 
 # Physical cells without a model
 : > $work/physical.v
-for cell in $(cat $top $fetch $slice | awk '/^ *[A-Za-z]\w*_ASAP7_75t_\w+ / { print $1 }' | sort -u); do
-    if ! grep -q "^module $cell(" $work/cells.v tb/icg_models.v; then
+for cell in $(cat $top $fetch $slice | grep -oE '^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ ' | sort -u); do
+    if ! grep -q "^module $cell(" $work/cells.v && ! grep -q "TLU_ICG_MODEL($cell)" tb/icg_models.v; then
         case $cell in
         TAPCELL* | FILLER* | DECAP*) echo "module $cell(); endmodule" >> $work/physical.v ;;
         *) echo "reset_x: FAIL: no model for $cell"; exit 1 ;;

@@ -21,10 +21,10 @@ if ! scripts/cell_models.sh $work/cells.v; then
 fi
 
 # Physical cells without a model
-used=$(cat $top $fetch $slice | awk '/^ *[A-Za-z]\w*_ASAP7_75t_\w+ / { print $1 }' | sort -u)
+used=$(cat $top $fetch $slice | grep -oE '^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ ' | sort -u)
 : > $work/physical.v
 for cell in $used; do
-    if ! grep -q "^module $cell(" $work/cells.v tb/icg_models.v; then
+    if ! grep -q "^module $cell(" $work/cells.v && ! grep -q "TLU_ICG_MODEL($cell)" tb/icg_models.v; then
         case $cell in
         TAPCELL* | FILLER* | DECAP*) echo "module $cell(); endmodule" >> $work/physical.v ;;
         *) echo "scan_shift: FAIL: no model for $cell"; exit 1 ;;
