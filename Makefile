@@ -168,6 +168,10 @@ ci-fetch:
 	$(MAKE) --no-print-directory synth-tlu_fetch > build/ci/synth_tlu_fetch.log 2>&1 || { echo "ci: FAIL synthesis of tlu_fetch"; exit 1; }
 	scripts/ci_signoff.sh early tlu_fetch $(call results,tlu_fetch)/1_2_yosys.v
 
+# Without partition views the slices stay black boxes that still carry their default
+# PIXELS_PER_CYCLE, which OpenSTA can't read on a cell (STA-0171), so the early copy drops it.
 ci-top:
 	$(MAKE) --no-print-directory synth-tlu_top > build/ci/synth_tlu_top.log 2>&1 || { echo "ci: FAIL synthesis of tlu_top"; exit 1; }
-	scripts/ci_signoff.sh early tlu_top build/flow/tlu_top/results/asap7/tlu_top/base/1_2_yosys.v
+	perl -0pe 's/tlu_slice #\(\s*\.PIXELS_PER_CYCLE\([^)]*\)\s*\)/tlu_slice/g' \
+		build/flow/tlu_top/results/asap7/tlu_top/base/1_2_yosys.v > build/ci/tlu_top_early.v
+	scripts/ci_signoff.sh early tlu_top build/ci/tlu_top_early.v
