@@ -8,42 +8,62 @@ ping-pong tile memory that the flush unit reads through a 512-bit port. It is bu
 the 1,067 MHz core clock as three levels: one fetch partition (`tlu_fetch`), four instances of
 one decode slice (`tlu_slice`) and the top (`tlu_top`), with 32 SRAM macros.
 
-![Placement of the decode slice](runs/011-tlu_slice-place.png)
+<img src="runs/103-tlu_top-place.png" alt="Top-level placement, run 103" width="200">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the integration notes in
+[doc/interface.rst](doc/interface.rst), the review table in
+[doc/design_review.rst](doc/design_review.rst), the protocol models in
+[doc/models.rst](doc/models.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the partitions' flow through
-placement are in place; clock trees, routing and sign-off runs are the next work. Figures below
-name the run that made them; the run records are in [runs/](runs/).
+The design is **not signed off**. The RTL, the testbench, the protocol models and the flow are
+in place. Both partitions have been through their clock trees and global routing with timing
+met at both corners; detailed routing, views, GDS and sign-off runs are the next work, and so
+are the top's timing and clock tree. The RTL is not frozen yet. Figures are from the commit
+that carries this README unless a run names another; the run records are in [runs/](runs/).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Fill rate, `bench_tile_cycles` (workload, at most 32 lines a tile) | at most 32 cycles | 33.29 (open) | bench, `test=workload` |
-| Exactly 2:1 compression, `tile_cycles_2to1` | 33 expected (read-bound) | 33.87 | bench, `test=ratio2to1` |
-| Core clock | 0.937 ns at SS | placed slice -27.4 ps, fetch +33.7 ps (functional) | runs 011, 012 |
-| Utilization, slices / fetch | 46% / 50% | 43.2% / 46.9% at placement | runs 011, 012 |
-| Insertion delay / skew | 590 ps / 100 ps | not measured yet | |
+| Fill rate in steady state, `bench_tile_cycles` (workload, 30.6 lines a tile) | at most 32 cycles a tile | **32.14**, open (32.45 from the first tile) | bench `test=workload` |
+| Uneven tiles of 17 + 4 + 4 + 4 payload lines | at most 32 | 32.00 (32.38 from the first tile) | bench `test=unequal` |
+| Exactly 2:1 compression, `tile_cycles_2to1` | 33 (read-bound by the header line) | 33.02 | bench `test=ratio2to1` |
+| Full drain by the flush unit | 64 (flush-bound) | 64.00 | bench `test=drain` |
+| Core clock 0.937 ns at SS, slice / fetch | no negative slack | +7.1 ps / +7.4 ps at global route, hold +8.7 / +10.0 ps | runs 016, 017 |
+| Core clock at SS, top's own logic | no negative slack | -717 ps on stand-in partition views | run 103 |
+| Insertion delay, every flop and SRAM clock pin | at most 590 ps | about 760 to 780 ps estimated (top tree groups at 686 to 706 ps plus the partitions' own spread) | run 104 |
+| Clock skew | at most 100 ps | 63 ps (slice) and 67 ps (fetch) inside each partition, flops and register files; whole block not measured | runs 016, 017 |
+| Utilization, slices / fetch (final routed layout) | 46% / 50% | 43.8% / 47.3% at global route | runs 016, 017 |
 | SLVT share per level | at most 28% | 0% at placement | runs 011, 012 |
-| Static IR drop | 3% per rail (2% top, 1% partitions) | not measured yet | |
-| Sign-off, every level | SIGNOFF PASS | not run yet | |
+| Static IR drop per rail | 2% top, 1% partitions | not measured | |
+| Plain top channels | at most 10 um | 8.64 um slice channels | run 103 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 / 19 | commit f5fd581 |
+| Sign-off, every level | SIGNOFF PASS | not run | |
+
+The die is 207.968 x 473.04 um (run 103), about 2.3:1 rather than the planned 2:1, because the
+partitions grew from their planned 21,000 and 18,000 cells to about 32,000 and 27,000 after
+synthesis (see the specification's sizes). What is open stands in
+[signoff/pending](signoff/pending) and in the review table.
 
 ## Tools
 
 The project needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
 OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, rumur (for the protocol models), and the
 sign-off command `signoff`, which judges every level. Only SIGNOFF PASS counts as signed off.
+The project's own scripts cover what `signoff` doesn't measure: utilization, pin sides and
+keep-outs (`scripts/floorplan_check.py`), channel widths, SLVT share, pin comparison between
+revisions, insertion delay and skew on flat timing, scan shift through all 24 chains, and a
+four-state reset simulation.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: sign-off's source checks and testbench on the top, the slice through placement with its early checks, and the early checks of the other levels |
+| `make ci` | The test command of CI: sign-off's source checks, testbench and mutants on the top, the slice through placement with its checks, the project's checks on their bad inputs, and the early checks of the fetch and the top |
 | `make bench` | The testbench on the RTL through sign-off's bench check |
-| `make model` | The Murphi models of the read ring, release and tile-half handshake |
-| `make place-tlu_slice`, `make place-tlu_fetch` | A partition through synthesis, floorplan, grid and placement |
+| `make model` | The Murphi models of the read ring, release and tile-half handshake (outside CI) |
+| `make place-tlu_slice`, `make place-tlu_fetch` | A partition through synthesis, floorplan, grid, placement and legalisation |
+| `make route-tlu_slice`, `make place-tlu_top` | Later stages of a level (see the Makefile and `flow/tlu_top/stages.mk`) |
 
-Build results go to `build/`, which should be a link to a scratch folder.
+Build results go to `build/`, which can be a link to a scratch folder.
