@@ -22,7 +22,8 @@ cts_settings = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(REPAIR_DONT_USE_CELLS)'
 grt_settings = $(cts_settings)
 
 # ORFS for one level, with its work, results, reports and logs under build/flow/LEVEL
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Its do- steps carry no order between them, so it always runs them one at a time, also under make -j.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
 	$(or $($(2)_settings),$(FLOW_SETTINGS))

@@ -23,7 +23,7 @@ top_settings = NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	FETCH_VIEWS=$(abspath $(TOP_FETCH_VIEWS)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS))
 top_synth_settings = $(subst DONT_USE_CELLS=',DONT_USE_CELLS='*_ASAP7_75t_SL ,$(top_settings))
 
-top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+top_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/tlu_top/config.mk \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
 	$(or $(top_$(1)_settings),$(top_settings))
