@@ -29,3 +29,13 @@ Global route
 
 No overflow (20.5% of the resources on M2 to M6, 285,860 um of wire). After repair on the
 routed parasitics: setup +7.1 ps, hold +8.7 ps at both corners, 315 more hold cells, 43.8%.
+
+Detailed route and final
+------------------------
+
+Detailed route on M2 to M6 converged to 0 violations (328 after the 1st iteration, 9 after the
+3rd), in about 80 minutes on 4 threads. The final report (extracted, both corners loaded, one
+SPEF read) gives setup +34.4 ps and hold -2.05 ps (TNS -2.05 ps), with 43.8% utilization by
+``scripts/floorplan_check.py`` on 6_final.odb. GDS and the LEF and the three Liberty views were
+written (``make views-tlu_slice``). The hold figure is not yet judged per corner: sign-off was
+started on this database and had not finished at this record. Picture: 016-tlu_slice-layout.png.

@@ -28,3 +28,16 @@ Global route
 
 No overflow (23.1% of the resources, 301,189 um of wire). After repair on the routed parasitics:
 setup +7.4 ps, hold +10.0 ps at both corners, 80 more hold cells, 47.3%.
+
+Detailed route and final
+------------------------
+
+Detailed route on M2 to M6 converged to 0 violations (7,107 after the 0th iteration, 724 after
+the 1st), in about 80 minutes on 4 threads. The final report (extracted, both corners loaded,
+one SPEF read) gives setup +44.3 ps and hold -0.89 ps, with 47.3% utilization by
+``scripts/floorplan_check.py`` on 6_final.odb. GDS and the LEF and the three Liberty views were
+written (``make views-tlu_fetch``). Sign-off was started on this database and had not finished
+at this record. Picture: 017-tlu_fetch-layout.png.
+
+Most of the route's time went to M2 and M3 (60,714 and 102,400 um of wire against 31,965 on M5
+and 12,028 on M6); the next run should raise the global-route adjustment on M2 and M3.

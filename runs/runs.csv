@@ -18,3 +18,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 102,tlu_top,3_place (legal),-355.7,-290838.6,-216.7,n/a,-7.8,n/a,n/a,1600.0,92675.2,82.84,die 207.968 x 447.12 um on stand-in views at the rebuilt outlines; 12 flush registers in the slice channels
 103,tlu_top,3_place (legal),-764.6,-251547.1,-717.1,n/a,-38.1,n/a,n/a,1633.7,98054.1,83.38,die 207.968 x 473.04 um on views of the partitions' 4_cts databases; channel rows cut to a clock opening; repair buffers legalised up to 136 um away
 104,tlu_top,4_cts (own tree; repair not judged),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,first top clock tree on run 103: groups balanced within 20 ps at 686 to 706 ps at SS; about 180 ps over the 590 ps insertion limit with the partitions' ranges
+016,tlu_slice,6_final,34.4,0.0,34.4,0.0,-2.1,0,0 (router),5619.1,15379.0,43.8,190.9 x 82.08 um; LVT clock tree 252-295 ps at SS (register files 289-315); 3536 HB hold cells; final report figures (one SPEF for both corners); sign-off running
+017,tlu_fetch,6_final,44.3,0.0,44.3,0.0,-0.9,0,0 (router),4187.8,17554.0,47.3,201.7 x 88.56 um; LVT clock tree 301-353 ps at SS (register files 343-368); 2130 HB hold cells; final report figures (one SPEF for both corners); sign-off running

@@ -13,12 +13,12 @@ view.load_layout(gds_file, True)
 view.max_hier()
 view.add_missing_layers()
 
-# Routing layers M2 to M6 and the die outline, so the wiring shows over the cells
-shown = {(20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (235, 0), (100, 0)}
+# Signal layers M3 to M5 and the die outline; the M2 rails and M6 straps would cover the rest
+shown = {(30, 0), (40, 0), (50, 0), (235, 0), (100, 0)}
 layout = view.cellview(0).layout()
 for node in view.each_layer():
     info = layout.get_info(node.layer_index()) if node.layer_index() >= 0 else None
     node.visible = info is not None and (info.layer, info.datatype) in shown
-view.zoom_fit()
-box = view.box()
+box = view.cellview(0).cell.dbbox()
+view.zoom_box(box)
 view.save_image(png_file, 900, int(900 * box.height() / box.width()))
