@@ -39,3 +39,9 @@ SPEF read) gives setup +34.4 ps and hold -2.05 ps (TNS -2.05 ps), with 43.8% uti
 ``scripts/floorplan_check.py`` on 6_final.odb. GDS and the LEF and the three Liberty views were
 written (``make views-tlu_slice``). The hold figure is not yet judged per corner: sign-off was
 started on this database and had not finished at this record. Picture: 016-tlu_slice-layout.png.
+
+The first sign-off attempt stopped in Yosys on the final netlist: the scan enable tree and the
+register file clock buffers had nets named like their buffers (``Cannot add cell
+`\register_file_clock_0' because a signal with the same name was already created``). The
+scripts now suffix those nets with ``_net``, and ``flow/common/net_names.py`` applied the same
+names to the routed 6_final.odb of runs 016 and 017 (310 and 232 nets), which changes no wire.

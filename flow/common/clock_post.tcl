@@ -68,7 +68,7 @@ dict for {key iterms} $pins_of {
   }
   set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_LIST)] register_file_clock_$index]
-  set clock_net [odb::dbNet_create $block register_file_clock_$index]
+  set clock_net [odb::dbNet_create $block register_file_clock_${index}_net]
   [$buffer findITerm A] connect $parent
   [$buffer getFirstOutput] connect $clock_net
   foreach iterm $iterms {

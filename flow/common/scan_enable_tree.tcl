@@ -64,7 +64,7 @@ proc tree_buffer {master_name name x y} {
   set block [ord::get_db_block]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  [$buffer getFirstOutput] connect [odb::dbNet_create $block $name]
+  [$buffer getFirstOutput] connect [odb::dbNet_create $block ${name}_net]
   $buffer setLocation [expr {$x - $x % $site_width}] $y
   $buffer setPlacementStatus PLACED
   return $buffer
