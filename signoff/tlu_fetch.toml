@@ -86,10 +86,10 @@ reason = "flops become scan flops after floorplan and the four chains are stitch
 
 [[allow]]
 what = "constant_output"
-names = ["scan_out"]
-reason = "scan outputs are tied low in the RTL and in the synthesised netlist until the chains are stitched"
+names = ["ar_addr[0]", "ar_addr[1]", "ar_addr[2]", "ar_addr[3]", "ar_addr[4]", "ar_addr[5]"]
+reason = "every read is one 64-byte line, so the address is 64-byte aligned"
 
 [[allow]]
 what = "unread_input"
-names = ["scan_in"]
-reason = "scan inputs are read only once the chains are stitched after placement"
+names = ["desc_data[0]", "desc_data[1]", "desc_data[2]", "desc_data[3]", "desc_data[4]", "desc_data[5]", "desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]"]
+reason = "the low six bits of the header and payload bases are ignored, since both are 64-byte aligned"

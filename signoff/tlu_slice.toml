@@ -30,19 +30,19 @@ model = ["rtl/sram/fakeregfile_128x64.v"]
 # Port budgets of the partition, from the floorplan's wire delays (flow/budgets.rst)
 [[timing.port]]
 name = ["rst_n", "slice_id*", "in_valid", "in_data*", "in_header", "in_target", "in_half", "in_position_last"]
-input_ns = [0.035, 0.215]
+input_ns = [0.035, 0.270]
 
 [[timing.port]]
 name = ["in_pop", "done_valid", "done_half", "done_position_last", "error_pulse"]
-output_ns = [0.0, 0.22]
+output_ns = [0.0, 0.270]
 
 [[timing.port]]
 name = ["flush_valid", "flush_half", "flush_target", "flush_word*"]
-input_ns = [0.035, 0.25]
+input_ns = [0.035, 0.270]
 
 [[timing.port]]
 name = ["flush_data*"]
-output_ns = [0.0, 0.125]
+output_ns = [0.0, 0.175]
 
 # Scan ports, half a period plus the wire to the east edge
 [[timing.port]]
@@ -78,12 +78,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after floorplan and the four chains are stitched by location after global placement"
 
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "scan outputs are tied low in the RTL and in the synthesised netlist until the chains are stitched"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "scan inputs are read only once the chains are stitched after placement"
