@@ -20,3 +20,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 104,tlu_top,4_cts (own tree; repair not judged),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,first top clock tree on run 103: groups balanced within 20 ps at 686 to 706 ps at SS; about 180 ps over the 590 ps insertion limit with the partitions' ranges
 016,tlu_slice,6_final,34.4,0.0,34.4,0.0,-2.1,0,0 (router),5619.1,15379.0,43.8,190.9 x 82.08 um; LVT clock tree 252-295 ps at SS (register files 289-315); 3536 HB hold cells; final report figures (one SPEF for both corners); sign-off running
 017,tlu_fetch,6_final,44.3,0.0,44.3,0.0,-0.9,0,0 (router),4187.8,17554.0,47.3,201.7 x 88.56 um; LVT clock tree 301-353 ps at SS (register files 343-368); 2130 HB hold cells; final report figures (one SPEF for both corners); sign-off running
+018,tlu_slice,signoff (routed run 016),32.9,0.0,32.9,0.0,0.1,0,0,5546.2,15379.0,43.84,first whole sign-off run: SIGNOFF FAIL on structure (allow rows) and clock and data slew
+018,tlu_fetch,signoff (routed run 017),35.0,0.0,35.0,0.0,-1.0,0,0,4103.1,17554.0,47.33,first whole sign-off run: SIGNOFF FAIL on structure (allow rows) hold by 1 ps IR drop 1.23% and gate-level runs (slice RTL assertion)
