@@ -138,6 +138,9 @@ FORCE:
 # Top level stages
 -include flow/tlu_top/stages.mk
 
+# ECO, revision two and hand-off stages
+include $(sort $(wildcard flow/stages/*.mk))
+
 # Protocol models (outside CI)
 .PHONY: model model-faults
 model:

@@ -367,8 +367,22 @@ module tlu_slice_aligner (
         end
     end
 
+`ifndef SYNTHESIS
+    // Checks start at the first reset, since the reset reaches the slice through the top's
+    // pipeline and the state is random before it
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Drops wait only for lines that have not arrived
-    pending_empty_window: assert property (@(posedge clk) disable iff (!rst_n)
+    pending_empty_window: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !(pending_drops != 4'd0 && window_valid != 2'd0));
+`endif
 
 endmodule

@@ -123,14 +123,28 @@ module tlu_slice_fifo (
     assign head_half          = head_entry[513];
     assign head_position_last = head_entry[514];
 
+`ifndef SYNTHESIS
+    // Checks start at the first reset, since the reset reaches the slice through the top's
+    // pipeline and the state is random before it
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // The top sends a beat only against a credit, so the FIFO never overflows
-    overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !(push_valid && filled[DEPTH-1]));
 
-    underflow: assert property (@(posedge clk) disable iff (!rst_n)
+    underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !(pop && !filled[0]));
 
-    head_flags: assert property (@(posedge clk) disable iff (!rst_n)
+    head_flags: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         (head_line || head_header) == filled[0] && !(head_line && head_header));
+`endif
 
 endmodule
