@@ -16,27 +16,31 @@ else
     failed=1
 fi
 
-# Bad inputs, each of which must fail
+# Bad inputs, each of which must fail and print the given words
 expect_failure() {
     name=$1
-    shift
+    says=$2
+    shift 2
     if "$@" > build/ci/$name.log 2>&1; then
         echo "ci: FAIL $name passed on its bad input (log in build/ci/$name.log)"
         failed=1
-    elif grep -q "FAIL" build/ci/$name.log; then
+    elif grep -qF "$says" build/ci/$name.log; then
         echo "ci: PASS $name fails on its bad input"
     else
-        echo "ci: FAIL $name did not run (log in build/ci/$name.log)"
+        echo "ci: FAIL $name did not say '$says' (log in build/ci/$name.log)"
         failed=1
     fi
 }
 mkdir -p build/ci
-expect_failure floorplan_check_bad openroad -python -exit scripts/floorplan_check.py tlu_slice tests/cases/floorplan_bad.def tests/cases/floorplan_bad.mk
-expect_failure channel_width_bad openroad -python -exit scripts/channel_width.py tests/cases/channel_wide.def
-expect_failure slvt_share_bad python3 scripts/slvt_share.py tests/cases/slvt_heavy.v
-expect_failure pin_compare_bad python3 scripts/pin_compare.py tests/cases/pins_first.pins tests/cases/pins_moved.pins
-expect_failure clock_insertion_bad scripts/clock_insertion.sh tests/cases/flat_late tests/cases/flat_late/clock.sdc
-expect_failure flat_timing_bad scripts/flat_timing.sh tests/cases/flat_late tests/cases/flat_late/clock.sdc
-expect_failure scan_shift_bad scripts/scan_shift.sh tests/cases/top_faulty.v tests/cases/no_partition.v tests/cases/no_partition.v
-expect_failure reset_x_bad scripts/reset_x.sh tests/cases/top_faulty.v tests/cases/no_partition.v tests/cases/no_partition.v
+expect_failure floorplan_check_bad FAIL openroad -python -exit scripts/floorplan_check.py tlu_slice tests/cases/floorplan_bad.def tests/cases/floorplan_bad.mk
+# Two good chains through buffers, inverters and a functional fan-out, one open and one forked
+expect_failure scan_chains_bad "chains: FAIL: 2 chains of this level's flops, 4 wanted; 4 of 7 scan flops on chains" \
+    openroad -python -exit scripts/floorplan_check.py tlu_slice tests/cases/scan_chains_bad.def flow/tlu_slice/config.mk
+expect_failure channel_width_bad FAIL openroad -python -exit scripts/channel_width.py tests/cases/channel_wide.def
+expect_failure slvt_share_bad FAIL python3 scripts/slvt_share.py tests/cases/slvt_heavy.v
+expect_failure pin_compare_bad FAIL python3 scripts/pin_compare.py tests/cases/pins_first.pins tests/cases/pins_moved.pins
+expect_failure clock_insertion_bad FAIL scripts/clock_insertion.sh tests/cases/flat_late tests/cases/flat_late/clock.sdc
+expect_failure flat_timing_bad FAIL scripts/flat_timing.sh tests/cases/flat_late tests/cases/flat_late/clock.sdc
+expect_failure scan_shift_bad FAIL scripts/scan_shift.sh tests/cases/top_faulty.v tests/cases/no_partition.v tests/cases/no_partition.v
+expect_failure reset_x_bad FAIL scripts/reset_x.sh tests/cases/top_faulty.v tests/cases/no_partition.v tests/cases/no_partition.v
 exit $failed

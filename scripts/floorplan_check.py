@@ -120,49 +120,79 @@ for net in block.getNets():
             break
 report("layers", not above, f"signals up to {TOP_LAYER[level]}, {routed} routed nets" + ("; " + "; ".join(above[:10]) if above else ""))
 
-# Scan chains of this level's own flops, traced from scan_in through buffers and scan flops to scan_out
-def sinks(net):
-    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+# Scan chains of this level's own flops
+# Hold repair puts buffers and delay cells between a flop and the next scan input, and a flop's
+# output also feeds its logic through inverters, so every sink through them is followed.
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 
 
-def follow(net, seen):
-    """Flops reached from a net through buffers and inverters, and whether it ends at scan_out."""
-    for bterm in net.getBTerms():
-        if bterm.getName().startswith("scan_out"):
-            return [], bterm.getName()
-    for iterm in sinks(net):
-        master = iterm.getInst().getMaster().getName()
-        if iterm.getMTerm().getName() == "SI" and master.startswith("SDF"):
-            return [iterm.getInst()], None
-        if re.match(r"^(BUF|INV|HB)", master) and iterm.getInst().getName() not in seen:
-            seen.add(iterm.getInst().getName())
-            output = [other for other in iterm.getInst().getITerms() if other.isOutputSignal()][0]
-            if output.getNet() is not None:
-                return follow(output.getNet(), seen)
-    return [], None
+def stops_after(nets):
+    """Scan inputs, partition pins and scan outputs reached from nets through buffers and inverters."""
+    stops = []
+    seen = {net.getName() for net in nets}
+    while nets:
+        net = nets.pop()
+        stops += [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if iterm.getMTerm().getName() == "SI" and master.getName().startswith("SDF"):
+                stops.append(inst)
+            elif master.isBlock() and iterm.getMTerm().getName().startswith("scan_in"):
+                stops.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+            elif PASS_THROUGH.match(master.getName()):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None and output.getNet().getName() not in seen:
+                        seen.add(output.getNet().getName())
+                        nets.append(output.getNet())
+    return stops
+
+
+def output_nets(inst):
+    return [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
 
 
 chains = []
-for bterm in sorted(block.getBTerms(), key=lambda term: term.getName()):
-    if not bterm.getName().startswith("scan_in") or bterm.getNet() is None:
-        continue
-    length = 0
-    net = bterm.getNet()
-    seen = set()
+partition_feeds = []
+broken = []
+on_chains = set()
+scan_inputs = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in") and bterm.getNet() is not None]
+for bterm in sorted(scan_inputs, key=lambda term: [int(word) if word.isdigit() else word for word in re.split(r"(\d+)", term.getName())]):
+    flops = []
+    nets = [bterm.getNet()]
     while True:
-        flops, end = follow(net, seen)
-        if end or not flops:
+        stops = stops_after(nets)
+        last = flops[-1].getName() if flops else bterm.getName()
+        if not stops:
+            broken.append(f"{bterm.getName()} ends after {last}")
             break
-        length += 1
-        outputs = [iterm for iterm in flops[0].getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
-        if not outputs or length > 1000000:
+        if len(stops) > 1:
+            broken.append(f"{bterm.getName()} forks after {last} into {len(stops)} scan inputs")
             break
-        net = outputs[0].getNet()
-    if length and end:
-        chains.append((bterm.getName(), end, length))
+        stop = stops[0]
+        if isinstance(stop, str) and stop.startswith("scan_out"):
+            chains.append((bterm.getName(), stop, len(flops)))
+            break
+        if isinstance(stop, str):
+            partition_feeds.append((bterm.getName(), stop, len(flops)))
+            break
+        if stop.getName() in on_chains:
+            broken.append(f"{bterm.getName()} comes back to {stop.getName()}")
+            break
+        on_chains.add(stop.getName())
+        flops.append(stop)
+        nets = output_nets(stop)
 for name, end, length in chains:
     print(f"floorplan_check: chain {name} -> {end}: {length} flops")
-report("chains", len(chains) == OWN_CHAINS[level], f"{len(chains)} chains of this level's flops, {OWN_CHAINS[level]} wanted")
+if partition_feeds:
+    print(f"floorplan_check: {len(partition_feeds)} scan inputs lead to partitions' chains, through "
+          f"{sum(length for _, _, length in partition_feeds)} flops of this level")
+scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF"))
+report("chains", len(chains) == OWN_CHAINS[level] and not broken and len(on_chains) == scan_flops,
+       f"{len(chains)} chains of this level's flops, {OWN_CHAINS[level]} wanted; "
+       f"{len(on_chains)} of {scan_flops} scan flops on chains" + ("; " + "; ".join(broken[:10]) if broken else ""))
 
 print(f"floorplan_check: {level}: {'FAIL ' + ', '.join(failures) if failures else 'PASS'}")
 sys.exit(1 if failures else 0)
