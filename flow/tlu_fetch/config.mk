@@ -17,12 +17,17 @@ include $(COMMON_DIR)/synth.mk
 export MAX_ROUTING_LAYER = M6
 include $(LEVEL_DIR)/floorplan.mk
 include $(COMMON_DIR)/floorplan.mk
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # Placement
 include $(COMMON_DIR)/place.mk
 
 # Clock tree
 include $(COMMON_DIR)/cts.mk
+# Hold at FF lost 11 ps on the header buffer inputs from global route to sign-off (run 018), and
+# flat timing reads hold inside a block 4 to 6 ps worse again.
+export HOLD_SLACK_MARGIN = 22
 
 # Routing
 include $(COMMON_DIR)/route.mk
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
