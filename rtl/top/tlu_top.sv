@@ -55,8 +55,12 @@ module tlu_top (
 
     // Core reset
     logic         core_sync_rst_n;
-    logic [1:0]   core_reset_pipe;
-    logic         core_rst_n;
+    logic         core_reset_stage;
+    logic         fetch_rst_n;
+    logic [3:0]   slice_rst_n;
+    logic         north_rst_n;
+    logic         middle_rst_n;
+    logic         south_rst_n;
 
     // Register port
     logic         cfg_sync_rst_n;
@@ -155,20 +159,49 @@ module tlu_top (
     );
 
     // Core reset pipeline
-    // Two more stages carry the reset to the partitions and the top's own core logic. The
-    // ports use the synchroniser output directly, so they close two cycles before the logic
-    // resets and open one cycle after it leaves reset, which covers a partition that
-    // registers its reset once more.
+    // After the synchroniser the reset passes one shared stage and then a last stage for each
+    // destination: the fetch partition, each slice, and the top's north, middle and south
+    // strips, so every destination sees it two cycles later and each last stage can sit next
+    // to what it resets. The last stages carry keep so that synthesis does not merge them.
+    // The AXI and descriptor ports close on the synchroniser output, two cycles before the
+    // logic resets, which covers a partition that registers its reset once more. The flush
+    // port closes on its own last stage, whose reset reaches the slices' flush logic one cycle
+    // later still.
     always_ff @(posedge clk) begin
-        core_reset_pipe <= {core_reset_pipe[0], core_sync_rst_n};
+        core_reset_stage <= core_sync_rst_n;
     end
 
-    assign core_rst_n = core_reset_pipe[1];
+    (* keep *)
+    always_ff @(posedge clk) begin
+        fetch_rst_n <= core_reset_stage;
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_slice_reset
+        (* keep *)
+        always_ff @(posedge clk) begin
+            slice_rst_n[k] <= core_reset_stage;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        north_rst_n <= core_reset_stage;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        middle_rst_n <= core_reset_stage;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        south_rst_n <= core_reset_stage;
+    end
 
     // AXI read address
     tlu_read_request_port u_read_request_port (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (north_rst_n),
         .sync_rst_n    (core_sync_rst_n),
         .test_enable   (test_enable),
         .ar_valid      (ar_valid),
@@ -189,7 +222,7 @@ module tlu_top (
     // AXI read data
     tlu_read_data_port u_read_data_port (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (north_rst_n),
         .sync_rst_n   (core_sync_rst_n),
         .test_enable  (test_enable),
         .m_axi_rvalid (m_axi_rvalid),
@@ -207,7 +240,7 @@ module tlu_top (
     // Descriptors
     tlu_descriptor_port u_descriptor_port (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (middle_rst_n),
         .sync_rst_n       (core_sync_rst_n),
         .test_enable      (test_enable),
         .hold             (hold),
@@ -224,7 +257,7 @@ module tlu_top (
     // Fetch partition
     tlu_fetch u_fetch (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (fetch_rst_n),
         .scan_en           (scan_en),
         .scan_mode         (scan_mode),
         .scan_in           (scan_in[7:4]),
@@ -258,7 +291,7 @@ module tlu_top (
     // Payload distribution
     tlu_distribution u_distribution (
         .clk                  (clk),
-        .rst_n                (core_rst_n),
+        .rst_n                (middle_rst_n),
         .test_enable          (test_enable),
         .beat_valid           (beat_valid),
         .beat_data            (beat_data),
@@ -293,7 +326,7 @@ module tlu_top (
     // Decode slices
     tlu_slice u_slice0 (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (slice_rst_n[0]),
         .scan_en            (scan_en),
         .scan_mode          (scan_mode),
         .scan_in            (scan_in[11:8]),
@@ -319,7 +352,7 @@ module tlu_top (
 
     tlu_slice u_slice1 (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (slice_rst_n[1]),
         .scan_en            (scan_en),
         .scan_mode          (scan_mode),
         .scan_in            (scan_in[15:12]),
@@ -345,7 +378,7 @@ module tlu_top (
 
     tlu_slice u_slice2 (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (slice_rst_n[2]),
         .scan_en            (scan_en),
         .scan_mode          (scan_mode),
         .scan_in            (scan_in[19:16]),
@@ -371,7 +404,7 @@ module tlu_top (
 
     tlu_slice u_slice3 (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (slice_rst_n[3]),
         .scan_en            (scan_en),
         .scan_mode          (scan_mode),
         .scan_in            (scan_in[23:20]),
@@ -398,7 +431,7 @@ module tlu_top (
     // Tile-half scoreboard
     tlu_half_scoreboard u_half_scoreboard (
         .clk                  (clk),
-        .rst_n                (core_rst_n),
+        .rst_n                (middle_rst_n),
         .header_valid         (header_valid),
         .header_half          (header_half),
         .header_position_last (header_position_last),
@@ -423,8 +456,8 @@ module tlu_top (
     // Flush port
     tlu_flush_port u_flush_port (
         .clk                 (clk),
-        .rst_n               (core_rst_n),
-        .sync_rst_n          (core_sync_rst_n),
+        .rst_n               (south_rst_n),
+        .sync_rst_n          (south_rst_n),
         .test_enable         (test_enable),
         .flush_ready         (flush_ready),
         .flush_rd_valid      (flush_rd_valid),
@@ -473,7 +506,7 @@ module tlu_top (
 
     tlu_core_registers u_core_registers (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (middle_rst_n),
         .test_enable       (test_enable),
         .request_level     (request_level),
         .request_address   (request_address),
