@@ -154,9 +154,17 @@ model-faults:
 bench:
 	signoff run signoff/tlu_top.toml -j 4 --only design,bench --out build/bench/signoff
 
-# CI: source checks, bench and mutants on the top, the slice through placement with its own
-# checks, and the early checks of the fetch and the top on their synthesised netlists. The four
-# parts run side by side and each prints its own ci: lines.
+# Whole sign-off, outside CI: every level rebuilt to GDS with its views, signoff on each
+# configuration and the project's own checks, each into its own folder under build/signoff, then a
+# table of verdicts. It fails unless every row passes, and takes hours.
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh $(SIGNOFF_JOBS)
+
+# CI: source checks, bench, coverage and mutants on the top, the slice through placement with its
+# own checks, and the early checks of the fetch and the top on their synthesised netlists. The
+# four parts run side by side and each prints its own ci: lines.
 .PHONY: ci ci-design ci-slice ci-fetch ci-top
 ci:
 	@mkdir -p build/ci

@@ -1,12 +1,12 @@
 #!/bin/bash
 # Four-state reset simulation of the netlists in Icarus: no control output unknown after reset
-# usage: scripts/reset_x.sh [TOP FETCH SLICE]   netlists, by default sign-off's final ones
+# usage: scripts/reset_x.sh [TOP FETCH SLICE [WORK]]   netlists, by default sign-off's final ones
 set -u
 cd "$(dirname "$0")/.."
 top=${1:-build/signoff/tlu_top/layout/final.v}
 fetch=${2:-build/signoff/tlu_fetch/layout/final.v}
 slice=${3:-build/signoff/tlu_slice/layout/final.v}
-work=build/reset_x
+work=${4:-build/reset_x}
 mkdir -p $work
 
 for netlist in $top $fetch $slice; do

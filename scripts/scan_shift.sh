@@ -1,12 +1,12 @@
 #!/bin/bash
 # Scan shift through all 24 chains of the final netlists, in Verilator with the kit's cells
-# usage: scripts/scan_shift.sh [TOP FETCH SLICE]   netlists, by default sign-off's final ones
+# usage: scripts/scan_shift.sh [TOP FETCH SLICE [WORK]]   netlists, by default sign-off's final ones
 set -u
 cd "$(dirname "$0")/.."
 top=${1:-build/signoff/tlu_top/layout/final.v}
 fetch=${2:-build/signoff/tlu_fetch/layout/final.v}
 slice=${3:-build/signoff/tlu_slice/layout/final.v}
-work=build/scan_shift
+work=${4:-build/scan_shift}
 mkdir -p $work
 
 for netlist in $top $fetch $slice; do

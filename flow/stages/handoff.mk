@@ -56,7 +56,15 @@ $(HANDOFF)/$(1)/manifest.txt: $(handoff_$(2)_needs) FORCE
 endef
 $(foreach entry,$(HANDOFF_ENTRIES),$(eval $(call handoff_entry,$(entry),$(notdir $(entry)))))
 
-.PHONY: handoff
-handoff: $(addsuffix /manifest.txt,$(addprefix $(HANDOFF)/,$(HANDOFF_ENTRIES)))
+# The partitions are built first, by a make of their own: the top's flow looks for their views
+# when make reads its settings, and on a clean checkout they don't exist yet at that point.
+.PHONY: handoff handoff-partitions handoff-entries
+handoff:
+	@$(MAKE) --no-print-directory handoff-partitions; partitions=$$?; \
+		$(MAKE) --no-print-directory handoff-entries && exit $$partitions
+
+handoff-partitions: $(handoff_tlu_slice_needs) $(handoff_tlu_fetch_needs) $(handoff_tlu_fetch_r2_needs)
+
+handoff-entries: $(addsuffix /manifest.txt,$(addprefix $(HANDOFF)/,$(HANDOFF_ENTRIES)))
 	@for entry in $(HANDOFF_ENTRIES); do echo "## $$entry"; cat $(HANDOFF)/$$entry/manifest.txt; done > $(HANDOFF)/manifest.txt
 	@echo "handoff: $$(grep -c '^[^#a]' $(HANDOFF)/manifest.txt) files, $$(grep -c '^absent' $(HANDOFF)/manifest.txt) absent (see $(HANDOFF)/manifest.txt)"

@@ -1,0 +1,118 @@
+#!/bin/bash
+# Sign-off of the whole design: make signoff [SIGNOFF_JOBS=N]
+set -u
+cd "$(dirname "$0")/.."
+jobs=${1:-4}
+out=build/signoff
+mkdir -p $out
+summary=$out/summary.tsv
+: > $summary
+
+row() {
+    printf '%s\t%s\t%s\n' "$1" "$2" "$3" >> $summary
+}
+
+# Run a check into its own folder; the verdict is its exit status, with its last PASS or FAIL line
+check() {
+    name=$1
+    shift
+    prefix=${name%_r[12]}
+    prefix=${prefix%%_tlu_*}
+    rm -rf $out/$name
+    mkdir -p $out/$name
+    "$@" > $out/$name/$name.log 2>&1
+    status=$?
+    line=$(grep -E "^$prefix.*(PASS|FAIL)" $out/$name/$name.log | tail -1)
+    row $name "$([ $status -eq 0 ] && echo PASS || echo FAIL)" "${line:-no result line} (log in $out/$name)"
+}
+
+# Every level through GDS and views, ECO and revision two included where their stages exist
+make --no-print-directory -k handoff > $out/build.log 2>&1
+status=$?
+row build "$([ $status -eq 0 ] && echo PASS || echo FAIL)" "make -k handoff (log in $out/build.log)"
+if [ -f build/handoff/manifest.txt ]; then
+    absent=$(grep -c '^absent' build/handoff/manifest.txt)
+    row handoff "$([ $absent -eq 0 ] && echo PASS || echo FAIL)" "$absent entries absent (build/handoff/manifest.txt)"
+else
+    row handoff FAIL "no build/handoff/manifest.txt"
+fi
+
+# Sign-off of every configuration: partitions first, since the tops judge their runs
+configs=$(ls signoff/*.toml | grep -v '\.limits\.toml$' | sort -t/ -k2 | awk '/tlu_top/ { top = top " " $0; next } { print } END { print top }')
+for level in tlu_slice tlu_fetch tlu_top tlu_fetch_r2 tlu_top_r2; do
+    [ -f signoff/$level.toml ] || row $level FAIL "no signoff/$level.toml"
+done
+for config in $configs; do
+    name=$(basename $config .toml)
+    signoff run $config -j $jobs --out $out/$name > $out/$name.log 2>&1
+    verdict=$(grep -oE '^SIGNOFF [A-Z]+' $out/$name.log | tail -1)
+    row $name "$([ "$verdict" = "SIGNOFF PASS" ] && echo PASS || echo FAIL)" "${verdict:-no verdict} (log in $out/$name.log)"
+done
+
+# The project's own checks of each revision
+for revision in r1 r2; do
+    top=tlu_top
+    fetch=tlu_fetch
+    if [ $revision = r2 ]; then
+        top=tlu_top_r2
+        fetch=tlu_fetch_r2
+    fi
+    if [ ! -d $out/$top ] || [ ! -d $out/$fetch ]; then
+        row own_$revision FAIL "no sign-off run of $top and $fetch, so scan shift, reset, flat timing and clock insertion did not run"
+        continue
+    fi
+    netlists="$out/$top/layout/final.v $out/$fetch/layout/final.v $out/tlu_slice/layout/final.v"
+    check scan_shift_$revision scripts/scan_shift.sh $netlists $out/scan_shift_$revision/work
+    check reset_x_$revision scripts/reset_x.sh $netlists $out/reset_x_$revision/work
+
+    # Flat timing reads the three levels by their revision one names
+    levels=$out/levels_$revision
+    rm -rf $levels
+    mkdir -p $levels
+    ln -s ../$top $levels/tlu_top
+    ln -s ../$fetch $levels/tlu_fetch
+    ln -s ../tlu_slice $levels/tlu_slice
+    check flat_timing_$revision scripts/flat_timing.sh $levels
+    cp -r build/flat_timing $out/flat_timing_$revision/work 2> /dev/null
+    check clock_insertion_$revision scripts/clock_insertion.sh $levels
+    cp -r build/clock_insertion $out/clock_insertion_$revision/work 2> /dev/null
+done
+
+# Floorplan, scan chains and SLVT share of each level's final database and netlist
+for entry in r1/tlu_slice r1/tlu_fetch r1/tlu_top r2/tlu_fetch_r2 r2/tlu_top_r2; do
+    level=${entry#*/}
+    results=$(sed -n '1s/^# [a-z_0-9]* from //p' build/handoff/$entry/manifest.txt 2> /dev/null)
+    if [ -z "$results" ]; then
+        row floorplan_check_$level FAIL "$level is absent from the hand-off (build/handoff/manifest.txt)"
+        continue
+    fi
+    check floorplan_check_$level openroad -python -exit scripts/floorplan_check.py $level $results/6_final.odb flow/$level/config.mk
+    check slvt_share_$level python3 scripts/slvt_share.py build/handoff/$entry/$level.v
+done
+
+# Channel widths of each top, and the pins of revision two against revision one
+for entry in r1/tlu_top r2/tlu_top_r2; do
+    level=${entry#*/}
+    results=$(sed -n '1s/^# [a-z_0-9]* from //p' build/handoff/$entry/manifest.txt 2> /dev/null)
+    if [ -z "$results" ]; then
+        row channel_width_$level FAIL "$level is absent from the hand-off (build/handoff/manifest.txt)"
+        continue
+    fi
+    check channel_width_$level openroad -python -exit scripts/channel_width.py $results/6_final.odb
+done
+first=build/handoff/r1/tlu_top/tlu_top.pins
+second=build/handoff/r2/tlu_top_r2/tlu_top_r2.pins
+if [ -f $first ] && [ -f $second ]; then
+    check pin_compare python3 scripts/pin_compare.py $first $second
+else
+    row pin_compare FAIL "no pin order of both tops in the hand-off ($first, $second)"
+fi
+
+# Verdicts
+printf '\n%-30s %-7s %s\n' check verdict detail
+while IFS=$'\t' read -r name verdict text; do
+    printf '%-30s %-7s %s\n' "$name" "$verdict" "$text"
+done < $summary
+failed=$(grep -c $'\tFAIL\t' $summary)
+echo "signoff: $([ $failed -eq 0 ] && echo PASS || echo "FAIL ($failed of $(wc -l < $summary) rows)")"
+[ $failed -eq 0 ]
