@@ -1,0 +1,1 @@
+../tlu_fetch/pdn.tcl
