@@ -1,5 +1,5 @@
 #!/bin/bash
-# Sign-off's source checks on the top, and its early checks on every level
+# Sign-off's source checks, coverage and mutants on the top, and its early checks on every level
 # usage: scripts/ci_signoff.sh design | early LEVEL FILE
 set -u
 cd "$(dirname "$0")/.."
@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 case "$1" in
 design)
     out=build/ci/top
-    signoff run signoff/tlu_top.toml -j 4 --only lock,design,bench,mutants --out $out > $out.log 2>&1
+    signoff run signoff/tlu_top.toml -j 4 --only lock,design,bench,coverage,mutants --out $out > $out.log 2>&1
     ;;
 early)
     level=$2
