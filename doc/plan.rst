@@ -445,7 +445,10 @@ is closed at SS (0.63 V, 100 C) and hold at SS and FF.
 a two-flop synchroniser in its own domain. The kit's scan flop has no reset pin, so every
 flop that needs a reset has a synchronous one, and a reset acts only while its clock runs.
 The synchronised core reset passes two more register stages in the top and enters each
-partition, which may register it once more. The clock-gate wrapper opens on the function's
+partition, which may register it once more. The first stage is shared. The second has one
+register for each destination (the fetch partition, each slice, and the top's north,
+distribution and south strips), placed next to what it resets, so no reset net spans the
+die and every destination sees the same latency. The clock-gate wrapper opens on the function's
 enable, the domain's synchronised reset or the test enable, so that a synchronous reset
 reaches the registers behind every gate. SRAM contents are not reset.
 
@@ -491,8 +494,11 @@ Flush read pipeline
 ===================
 
 A flush read passes six register stages: the pin register, the slice's address register,
-the SRAM read, the slice's data register, the south strip register and the output
-register. Its data therefore leaves the block exactly 6 cycles after acceptance. The
+the SRAM read, the slice's data register, the strip register and the output register. Its
+data therefore leaves the block exactly 6 cycles after acceptance. Each slice has its own
+copy of the pin register and its own strip register, both in the channel or strip just south
+of the slice, so the request reaches every slice and the data leaves it over a short wire,
+and the 280 um down the stack of slices falls into the pin and output stages. The
 requirement allows at most 8 cycles, counting port registers and the SRAM read, so two
 spare stages are kept for a repeater stage if the placed wire needs one. The latency never
 exceeds 8.

@@ -1,6 +1,8 @@
 // Flush port: pin registers, the read broadcast to the four slices and the return of their data.
 // A read accepted at a clock edge returns its data six edges later: pin register, slice address
-// register, tile-memory read, slice data register, south strip register and output register.
+// register, tile-memory read, slice data register, strip register and output register.
+// Each slice has its own copy of the read pin register and its own strip register, both placed
+// just south of the slice, so no single cycle crosses the stack of slices to reach a slice.
 // The scoreboard's full, last and tile state reaches the pins through one output register.
 module tlu_flush_port (
     input  logic         clk,
@@ -21,10 +23,10 @@ module tlu_flush_port (
     output logic [1:0]   flush_last,
     output logic [27:0]  flush_tile,
 
-    output logic         read_valid,
-    output logic         read_half,
-    output logic         read_target,
-    output logic [5:0]   read_word,
+    output logic [3:0]   read_valid,
+    output logic [3:0]   read_half,
+    output logic [3:0]   read_target,
+    output logic [23:0]  read_word,
     input  logic [511:0] read_data,
 
     output logic         release_valid,
@@ -39,7 +41,7 @@ module tlu_flush_port (
     logic         read_accept;
     logic [5:1]   stage_valid;
     logic [511:0] strip_data;
-    logic         strip_clk;
+    logic [3:0]   strip_clk;
     logic         output_clk;
 
     assign reset = !rst_n;
@@ -55,22 +57,25 @@ module tlu_flush_port (
     assign flush_ready = ready & sync_rst_n;
     assign read_accept = flush_rd_valid & flush_ready;
 
-    // Read pin register
-    // Its outputs go straight to the four slices' address registers. A repeater stage for
-    // this broadcast, or for the slice data on its way south, would be one more register here
-    // and one more bit of stage_valid; the latency must stay at most 8 cycles.
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            read_valid  <= 1'b0;
-            read_half   <= 1'b0;
-            read_target <= 1'b0;
-            read_word   <= 6'd0;
-        end else begin
-            read_valid <= read_accept;
-            if (read_accept) begin
-                read_half   <= flush_rd_half;
-                read_target <= flush_rd_target;
-                read_word   <= flush_rd_word;
+    // Read pin registers, one copy for each slice
+    // The copies carry keep so that synthesis does not merge them. A repeater stage for the
+    // slice data on its way south would be one more register and one more bit of stage_valid;
+    // the latency must stay at most 8 cycles.
+    for (genvar k = 0; k < 4; k++) begin : g_read
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                read_valid[k]         <= 1'b0;
+                read_half[k]          <= 1'b0;
+                read_target[k]        <= 1'b0;
+                read_word[6*k +: 6]   <= 6'd0;
+            end else begin
+                read_valid[k] <= read_accept;
+                if (read_accept) begin
+                    read_half[k]        <= flush_rd_half;
+                    read_target[k]      <= flush_rd_target;
+                    read_word[6*k +: 6] <= flush_rd_word;
+                end
             end
         end
     end
@@ -82,20 +87,22 @@ module tlu_flush_port (
         if (!rst_n)
             stage_valid <= 5'd0;
         else
-            stage_valid <= {stage_valid[4:1], read_valid};
+            stage_valid <= {stage_valid[4:1], read_valid[3]};
     end
 
-    // South strip register
-    tlu_clock_gate u_strip_gate (
-        .clk         (clk),
-        .enable      (stage_valid[3]),
-        .reset       (reset),
-        .test_enable (test_enable),
-        .gated_clk   (strip_clk)
-    );
+    // Strip registers, one clock gate for each slice's 128 bits
+    for (genvar k = 0; k < 4; k++) begin : g_strip
+        tlu_clock_gate u_strip_gate (
+            .clk         (clk),
+            .enable      (stage_valid[3]),
+            .reset       (reset),
+            .test_enable (test_enable),
+            .gated_clk   (strip_clk[k])
+        );
 
-    always_ff @(posedge strip_clk) begin
-        strip_data <= read_data;
+        always_ff @(posedge strip_clk[k]) begin
+            strip_data[128*k +: 128] <= read_data[128*k +: 128];
+        end
     end
 
     // Output register

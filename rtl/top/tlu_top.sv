@@ -113,10 +113,10 @@ module tlu_top (
     logic [3:0]   done_half;
     logic [3:0]   done_position_last;
     logic [3:0]   slice_error;
-    logic         read_valid;
-    logic         read_half;
-    logic         read_target;
-    logic [5:0]   read_word;
+    logic [3:0]   read_valid;
+    logic [3:0]   read_half;
+    logic [3:0]   read_target;
+    logic [23:0]  read_word;
     logic [511:0] read_data;
 
     // Scoreboard
@@ -343,10 +343,10 @@ module tlu_top (
         .done_half          (done_half[0]),
         .done_position_last (done_position_last[0]),
         .error_pulse        (slice_error[0]),
-        .flush_valid        (read_valid),
-        .flush_half         (read_half),
-        .flush_target       (read_target),
-        .flush_word         (read_word),
+        .flush_valid        (read_valid[0]),
+        .flush_half         (read_half[0]),
+        .flush_target       (read_target[0]),
+        .flush_word         (read_word[5:0]),
         .flush_data         (read_data[127:0])
     );
 
@@ -369,10 +369,10 @@ module tlu_top (
         .done_half          (done_half[1]),
         .done_position_last (done_position_last[1]),
         .error_pulse        (slice_error[1]),
-        .flush_valid        (read_valid),
-        .flush_half         (read_half),
-        .flush_target       (read_target),
-        .flush_word         (read_word),
+        .flush_valid        (read_valid[1]),
+        .flush_half         (read_half[1]),
+        .flush_target       (read_target[1]),
+        .flush_word         (read_word[11:6]),
         .flush_data         (read_data[255:128])
     );
 
@@ -395,10 +395,10 @@ module tlu_top (
         .done_half          (done_half[2]),
         .done_position_last (done_position_last[2]),
         .error_pulse        (slice_error[2]),
-        .flush_valid        (read_valid),
-        .flush_half         (read_half),
-        .flush_target       (read_target),
-        .flush_word         (read_word),
+        .flush_valid        (read_valid[2]),
+        .flush_half         (read_half[2]),
+        .flush_target       (read_target[2]),
+        .flush_word         (read_word[17:12]),
         .flush_data         (read_data[383:256])
     );
 
@@ -421,10 +421,10 @@ module tlu_top (
         .done_half          (done_half[3]),
         .done_position_last (done_position_last[3]),
         .error_pulse        (slice_error[3]),
-        .flush_valid        (read_valid),
-        .flush_half         (read_half),
-        .flush_target       (read_target),
-        .flush_word         (read_word),
+        .flush_valid        (read_valid[3]),
+        .flush_half         (read_half[3]),
+        .flush_target       (read_target[3]),
+        .flush_word         (read_word[23:18]),
         .flush_data         (read_data[511:384])
     );
 
@@ -440,8 +440,8 @@ module tlu_top (
         .done_valid           (done_valid),
         .done_half            (done_half),
         .done_position_last   (done_position_last),
-        .read_valid           (read_valid),
-        .read_half            (read_half),
+        .read_valid           (read_valid[0]),
+        .read_half            (read_half[0]),
         .release_valid        (release_valid),
         .release_half         (release_half),
         .full                 (half_full),
