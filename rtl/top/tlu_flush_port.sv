@@ -8,6 +8,7 @@ module tlu_flush_port (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         sync_rst_n,
+    input  logic [3:0]   read_rst_n,
     input  logic         test_enable,
 
     output logic         flush_ready,
@@ -58,13 +59,14 @@ module tlu_flush_port (
     assign read_accept = flush_rd_valid & flush_ready;
 
     // Read pin registers, one copy for each slice
-    // The copies carry keep so that synthesis does not merge them. A repeater stage for the
-    // slice data on its way south would be one more register and one more bit of stage_valid;
-    // the latency must stay at most 8 cycles.
+    // The copies carry keep so that synthesis does not merge them, and each takes the last
+    // reset stage that sits in its own channel or strip. A repeater stage for the slice data on
+    // its way south would be one more register and one more bit of stage_valid; the latency
+    // must stay at most 8 cycles.
     for (genvar k = 0; k < 4; k++) begin : g_read
         (* keep *)
         always_ff @(posedge clk) begin
-            if (!rst_n) begin
+            if (!read_rst_n[k]) begin
                 read_valid[k]         <= 1'b0;
                 read_half[k]          <= 1'b0;
                 read_target[k]        <= 1'b0;

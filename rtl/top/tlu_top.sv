@@ -458,6 +458,7 @@ module tlu_top (
         .clk                 (clk),
         .rst_n               (south_rst_n),
         .sync_rst_n          (south_rst_n),
+        .read_rst_n          ({south_rst_n, slice_rst_n[3:1]}),
         .test_enable         (test_enable),
         .flush_ready         (flush_ready),
         .flush_rd_valid      (flush_rd_valid),
