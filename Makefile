@@ -168,7 +168,7 @@ signoff:
 .PHONY: ci ci-design ci-slice ci-fetch ci-top
 ci:
 	@mkdir -p build/ci
-	-@$(MAKE) --no-print-directory -k -j4 ci-design ci-slice ci-fetch ci-top
+	@$(MAKE) --no-print-directory -k -j4 ci-design ci-slice ci-fetch ci-top
 
 ci-design:
 	scripts/ci_signoff.sh design
