@@ -22,3 +22,6 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 017,tlu_fetch,6_final,44.3,0.0,44.3,0.0,-0.9,0,0 (router),4187.8,17554.0,47.3,201.7 x 88.56 um; LVT clock tree 301-353 ps at SS (register files 343-368); 2130 HB hold cells; final report figures (one SPEF for both corners); sign-off running
 018,tlu_slice,signoff (routed run 016),32.9,0.0,32.9,0.0,0.1,0,0,5546.2,15379.0,43.84,first whole sign-off run: SIGNOFF FAIL on structure (allow rows) and clock and data slew
 018,tlu_fetch,signoff (routed run 017),35.0,0.0,35.0,0.0,-1.0,0,0,4103.1,17554.0,47.33,first whole sign-off run: SIGNOFF FAIL on structure (allow rows) hold by 1 ps IR drop 1.23% and gate-level runs (slice RTL assertion)
+105,tlu_top,3_place (legal),-1929.7,-2217238.5,-1306.6,n/a,-14.2,n/a,n/a,2351.0,98502.4,84.17,105a: first top placement on the routed partitions' views (die 207.968 x 475.2 um) with fences; kept timing-driven buffers outside the fences and reset stages voted into the south strip
+105,tlu_top,3_place (legal),-948.4,-950449.5,-148.7,n/a,-14.0,n/a,n/a,1607.8,98502.4,83.41,105b: GPL_KEEP_OVERFLOW 0 and one vote for nets over 12 pins; flush read and strip registers for each slice in the band south of it; all-path figures from scan_en
+105,tlu_top,3_place (legal),-860.4,-811426.9,-191.4,n/a,-12.6,n/a,n/a,1595.3,98502.4,83.40,105c: each flush read copy on its channel's reset stage; worst functional path flush_rd_valid to the copies' enables

@@ -15,8 +15,11 @@ if not macros:
     sys.exit(f"channel_width: no macros in {database}")
 
 # A plain channel lies between two copies of one partition, or between a partition and the west
-# edge, or between the fetch partition and the east edge. The other gaps are the strips and the
-# east column, which hold the top's logic.
+# edge, or between the fetch partition and the east edge. The other gaps are the strips, which
+# hold the top's logic. Beside the slices the channel ends where the rows end, because the
+# eastmost 5% of the first revision is kept free of cells for the neighbour that the second
+# revision gives it to.
+rows_east = max((row.getBBox().xMax() for row in block.getRows()), default=None)
 channels = []
 for one in macros:
     box = one.getBBox()
@@ -36,6 +39,8 @@ for one in macros:
     channels.append((f"west edge to {one.getName()}", box.xMin() - die.xMin()))
     if one.getMaster().getName().startswith("tlu_fetch"):
         channels.append((f"{one.getName()} to east edge", die.xMax() - box.xMax()))
+    if one.getMaster().getName().startswith("tlu_slice") and rows_east is not None and rows_east > box.xMax():
+        channels.append((f"{one.getName()} to the rows' east end", rows_east - box.xMax()))
 
 failed = 0
 for name, width in channels:

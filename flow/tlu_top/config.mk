@@ -85,6 +85,7 @@ export CORE_AREA = $(TOP_CORE_MARGIN_X) $(TOP_ROW_HEIGHT) \
 # pin in its eastmost 5%, so a narrower second revision keeps every north and south pin.
 export TOP_PIN_REFERENCE_WIDTH ?= $(TOP_DIE_WIDTH)
 export TOP_PIN_KEEPOUT_EAST_PCT = 5
+export TOP_CELL_KEEPOUT_EAST_PCT = 5
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 
 # Scan flops in place of plain flops, ahead of the grid
@@ -105,16 +106,32 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement, with the top's own chains stitched after global placement
+# Placement: the top's logic fenced into its strips for global placement, then its own chains
+# stitched by location
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
+# Buffers that timing-driven placement keeps join no fence and stay where it put them.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fences.tcl
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supplies.tcl
 
 # Global placement leaves some of the top's cells over the partitions, and the nearest legal rows
 # can lie some 100 um away beyond a channel, so legalisation may move a cell that far (um).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 
+# Routing: clock nets from M4, no antenna repair (ASAP7 has no antenna rules)
+export MIN_CLK_ROUTING_LAYER = M4
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
+export DETAILED_ROUTE_END_ITERATION = 30
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -59,55 +59,41 @@ puts [format "Floorplan: south strip %.3f, distribution strip %.3f, north strip 
     [dict get $slice_y [lindex $slices end]] [expr {$fetch_y - $slices_top}] [expr {$die_height - $fetch_top}] \
     [expr {$die_width - $slice_east}] $west_x [expr {$die_width - $west_x - $fetch_width}]]
 
-# Rows in the channels between slices
-# The top's own logic stays in the strips and the east column, so the rows in each channel are
-# cut back to an opening above the slices' clock pins, where the clock trunk and its taps sit and
-# where repair may put buffers, and to the east column.
-set clock_opening 10.0
-set slice_clock [[[$block findInst [lindex $slices 0]] findITerm clk] getBBox]
-set trunk_x [expr {([$slice_clock xMin] + [$slice_clock xMax]) / 2.0 / $dbu}]
-set kept [list [list [expr {$trunk_x - $clock_opening / 2}] [expr {$trunk_x + $clock_opening / 2}]] \
-    [list $slice_east [expr {[[$block getCoreArea] xMax] / double($dbu)}]]]
+# Channels between slices
 set channels {}
 for {set k 1} {$k < [llength $slices]} {incr k} {
     lappend channels [list [expr {[dict get $slice_y [lindex $slices $k]] + $slice_height}] \
         [dict get $slice_y [lindex $slices [expr {$k - 1}]]]]
 }
+foreach span $channels k {1 2 3} {
+    puts [format "Floorplan: channel %d is %.3f um" $k [expr {[lindex $span 1] - [lindex $span 0]}]]
+}
+
+# East keep-out
+# Revision two gives the eastmost 5% of the first revision's width to the neighbour, so no row
+# reaches into it here either: rows end at that line, and the short pieces left beside the
+# slices are removed with the other short rows at tapcell.
+set reference_width $::env(TOP_PIN_REFERENCE_WIDTH)
+set cell_east [expr {$reference_width * (1 - $::env(TOP_CELL_KEEPOUT_EAST_PCT) / 100.0)}]
 set cut 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set row_bottom [expr {[$box yMin] / double($dbu)}]
-    set inside 0
-    foreach span $channels {
-        if {$row_bottom >= [lindex $span 0] && $row_bottom < [lindex $span 1]} {
-            set inside 1
-        }
-    }
-    if {!$inside} {
+    if {[$box xMax] <= round($cell_east * $dbu)} {
         continue
     }
     set site [$row getSite]
     set site_step [$site getWidth]
     lassign [$row getOrigin] origin_x origin_y
+    set sites [expr {int(floor((round($cell_east * $dbu) - $origin_x) / double($site_step)))}]
     set orient [$row getOrient]
     set name [$row getName]
     odb::dbRow_destroy $row
-    foreach span $kept {
-        lassign $span west east
-        set first [expr {max(0, int(ceil((round($west * $dbu) - $origin_x) / double($site_step))))}]
-        set last [expr {int(floor((round($east * $dbu) - $origin_x) / double($site_step)))}]
-        if {$last > $first} {
-            odb::dbRow_create $block ${name}_$first $site [expr {$origin_x + $first * $site_step}] $origin_y \
-                $orient HORIZONTAL [expr {$last - $first}] $site_step
-        }
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $site_step
     }
     incr cut
 }
-foreach span $channels k {1 2 3} {
-    puts [format "Floorplan: channel %d is %.3f um, rows open from x %.3f to %.3f" $k \
-        [expr {[lindex $span 1] - [lindex $span 0]}] {*}[lindex $kept 0]]
-}
-puts "Floorplan: $cut rows cut back in the channels"
+puts [format "Floorplan: %d rows end at x %.3f, west of the eastmost %s%%" $cut $cell_east $::env(TOP_CELL_KEEPOUT_EAST_PCT)]
 
 # Pins
 # Spread pins along one edge between low and high, each as near its wanted place as the pitch
@@ -269,22 +255,21 @@ foreach item [spread $descriptor [expr {$fetch_y + $pin_margin}] [expr {$fetch_t
 }
 
 # East: register port and scan, only at the heights of strips and channels
-# Each slice's chains leave through the band below it, the fetch partition's through the
-# distribution strip, and the register port with its cfg_clk chain 3 through the middle channels
-# beside the east column.
+# Each slice's chains leave through the band below it and the fetch partition's through the
+# north strip. The register port sits in the distribution strip, so its pins, with scan enable,
+# test mode and the top's chains 1 to 3, are in that band.
 set slice_bottom [dict get $slice_y [lindex $slices end]]
 set bands {}
 lappend bands [list $pin_margin [expr {$slice_bottom - $pin_margin}] \
     [concat scan_in\[0\] scan_out\[0\] [bus_names scan_in 20 23] [bus_names scan_out 20 23]]]
-lappend bands [list {*}[lindex $channels 2] \
-    [concat [bus_names scan_in 16 19] [bus_names scan_out 16 19] cfg_ack [bus_names cfg_rdata 0 31]]]
-lappend bands [list {*}[lindex $channels 1] \
-    [concat [bus_names scan_in 12 15] [bus_names scan_out 12 15] scan_in\[3\] scan_out\[3\] \
-        cfg_clk cfg_rst_n cfg_req cfg_write [bus_names cfg_addr 0 3] [bus_names cfg_wdata 0 31]]]
+lappend bands [list {*}[lindex $channels 2] [concat [bus_names scan_in 16 19] [bus_names scan_out 16 19]]]
+lappend bands [list {*}[lindex $channels 1] [concat [bus_names scan_in 12 15] [bus_names scan_out 12 15]]]
 lappend bands [list {*}[lindex $channels 0] [concat [bus_names scan_in 8 11] [bus_names scan_out 8 11]]]
 lappend bands [list $slices_top $fetch_y \
-    [concat scan_en scan_mode [bus_names scan_in 4 7] [bus_names scan_out 4 7] \
-        scan_in\[1\] scan_out\[1\] scan_in\[2\] scan_out\[2\]]]
+    [concat scan_en scan_mode scan_in\[1\] scan_out\[1\] scan_in\[2\] scan_out\[2\] scan_in\[3\] scan_out\[3\] \
+        cfg_clk cfg_rst_n cfg_req cfg_write [bus_names cfg_addr 0 3] [bus_names cfg_wdata 0 31] \
+        cfg_ack [bus_names cfg_rdata 0 31]]]
+lappend bands [list $fetch_top $die_height [concat [bus_names scan_in 4 7] [bus_names scan_out 4 7]]]
 foreach band $bands {
     lassign $band bottom top names
     set bottom [expr {$bottom + $pin_margin}]

@@ -72,23 +72,28 @@ for {set chain 0} {$chain < 3} {incr chain} {
 }
 lappend chains $register_flops
 
-# Snake through rows of about 10 um, westward first
+# Snake through rows of about 10 um, from the row farthest from the chain's scan_out pin to the
+# nearest, so the last flop sits near that pin on the east edge and its path to the port is short
 set band_um 10.0
 set dbu [$block getDbUnitsPerMicron]
 for {set chain 0} {$chain < 4} {incr chain} {
+    set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set pin_row [expr {int(([$pin_box yMin] + [$pin_box yMax]) / 2 / ($band_um * $dbu))}]
     set rows {}
     foreach entry [lindex $chains $chain] {
         dict lappend rows [expr {int([lindex $entry 2] / ($band_um * $dbu))}] $entry
     }
+    set row_order [lmap row [dict keys $rows] { list $row [expr {abs($row - $pin_row)}] }]
+    set row_order [lmap entry [lsort -integer -decreasing -index 1 $row_order] { lindex $entry 0 }]
     set order {}
-    set westward 1
-    foreach row [lsort -integer [dict keys $rows]] {
+    set eastward [expr {[llength $row_order] % 2}]
+    foreach row $row_order {
         set row_flops [lsort -integer -index 1 [dict get $rows $row]]
-        if {$westward} {
+        if {!$eastward} {
             set row_flops [lreverse $row_flops]
         }
         lappend order {*}[lmap entry $row_flops { lindex $entry 0 }]
-        set westward [expr {!$westward}]
+        set eastward [expr {!$eastward}]
     }
 
     # A chain must not end on a synchroniser's first stage, whose output would reach scan_out.
