@@ -64,6 +64,12 @@ set_output_delay {*}$cfg_clock -max 2500 $register_outputs
 set_output_delay {*}$cfg_clock -min 0 $register_outputs
 
 # Scan, east
+# Functional operation holds scan_en and scan_mode at 0. Sign-off's func mode sets
+# functional_mode to say so, while the flow leaves both free, so that shift paths through gated
+# registers get hold repair.
+if {[info exists functional_mode]} {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
 # Chain 3 holds the register port's flops, so its ports are on cfg_clk; every other chain is on clk.
 # Scan ports have no budget of their own and get half a period.
 set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]}]

@@ -15,6 +15,7 @@ gds = "build/flow/tlu_top/results/asap7/tlu_top/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tlu_top.sdc"]
+vars = { functional_mode = "1" }
 
 [[mode]]
 name = "shift"
