@@ -60,7 +60,9 @@ module tlu_flush_port (
 
     // Read pin registers, one copy for each slice
     // The copies carry keep so that synthesis does not merge them, and each takes the last
-    // reset stage that sits in its own channel or strip. A repeater stage for the slice data on
+    // reset stage that sits in its own channel or strip. The address fields load every cycle,
+    // because the slices and the scoreboard use them only with read_valid, and an enable would
+    // spread the accept signal to every field of every copy. A repeater stage for the slice data on
     // its way south would be one more register and one more bit of stage_valid; the latency
     // must stay at most 8 cycles.
     for (genvar k = 0; k < 4; k++) begin : g_read
@@ -72,12 +74,10 @@ module tlu_flush_port (
                 read_target[k]        <= 1'b0;
                 read_word[6*k +: 6]   <= 6'd0;
             end else begin
-                read_valid[k] <= read_accept;
-                if (read_accept) begin
-                    read_half[k]        <= flush_rd_half;
-                    read_target[k]      <= flush_rd_target;
-                    read_word[6*k +: 6] <= flush_rd_word;
-                end
+                read_valid[k]       <= read_accept;
+                read_half[k]        <= flush_rd_half;
+                read_target[k]      <= flush_rd_target;
+                read_word[6*k +: 6] <= flush_rd_word;
             end
         end
     end
