@@ -83,11 +83,23 @@ def case_drain(rng):
 
 
 def case_readbound(rng):
-    """12 to 18 lines a superblock: 49 to 73 lines a tile."""
-    tiles = []
-    for _ in range(48):
-        tiles.append(coded_tile(rng, [rng.randint(12, 18) for _ in range(4)]))
-    return [(single_target_pass(0x00_0004_0000, 0x00_8000_0000, 0x80808080, 8, 6, tiles), True)]
+    """12 to 18 lines a superblock: 49 to 73 lines a tile.
+
+    The second pass walks 96 tiles, more than the 64 header lines that the prefetch can hold,
+    so its later headers are read while payload reads are waiting. Its first two tiles read no
+    payload, so their header beats go out while the pass's first header lines still arrive one
+    a cycle.
+    """
+    passes = []
+    for across, down, header_base, payload_base in [(8, 6, 0x00_0004_0000, 0x00_8000_0000),
+                                                    (12, 8, 0x01_0004_0000, 0x01_8000_0000)]:
+        tiles = []
+        for _ in range(across * down):
+            tiles.append(coded_tile(rng, [rng.randint(12, 18) for _ in range(4)]))
+        passes.append((single_target_pass(header_base, payload_base, 0x80808080, across, down, tiles), True))
+    passes[1][0].tiles[(0, 0)] = tm.Tile([tm.Constant(0x336699CC), tm.Clear(), tm.Clear(), tm.Constant(0x0)])
+    passes[1][0].tiles[(1, 0)] = tm.Tile([tm.Clear(), tm.Constant(0xFFFFFFFF), tm.Clear(), tm.Clear()])
+    return passes
 
 
 def case_targets(rng):

@@ -409,7 +409,36 @@ module tlu_tb;
         run_pass(0);
         state_compression(test, 0);
         report_rate(figure, 0, value);
-        check_pass_registers(pass_field(0, 5), position_count, test);
+        check_pass_registers(pass_field(0, 5), pass_end(0), test);
+    endtask
+
+    // Long read-bound pass. Every read takes the memory's full latency, so reads return in issue
+    // order and a read-bound tile takes one cycle for each line it reads. The slack covers the
+    // decode at the two ends of the window. A header read that waits behind payload reads once
+    // the first 64 headers are used up leaves the read port idle, which shows against this count.
+    localparam int READ_BOUND_SLACK = 16;
+
+    task automatic run_long_readbound(input int pass);
+        int first;
+        int last;
+        longint cycles;
+        longint lines;
+        latency_min = latency_max;
+        run_pass(pass);
+        state_compression($sformatf("%s pass %0d", test, pass), pass);
+        first = steady_first(pass);
+        last = pass_end(pass) - 1;
+        cycles = full_cycle[last] - full_cycle[first];
+        lines = 0;
+        for (int position = first + 1; position <= last; position++)
+            lines += position_field(position, 5);
+        $display("%s pass %0d: %0d tiles of the window in %0d cycles for %0d lines read (%0.2f cycles a tile, %0.2f lines)",
+                 test, pass, last - first, cycles, lines, real'(cycles) / real'(last - first),
+                 real'(lines) / real'(last - first));
+        if (cycles > lines + READ_BOUND_SLACK)
+            fail($sformatf("%0d tiles reading %0d lines took %0d cycles at a latency of %0d, more than one cycle a line",
+                           last - first, lines, cycles, latency_max));
+        check_pass_registers(pass_field(0, 5) | pass_field(pass, 5), pass_end(pass), test);
     endtask
 
     task automatic run_unequal();
@@ -808,7 +837,10 @@ module tlu_tb;
             "workload": run_stream("tile_cycles");
             "ratio2to1": run_stream("tile_cycles_2to1");
             "drain": run_stream("drain_tile_cycles");
-            "readbound": run_stream("readbound_tile_cycles");
+            "readbound": begin
+                run_stream("readbound_tile_cycles");
+                run_long_readbound(1);
+            end
             "unequal": run_unequal();
             "widths8", "targets": run_targets();
             "malformed", "axierr": run_error_passes();
