@@ -523,16 +523,18 @@ Die                                                               178 x 357     
 North port strip       AXI port registers                         178 x 8       349 to 357
 ``u_fetch``            18,000 cells, 16 macros, at 50%            172 x 79      270 to 349
 Distribution strip     Payload register, header rewrite,          178 x 10      260 to 270
-                       scoreboard
+                       scoreboard, register port
 ``u_slice0``           21,000 cells, 4 macros, at 46%             163 x 56      204 to 260
-Channel                Clock and repeaters                        163 x 8       196 to 204
+Channel                Clock, repeaters, flush registers of the   163 x 8       196 to 204
+                       slice above, reset stage of the slice
+                       below
 ``u_slice1``                                                      163 x 56      140 to 196
 Channel                                                           163 x 8       132 to 140
 ``u_slice2``                                                      163 x 56      76 to 132
 Channel                                                           163 x 8       68 to 76
 ``u_slice3``                                                      163 x 56      12 to 68
 South port strip       Flush port registers                       178 x 12      0 to 12
-East column            Register port logic and synchronisers      12 x 248      12 to 260
+East column            No cells (kept for revision two)           12 x 248      12 to 260
 ====================== ========================================== ============= ============
 
 The partitions start at x = 3 um. The slices end at x = 166 um, where the east column
@@ -548,6 +550,14 @@ channel. In each slice the four macros stand on the south edge, under the flush 
 in two pairs at a quarter and three quarters of the width, each facing a 20 um channel.
 Pair 0 holds macros 0 and 2, which give the slice's flush data bits 63:0, and pair 1
 holds macros 1 and 3, which give bits 127:64.
+
+The die as built follows the partitions' outlines from runs 016 and 017: 207.968 x 475.2 um,
+with 8.64 um channels and a 14 um east column (run 105). No row reaches into the eastmost 5%
+of the width, which revision two gives away, so the east column holds no cells and the
+register port sits at the east end of the distribution strip. For global placement the top's
+logic is fenced into the strip next to its ports. Each slice's flush read register and strip
+register sit in the channel or strip just south of it, and each slice's last reset stage in
+the band just north of it, beside its reset pin. Repair and clock buffers may go on any row.
 
 The utilization targets apply to the final routed layout: cells after scan, clock tree and
 repair, taps, and macros by their LEF outline, over the core, fill excluded.
@@ -567,19 +577,25 @@ South        ``flush_*``                                     557     M5      sli
                                                                              below its data
                                                                              path
 West         ``desc_*``                                      130     M4      height of the
-                                                                             fetch
+                                                                             distribution
+                                                                             strip
 East         ``cfg_*``, ``scan_*``                           123     M4      heights of the
                                                                              strips and
                                                                              channels
 ============ =============================================== ======= ======= ==============
 
 No north or south pin lies in the eastmost 5% of the width (x above 169.1 um). The east
-pins sit at the heights of strips and channels so that their nets never cross a slice.
+pins sit at the heights of strips and channels so that their nets never cross a slice: each
+slice's scan chains in the band below it, the fetch partition's in the north strip, and the
+register port, ``scan_en``, ``scan_mode`` and the top's chains 1 to 3 at the distribution
+strip. The descriptor pins sit at the height of the distribution strip too, on every M4
+track, next to their port registers. Only the 130 nets from those registers up to the fetch
+partition's west pins run in the 3 um channel beside it, which has room for about 170.
 
 Partitions route on M1 to M6, with signal pins on their edges on M4 and M5 and power pins
 on M6. The top routes signals up to M7 and uses M8 and M9 for power only. Plain top
-channels are at most 10 um wide. The top's own logic sits in the strips and the east
-column.
+channels are at most 10 um wide. The top's own logic sits in the strips, apart from the
+flush and reset registers placed next to each slice.
 
 Partition port budgets
 ----------------------
@@ -603,25 +619,35 @@ constraints.
 Clock tree
 ==========
 
-The tree starts at the ``clk`` pin and runs south down the middle of the die as a trunk,
-with buffers in the strips and channels and one tap at the middle of each partition's north
-edge. Each partition builds its own tree from its clock pin. The taps lie 8 um (fetch),
-97, 161, 225 and 289 um (slices 0 to 3) south of the pin, and the south strip's registers
-about 350 um, so the top delays its shorter branches to balance the five partition trees.
+The tree starts at the ``clk`` pin and runs south down the middle of the die as a trunk of
+large LVT repeaters: one at the pin, one in the distribution strip, one in channel 2, one in
+channel 3 and one in the south strip. A repeater costs more delay than 90 um of M7, so the
+trunk hops over the fetch partition and then over two slices at a time, and each partition
+gets a tap buffer beside its clock pin, slices 1 and 3 on the passing wire in their channels.
+Each partition builds its own tree from its clock pin.
 
 The limit is 590 ps of insertion delay from the block's clock pin to every flop and every
-SRAM clock pin, through the partitions, and we aim at 500 ps at SS. The planned split is
-about 220 ps in the top and about 280 ps inside each partition. Skew is at most 100 ps
-across all flops and all 64 SRAM clock pins. The stock tree builder puts SRAMs on a
-separate macro tree that lands about 150 ps away from the flops on this kit, so the SRAM
-clock pins are disconnected before clock tree synthesis and hung on leaves of the register
-tree afterwards. Clock wires are estimated with the M5 values (19 ohm per um), because the
-platform's default clock wire estimate of 51 ohm per um overstates the delay.
+SRAM clock pin, through the partitions. Measured on their routed netlists at SS, the slices'
+own trees reach their flops and SRAM pins 253 to 333 ps after the slice's clock pin, and the
+fetch partition's 290 to 361 ps (``flow/tlu_top/partition_latency.tcl``). Slice 3 is the
+farthest and the slowest, so the top gets about 257 ps to its pin and the other partitions
+are delayed to it. Skew is at most 100 ps across all flops and all 64 SRAM clock pins, and a
+slice alone spans 80 ps, so every partition is centred on the same middle arrival. The stock
+tree builder puts SRAMs on a separate macro tree that lands about 150 ps away from the flops
+on this kit, so inside each partition the SRAM clock pins are disconnected before clock tree
+synthesis and hung on leaves of the register tree afterwards.
+
+The top's own flops hang on one branch buffer in each strip and channel, and each clock gate
+on a branch of its own, because the tree builder does not balance a gated tree against a free
+one. It builds only the leaf trees below those branches. Delay buffers then go ahead of every
+partition tap and every branch until the middle of each group's arrivals is within a delay
+buffer of the latest middle, which is slice 3's. Trunk wires are estimated with the M7 values
+because they cross the partitions on M7.
 
 Sign-off also holds every register on a port path close to the mean clock arrival at each
-corner. The top's port registers on all four edges therefore hang on matched branches of
-one trunk level, budgeted at plus or minus 30 ps at SS and FF. The SRAM clock pin loads
-come from the typical-only view, so skew figures that include SRAM pins are estimates.
+corner. The top's port registers on all four edges are balanced to the same middle, budgeted
+at plus or minus 30 ps at SS and FF. The SRAM clock pin loads come from the typical-only
+view, so skew figures that include SRAM pins are estimates.
 
 Measured: see runs/.
 

@@ -1,4 +1,4 @@
-# Top clock tree: own trunk down the middle, one tap per partition, matched branches to the top's registers
+# Top clock tree: own trunk down the middle, one tap per partition, delayed branches to the top's registers
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
@@ -8,7 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set row_height 0.27
 set site_width 0.054
-set trunk_cell BUFx12f_ASAP7_75t_R
+set trunk_cell BUFx24_ASAP7_75t_L
+set tap_cell BUFx12f_ASAP7_75t_L
 set branch_cell BUFx8_ASAP7_75t_R
 set delay_cell BUFx2_ASAP7_75t_R
 
@@ -28,11 +29,9 @@ foreach inst [$block getInsts] {
 set slices [lmap entry [lsort -integer -decreasing -index 1 $slices] { lindex $entry 0 }]
 set fetch_box [$fetch getBBox]
 set slice_boxes [lmap slice $slices { $slice getBBox }]
-set slice_east [um [[lindex $slice_boxes 0] xMax]]
 set die_top [um [$die yMax]]
-set die_east [um [$die xMax]]
 
-# Middle of each strip and channel
+# Middle of each strip and channel, north to south
 set north_y [expr {([um [$fetch_box yMax]] + $die_top) / 2.0}]
 set distribution_y [expr {([um [[lindex $slice_boxes 0] yMax]] + [um [$fetch_box yMin]]) / 2.0}]
 set channel_y {}
@@ -40,7 +39,12 @@ for {set k 1} {$k < [llength $slices]} {incr k} {
     lappend channel_y [expr {([um [[lindex $slice_boxes $k] yMax]] + [um [[lindex $slice_boxes [expr {$k - 1}]] yMin]]) / 2.0}]
 }
 set south_y [expr {[um [[lindex $slice_boxes end] yMin]] / 2.0}]
-set east_x [expr {($slice_east + $die_east) / 2.0}]
+set band_tops [list $die_top [um [$fetch_box yMin]]]
+foreach box [lrange $slice_boxes 0 end-1] {
+    lappend band_tops [um [$box yMin]]
+}
+lappend band_tops [um [[lindex $slice_boxes end] yMin]]
+set band_names [list north_strip distribution_strip channel1 channel2 channel3 south_strip]
 
 # Clock pins of the port and the partitions
 set clock_net [[$block findBTerm clk] getNet]
@@ -56,169 +60,198 @@ set trunk_x [pin_x [lindex $slice_clocks 0]]
 
 # One clock buffer, placed at a point on the row grid, driving a new net
 proc add_buffer {name cell x y input} {
-    global block db row_height site_width
-    set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
     set dbu [$block getDbUnitsPerMicron]
-    $inst setLocation [expr {round($x / $site_width) * round($site_width * $dbu)}] \
-        [expr {round($y / $row_height) * round($row_height * $dbu)}]
+    $inst setLocation [expr {round($x / 0.054) * round(0.054 * $dbu)}] [expr {round($y / 0.27) * round(0.27 * $dbu)}]
     $inst setPlacementStatus PLACED
     return $output
 }
 
-# Trunk from the clk pin down the middle, one buffer in each strip and channel
-set root [add_buffer clock_root $trunk_cell $clock_x $north_y $clock_net]
-set trunk [add_buffer clock_trunk_distribution $trunk_cell $trunk_x $distribution_y $root]
-set trunk_nets [list $trunk]
-foreach y $channel_y k {1 2 3} {
-    set trunk [add_buffer clock_trunk_channel$k $trunk_cell $trunk_x $y $trunk]
-    lappend trunk_nets $trunk
+proc band_of {y} {
+    global band_names band_tops
+    set band [lindex $band_names end]
+    foreach name $band_names top $band_tops {
+        if {$y < $top} {
+            set band $name
+        }
+    }
+    return $band
 }
 
-# Partition taps, each at the middle of the partition's north edge
-# The fetch partition hangs on the root and slice k on the trunk buffer just above it, so each
-# partition's own deep tree starts on a short top branch.
-set taps {}
-$fetch_clock disconnect
-set tap [add_buffer clock_tap_fetch $branch_cell [pin_x $fetch_clock] $north_y $root]
-$fetch_clock connect $tap
-dict set taps fetch [list $tap [list $fetch_clock]]
-foreach slice $slices clock $slice_clocks net $trunk_nets y [concat $distribution_y $channel_y] {
-    $clock disconnect
-    set name [$slice getName]
-    set tap [add_buffer clock_tap_$name $branch_cell [pin_x $clock] $y $net]
-    $clock connect $tap
-    dict set taps $name [list $tap [list $clock]]
-}
-
-# The top's own registers by region
-set regions {north_strip {} distribution_strip {} south_strip {} east_column {}}
-set distribution_bottom [um [[lindex $slice_boxes 0] yMax]]
+# The top's own registers and clock gates, by the strip or channel they sit in
+set sinks [dict create]
 foreach iterm [$clock_net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clock_root"} {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
         continue
     }
     set box [[$iterm getInst] getBBox]
-    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$y > [um [$fetch_box yMax]]} {
-        dict lappend regions north_strip $iterm
-    } elseif {$y > $distribution_bottom} {
-        dict lappend regions distribution_strip $iterm
-    } elseif {$x > $slice_east} {
-        dict lappend regions east_column $iterm
-    } else {
-        dict lappend regions south_strip $iterm
-    }
+    dict lappend sinks [band_of [um [expr {([$box yMin] + [$box yMax]) / 2}]]] $iterm
 }
 
-# Matched branches of one trunk level
-# Every region hangs on the trunk buffer of the middle channel through three branch buffers, so
-# the port registers on all four edges see the same number of stages; the wire between them is
-# evened out below.
-set middle [lindex $trunk_nets 2]
-set routes [dict create \
-    north_strip [list [list $trunk_x [lindex $channel_y 0]] [list $trunk_x $distribution_y] [list $clock_x $north_y]] \
-    distribution_strip [list [list $trunk_x [lindex $channel_y 1]] [list $trunk_x [lindex $channel_y 0]] [list $trunk_x $distribution_y]] \
-    south_strip [list [list $trunk_x [lindex $channel_y 2]] [list $trunk_x $south_y] [list $trunk_x $south_y]] \
-    east_column [list [list $east_x [lindex $channel_y 1]] [list $east_x [lindex $channel_y 1]] [list $east_x [lindex $channel_y 1]]]]
+# Trunk from the clk pin down the middle, on large repeaters
+# A repeater costs more delay than 90 um of M7, so the trunk hops over the fetch partition and
+# then over two slices at a time, and the taps of slices 1 and 3 hang on the passing wire in
+# their channels. Groups in channel 1 hang on the trunk's distribution strip buffer.
+set root [add_buffer clock_root $trunk_cell $clock_x $north_y $clock_net]
+set distribution [add_buffer clock_trunk_distribution_strip $trunk_cell $trunk_x $distribution_y $root]
+set channel2 [add_buffer clock_trunk_channel2 $trunk_cell $trunk_x [lindex $channel_y 1] $distribution]
+set channel3 [add_buffer clock_trunk_channel3 $trunk_cell $trunk_x [lindex $channel_y 2] $channel2]
+set south [add_buffer clock_trunk_south_strip $trunk_cell $trunk_x $south_y $channel3]
+set trunk [dict create north_strip $root distribution_strip $distribution channel1 $distribution \
+    channel2 $channel2 channel3 $channel3 south_strip $south]
+
+# Partition taps, each beside the partition's clock pin
+set groups [dict create]
+$fetch_clock disconnect
+set tap [add_buffer clock_tap_fetch $tap_cell [pin_x $fetch_clock] $north_y $root]
+$fetch_clock connect $tap
+dict set groups fetch [list $tap [list $fetch_clock] tlu_fetch]
+foreach slice $slices clock $slice_clocks net [list $distribution $distribution $channel2 $channel2] \
+        y [concat $distribution_y $channel_y] {
+    $clock disconnect
+    set tap [add_buffer clock_tap_[$slice getName] $tap_cell [pin_x $clock] $y $net]
+    $clock connect $tap
+    dict set groups [$slice getName] [list $tap [list $clock] tlu_slice]
+}
+
+# Branches to the top's registers from the trunk buffer of each strip and channel
+# The flops of a strip or channel share one branch, and each clock gate has a branch of its own,
+# so that each group's delay can be set apart: the tree builder does not balance a gated tree
+# against the free one. Each group keeps its clock pins as they were before the leaf trees.
+proc net_sinks {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
 set leaf_nets {}
-dict for {region sinks} $regions {
-    if {![llength $sinks]} {
-        continue
-    }
-    set net $middle
-    set stage 0
-    foreach point [dict get $routes $region] {
-        set net [add_buffer clock_branch_${region}_$stage $branch_cell {*}$point $net]
-        incr stage
-    }
-    foreach iterm $sinks {
+dict for {name group_sinks} $sinks {
+    set y [lindex [concat $north_y $distribution_y $channel_y $south_y] [lsearch $band_names $name]]
+    set x [expr {$name eq "north_strip" ? $clock_x : $trunk_x}]
+    set flops {}
+    foreach iterm $group_sinks {
+        set inst [$iterm getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            lappend flops $iterm
+            continue
+        }
+        set box [$inst getBBox]
+        set gate_name [string map {/ _ \\ {} [ _ ] _ . _} [$inst getName]]
+        set branch [add_buffer clock_branch_$gate_name $branch_cell [um [$box xMin]] [um [$box yMin]] [dict get $trunk $name]]
         $iterm disconnect
-        $iterm connect $net
+        $iterm connect $branch
+        set gated [[$inst findITerm GCLK] getNet]
+        lappend leaf_nets [$gated getName]
+        dict set groups gate_$gate_name [list $branch [net_sinks $gated] top]
     }
-    lappend leaf_nets [$net getName]
-    dict set taps $region [list $net $sinks]
+    if {[llength $flops]} {
+        set branch [add_buffer clock_branch_$name $branch_cell $x $y [dict get $trunk $name]]
+        foreach iterm $flops {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        lappend leaf_nets [$branch getName]
+        dict set groups $name [list $branch $flops top]
+    }
 }
 
 # Leaf trees below the branches, below the clock gates and on cfg_clk
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
 lappend leaf_nets [[[$block findBTerm cfg_clk] getNet] getName]
+# The names go in as one plain string, because the tree builder splits it at spaces and a list
+# would brace the escaped names of the strip registers' gated clocks.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets $leaf_nets -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
+clock_tree_synthesis -clk_nets [join $leaf_nets " "] -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
     -root_buf BUFx8_ASAP7_75t_R -sink_clustering_enable -apply_ndr none
 detailed_placement
 global_connect
 
-# Insertion delay inside each partition, from its slow view
-# The view gives the earliest and the latest arrival at the partition's registers and register
-# files; the top aims at the middle of that range.
-proc partition_latency {lib} {
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    set bounds {}
-    foreach kind {min max} {
-        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{([^\}]*)\}} $kind]
-        if {![regexp $pattern $text -> table]} {
-            error "no $kind clock tree latency in $lib"
-        }
-        regexp {values\("([^"]*)"\)} $table -> values
-        lappend bounds [tcl::mathfunc::max {*}[split [string map {" " ""} $values] ,]]
+# Insertion delay inside each partition at the slow corner, from its routed netlist
+# (partition_latency.tcl); the top aims every partition's range and its own registers at one
+# middle.
+set inner [dict create]
+set file [open $::env(TOP_PARTITION_LATENCY)]
+foreach line [split [read $file] "\n"] {
+    if {[llength $line] >= 3} {
+        dict set inner [lindex $line 0] [list [lindex $line 1] [lindex $line 2]]
     }
-    return [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}]
 }
-set inner [dict create fetch [partition_latency $::env(FETCH_VIEWS)/tlu_fetch_slow.lib]]
-foreach slice $slices {
-    dict set inner [$slice getName] [partition_latency $::env(SLICE_VIEWS)/tlu_slice_slow.lib]
-}
+close $file
 
-# Mean arrival of each group's registers at the slow corner, partitions through their views
+# Trunk and branch wires cross the partitions on M7, so the arrivals are estimated with its values.
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M7
+
+# Middle of each group's arrivals at the slow corner, a partition's through its own range
 proc group_arrival {group} {
-    global taps inner
+    global groups inner
     estimate_parasitics -placement
     report_checks -path_delay max -corner slow > /dev/null
-    set total 0.0
-    set count 0
-    foreach iterm [lindex [dict get $taps $group] 1] {
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
+    lassign [dict get $groups $group] driver group_sinks kind
+    set arrivals [lmap iterm $group_sinks {
+        get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+    }]
+    if {$kind eq "top"} {
+        return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     }
-    set mean [expr {$total / $count}]
-    if {[dict exists $inner $group]} {
-        set mean [expr {$mean + [dict get $inner $group]}]
-    }
-    return $mean
+    lassign [dict get $inner $kind] early late
+    return [list [expr {[lindex $arrivals 0] + $early}] [expr {[lindex $arrivals 0] + $late}]]
+}
+proc middle {range} {
+    return [expr {([lindex $range 0] + [lindex $range 1]) / 2.0}]
 }
 
-# Balance: delay buffers ahead of each early group until it is within the tolerance of the latest
-set tolerance 10.0
-set arrivals {}
-foreach group [dict keys $taps] {
-    dict set arrivals $group [group_arrival $group]
-    puts [format "Clock: %s %.1f ps at the slow corner before balancing" $group [dict get $arrivals $group]]
+# Balance: delay buffers ahead of each group until its middle is within half a buffer of the latest
+# The top's register groups are measured after their leaf trees, so a delay at the branch moves
+# every register of the group alike. Each round adds at most seven tenths of what seems to be
+# missing, so a group creeps up on the target rather than passing it.
+set ranges {}
+foreach group [dict keys $groups] {
+    dict set ranges $group [group_arrival $group]
+    puts [format "Clock: %s %.1f to %.1f ps at the slow corner before balancing" $group {*}[dict get $ranges $group]]
 }
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-foreach group [dict keys $taps] {
-    set driver_net [lindex [dict get $taps $group] 0]
-    for {set added 0} {[dict get $arrivals $group] < $target - $tolerance && $added < 40} {incr added} {
+set target [tcl::mathfunc::max {*}[lmap range [dict values $ranges] { middle $range }]]
+puts [format "Clock: balanced to a middle of %.1f ps" $target]
+proc add_delay {group count} {
+    global groups delay_cell
+    set driver_net [lindex [dict get $groups $group] 0]
+    for {set i 0} {$i < $count} {incr i} {
         set driver [[$driver_net getFirstOutput] getInst]
         set box [$driver getBBox]
         insert_buffer -buffer_cell $delay_cell -load_pins [list [$driver getName]/A] \
-            -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name clock_delay_${group}_$added
-        dict set arrivals $group [group_arrival $group]
+            -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name clock_delay_${group}_[incr ::delay_count($group)]
     }
-    puts [format "Clock: %s %.1f ps at the slow corner, %d delay buffers" $group [dict get $arrivals $group] $added]
 }
+proc balance {stage} {
+    global groups ranges target
+    foreach group [dict keys $groups] {
+        if {![info exists ::delay_count($group)]} {
+            set ::delay_count($group) 0
+        }
+        set step 26.0
+        for {set round 0} {$round < 10} {incr round} {
+            set short [expr {$target - [middle [dict get $ranges $group]]}]
+            if {$short < $step / 2} {
+                break
+            }
+            set count [expr {max(1, int(0.7 * $short / $step))}]
+            set before [middle [dict get $ranges $group]]
+            add_delay $group $count
+            dict set ranges $group [group_arrival $group]
+            set step [expr {max(15.0, ([middle [dict get $ranges $group]] - $before) / $count)}]
+        }
+        puts [format "Clock: %s %.1f to %.1f ps at the slow corner %s, %d delay buffers" $group \
+            {*}[dict get $ranges $group] $stage $::delay_count($group)]
+    }
+}
+balance "after balancing"
 detailed_placement
 global_connect
 
@@ -228,16 +261,38 @@ global_connect
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# scan_en and scan_mode are 0 in functional operation and change only while the clocks are
+# stopped, and shift times their paths at 10 ns, so setup repair leaves them; hold repair does not.
+set_false_path -setup -from [get_ports {scan_en scan_mode}]
+
+# Signal wires at M5's values rather than the platform's lower-layer average, because the top's
+# long nets cross the partitions on M7. Repair after global routing sees the layers as routed.
+set_wire_rc -signal -layer M5
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 global_connect
 
-# Arrival of each group after legalisation, at the slow corner
-# signoff's clocks check and scripts/clock_insertion.sh judge each corner on its own.
-foreach group [dict keys $taps] {
-    puts [format "Clock: %s %.1f ps with the partition's own tree" $group [group_arrival $group]]
+# Repair and legalisation move the arrivals by a few picoseconds, so the early groups are
+# balanced once more.
+foreach group [dict keys $groups] {
+    dict set ranges $group [group_arrival $group]
 }
+balance "after repair"
+detailed_placement
+global_connect
+
+# Arrivals after legalisation at the slow corner
+# signoff's clocks check and scripts/clock_insertion.sh judge each corner on its own.
+set ranges {}
+foreach group [dict keys $groups] {
+    dict set ranges $group [group_arrival $group]
+    puts [format "Clock: %s %.1f to %.1f ps with the partition's own tree" $group {*}[dict get $ranges $group]]
+}
+set early [tcl::mathfunc::min {*}[lmap range [dict values $ranges] { lindex $range 0 }]]
+set late [tcl::mathfunc::max {*}[lmap range [dict values $ranges] { lindex $range 1 }]]
+puts [format "Clock: insertion %.1f ps, skew %.1f ps at the slow corner, estimated" $late [expr {$late - $early}]]
 report_clock_skew > $::env(REPORTS_DIR)/clock_skew.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb

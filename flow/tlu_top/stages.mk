@@ -1,4 +1,5 @@
-# Top level stages, included by the Makefile: make place-tlu_top, clock-tlu_top, route-tlu_top, picture-tlu_top
+# Top level stages, included by the Makefile: make place-tlu_top, clock-tlu_top, route-tlu_top,
+# final-tlu_top, picture-tlu_top
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD ?= build/flow/tlu_top
@@ -23,6 +24,12 @@ top_settings = NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	FETCH_VIEWS=$(abspath $(TOP_FETCH_VIEWS)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS))
 top_synth_settings = $(subst DONT_USE_CELLS=',DONT_USE_CELLS='*_ASAP7_75t_SL ,$(top_settings))
 
+# Repair after the tree may use the HB delay cells for hold, as in the partitions.
+TOP_WEAK_CELLS := A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O2A1O1*xp* OAI*xp* XNOR2xp* XOR2xp*
+TOP_REPAIR_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(TOP_WEAK_CELLS)) SDF* ICG* DFFHQx4_ASAP7_75t_*
+top_repair_settings = $(subst DONT_USE_CELLS='$(TOP_DONT_USE)',DONT_USE_CELLS='$(TOP_REPAIR_DONT_USE)',$(top_settings))
+top_route_settings = $(top_repair_settings)
+
 top_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/tlu_top/config.mk \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
@@ -32,16 +39,39 @@ top_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # A stage reruns when the hash of its inputs changes, which includes the previous stage's result.
 top_synth_inputs = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) constraints/tlu_top.sdc \
 	flow/tlu_top/config.mk $(TOP_VIEW_FILES)
-top_floorplan_inputs = flow/tlu_top/floorplan.tcl flow/common/scan_replace.tcl
+top_floorplan_inputs = flow/tlu_top/floorplan.tcl flow/tlu_top/fastroute.tcl flow/common/scan_replace.tcl
 top_macros_inputs =
 top_tapcell_inputs = flow/tlu_top/tapcell.tcl
 top_pdn_inputs = flow/tlu_top/pdn.tcl
-top_place_inputs = flow/tlu_top/scan_stitch.tcl
+top_place_inputs = flow/tlu_top/fences.tcl flow/tlu_top/global_place_done.tcl flow/tlu_top/scan_stitch.tcl
 top_report_inputs = flow/common/report_place.tcl
 top_legal_inputs = flow/common/supplies.tcl
 top_placed_inputs = flow/tlu_top/report_place.tcl
-top_clock_inputs = flow/tlu_top/clock.tcl
+top_clock_inputs = flow/tlu_top/clock.tcl $(TOP_LATENCY)
 top_route_inputs =
+top_detail_inputs =
+top_final_inputs = flow/tlu_top/layer_rc.tcl flow/tlu_top/final_report.tcl
+
+# Clock arrival inside each partition at the slow corner, from its routed netlist and parasitics,
+# for the clock stage to balance against
+TOP_LATENCY = $(TOP_BUILD)/partition_latency.txt
+top_clock_settings = $(top_repair_settings) TOP_PARTITION_LATENCY=$(abspath $(TOP_LATENCY))
+top_latency_inputs = flow/tlu_top/partition_latency.tcl constraints/tlu_fetch.sdc constraints/tlu_slice.sdc \
+	$(wildcard $(TOP_FETCH_VIEWS)/6_final.v $(TOP_FETCH_VIEWS)/6_final.spef $(TOP_SLICE_VIEWS)/6_final.v $(TOP_SLICE_VIEWS)/6_final.spef)
+$(TOP_LATENCY): $(top_latency_inputs)
+	@mkdir -p $(@D)
+	@rm -f $@.new
+	@for partition in tlu_fetch tlu_slice; do \
+		views=$(abspath $(TOP_FETCH_VIEWS)); [ $$partition = tlu_slice ] && views=$(abspath $(TOP_SLICE_VIEWS)); \
+		PARTITION=$$partition VIEWS=$$views OUTPUT=$@.$$partition FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(CURDIR) \
+			sta -no_init -threads $(TOP_CORES) -exit flow/tlu_top/partition_latency.tcl > $(TOP_BUILD)/latency_$$partition.log 2>&1 \
+			|| { tail -20 $(TOP_BUILD)/latency_$$partition.log; exit 1; }; \
+		cat $@.$$partition >> $@.new; rm $@.$$partition; \
+	done
+	@mv $@.new $@
+	@cat $@
+
+$(TOP_BUILD)/clock.inputs: $(TOP_LATENCY)
 
 # ORFS steps of each stage, and the result it leaves
 top_synth_steps = do-yosys-canonicalize do-yosys $(if $(TOP_HAS_VIEWS),do-1_synth)
@@ -55,6 +85,8 @@ top_legal_steps = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 top_placed_steps = run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/report_place.tcl RUN_LOG_NAME_STEM=3_report_legal
 top_clock_steps = run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/clock.tcl RUN_LOG_NAME_STEM=4_1_cts
 top_route_steps = do-5_1_grt
+top_detail_steps = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+top_final_steps = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 top_synth_result = $(TOP_RESULTS)/$(if $(TOP_HAS_VIEWS),1_synth.odb,1_2_yosys.v)
 top_floorplan_result = $(TOP_RESULTS)/2_1_floorplan.odb
 top_macros_result = $(TOP_RESULTS)/2_2_floorplan_macro.odb
@@ -66,6 +98,8 @@ top_legal_result = $(TOP_RESULTS)/3_place.odb
 top_placed_result = $(TOP_REPORTS)/place_legal_summary.txt
 top_clock_result = $(TOP_RESULTS)/4_cts.odb
 top_route_result = $(TOP_RESULTS)/5_1_grt.odb
+top_detail_result = $(TOP_RESULTS)/5_route.odb
+top_final_result = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 
 # top_stage NAME, PREVIOUS
 define top_stage
@@ -91,9 +125,11 @@ $(eval $(call top_stage,legal,report))
 $(eval $(call top_stage,placed,legal))
 $(eval $(call top_stage,clock,placed))
 $(eval $(call top_stage,route,clock))
+$(eval $(call top_stage,detail,route))
+$(eval $(call top_stage,final,detail))
 
 # Stage targets
-.PHONY: synth-tlu_top floorplan-tlu_top place-tlu_top clock-tlu_top route-tlu_top picture-tlu_top
+.PHONY: synth-tlu_top floorplan-tlu_top place-tlu_top clock-tlu_top route-tlu_top detail-tlu_top final-tlu_top picture-tlu_top
 synth-tlu_top: $(TOP_BUILD)/synth.done
 	@grep -E "cells$$|Chip area" $(TOP_REPORTS)/synth_stat.txt | tail -3
 
@@ -108,6 +144,12 @@ clock-tlu_top: $(TOP_BUILD)/clock.done
 
 route-tlu_top: $(TOP_BUILD)/route.done
 	@grep -E "GRT-0(096|018)|overflow" $(TOP_BUILD)/logs/asap7/tlu_top/base/5_1_grt.log | tail -5
+
+detail-tlu_top: $(TOP_BUILD)/detail.done
+	@grep -E "DRT-0199|Total wire length =|Number of violations" $(TOP_BUILD)/logs/asap7/tlu_top/base/5_2_route.log | tail -3
+
+final-tlu_top: $(TOP_BUILD)/final.done
+	@grep "^Final:" $(TOP_BUILD)/logs/asap7/tlu_top/base/6_report.log
 
 # Placement picture, cells coloured by module
 PYTHON_EXE ?= python3
