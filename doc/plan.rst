@@ -523,7 +523,7 @@ Die                                                               178 x 357     
 North port strip       AXI port registers                         178 x 8       349 to 357
 ``u_fetch``            18,000 cells, 16 macros, at 50%            172 x 79      270 to 349
 Distribution strip     Payload register, header rewrite,          178 x 10      260 to 270
-                       scoreboard, register port
+                       scoreboard, core registers
 ``u_slice0``           21,000 cells, 4 macros, at 46%             163 x 56      204 to 260
 Channel                Clock, repeaters, flush registers of the   163 x 8       196 to 204
                        slice above, reset stage of the slice
@@ -533,13 +533,14 @@ Channel                                                           163 x 8       
 ``u_slice2``                                                      163 x 56      76 to 132
 Channel                                                           163 x 8       68 to 76
 ``u_slice3``                                                      163 x 56      12 to 68
-South port strip       Flush port registers                       178 x 12      0 to 12
+South port strip       Flush port registers, register port        178 x 12      0 to 12
 East column            No cells (kept for revision two)           12 x 248      12 to 260
 ====================== ========================================== ============= ============
 
 The partitions start at x = 3 um. The slices end at x = 166 um, where the east column
-begins, and the fetch ends at x = 175 um. The strip west of the partitions is a plain
-channel 3 um wide. The heights add up to 8 + 79 + 10 + 4 x 56 + 3 x 8 + 12 = 357 um.
+begins, and the fetch ends at x = 175 um. The strip west of the partitions was planned as a
+plain channel 3 um wide, and is 8.64 um as built. The heights add up to
+8 + 79 + 10 + 4 x 56 + 3 x 8 + 12 = 357 um.
 
 Every macro has its pins on its west edge, so macros stand in pairs, the west one
 mirrored, with both pin edges facing a common channel of logic. In the fetch, four columns
@@ -551,13 +552,16 @@ in two pairs at a quarter and three quarters of the width, each facing a 20 um c
 Pair 0 holds macros 0 and 2, which give the slice's flush data bits 63:0, and pair 1
 holds macros 1 and 3, which give bits 127:64.
 
-The die as built follows the partitions' outlines from runs 016 and 017: 207.968 x 475.2 um,
-with 8.64 um channels and a 14 um east column (run 105). No row reaches into the eastmost 5%
-of the width, which revision two gives away, so the east column holds no cells and the
-register port sits at the east end of the distribution strip. For global placement the top's
-logic is fenced into the strip next to its ports. Each slice's flush read register and strip
-register sit in the channel or strip just south of it, and each slice's last reset stage in
-the band just north of it, beside its reset pin. Repair and clock buffers may go on any row.
+The die as built follows the partitions' outlines from runs 016 and 017: 213.584 x 475.2 um,
+with 8.64 um channels between the slices and west of all partitions, and a 14 um east column
+(runs 105 and 107). No row reaches into the eastmost 5%
+of the width, which revision two gives away, so the east column holds no cells. The register
+port sits at the east end of the south strip, where the flush port leaves room, because the
+east end of the distribution strip is crowded with the payload bus. For global placement the
+top's logic is fenced into the strip next to its ports. Each slice's flush read register and
+strip register sit in the channel or strip just south of it, and each slice's last reset
+stage in the band just north of it, beside its reset pin. Repair and clock buffers may go on
+any row.
 
 The utilization targets apply to the final routed layout: cells after scan, clock tree and
 repair, taps, and macros by their LEF outline, over the core, fill excluded.
@@ -577,8 +581,7 @@ South        ``flush_*``                                     557     M5      sli
                                                                              below its data
                                                                              path
 West         ``desc_*``                                      130     M4      height of the
-                                                                             distribution
-                                                                             strip
+                                                                             fetch
 East         ``cfg_*``, ``scan_*``                           123     M4      heights of the
                                                                              strips and
                                                                              channels
@@ -586,11 +589,12 @@ East         ``cfg_*``, ``scan_*``                           123     M4      hei
 
 No north or south pin lies in the eastmost 5% of the width (x above 169.1 um). The east
 pins sit at the heights of strips and channels so that their nets never cross a slice: each
-slice's scan chains in the band below it, the fetch partition's in the north strip, and the
-register port, ``scan_en``, ``scan_mode`` and the top's chains 1 to 3 at the distribution
-strip. The descriptor pins sit at the height of the distribution strip too, on every M4
-track, next to their port registers. Only the 130 nets from those registers up to the fetch
-partition's west pins run in the 3 um channel beside it, which has room for about 170.
+slice's scan chains in the band below it, the fetch partition's in the north strip, the
+register port with the top's chain 3 and slice 3's chains at the south strip, and
+``scan_en``, ``scan_mode`` and the top's chains 1 and 2 at the distribution strip. The descriptor pins sit at the height of the fetch partition, and their port
+registers in the west channel between them and the partition's own descriptor pins. That
+channel is 8.64 um wide: at 3 um its 170 vertical tracks could not take the 260 nets that
+run from the pins to registers in a strip and back up to the partition.
 
 Partitions route on M1 to M6, with signal pins on their edges on M4 and M5 and power pins
 on M6. The top routes signals up to M7 and uses M8 and M9 for power only. Plain top

@@ -26,3 +26,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 105,tlu_top,3_place (legal),-948.4,-950449.5,-148.7,n/a,-14.0,n/a,n/a,1607.8,98502.4,83.41,105b: GPL_KEEP_OVERFLOW 0 and one vote for nets over 12 pins; flush read and strip registers for each slice in the band south of it; all-path figures from scan_en
 105,tlu_top,3_place (legal),-860.4,-811426.9,-191.4,n/a,-12.6,n/a,n/a,1595.3,98502.4,83.40,105c: each flush read copy on its channel's reset stage; worst functional path flush_rd_valid to the copies' enables
 106,tlu_top,4_cts (own trunk; estimated on placement),11.0,0.0,n/a,n/a,8.1,n/a,n/a,n/a,98502.4,n/a,106a: trunk of five LVT BUFx24 with taps on the passing wire; slice 3 pin at 235 ps; groups balanced to a middle of 528 ps; latest register 579 ps and skew 112 ps estimated at SS; 167 delay and 1015 hold buffers
+107,tlu_top,5_1_grt (CUGR),n/a,n/a,n/a,n/a,n/a,782,n/a,n/a,101174.7,n/a,107c: die 213.584 x 475.2 um with an 8.64 um west channel holding the descriptor port; register port in the south strip; FastRoute left the payload bus on M5 over the slices (350000 overflow) and CUGR takes M7; bottleneck at the distribution strip east end

@@ -8,6 +8,8 @@ shift
 sdc=${*:-constraints/tlu_top.sdc}
 work=build/clock_insertion
 mkdir -p $work
+scripts/final_netlist.sh $levels $work/netlists || exit 1
+export NETLISTS=$work/netlists
 
 failed=0
 for corner in SS FF; do

@@ -19,8 +19,12 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 
 # Netlists, linked at the top
+# Where sign-off kept only the final DEF, final_netlist.sh wrote the netlist from it.
 foreach level {tlu_slice tlu_fetch tlu_top} {
     set netlist $levels/$level/layout/final.v
+    if {![file exists $netlist] && [info exists ::env(NETLISTS)]} {
+        set netlist $::env(NETLISTS)/$level.v
+    }
     if {![file exists $netlist]} {
         error "no netlist $netlist"
     }
@@ -45,6 +49,9 @@ foreach k {0 1 2 3} {
 
 # Constraints of the mode, with the tree built
 set clock_tree_built 1
+if {$mode eq "func"} {
+    set functional_mode 1
+}
 if {$mode eq "shift"} {
     set clk_period 10000
     set cfg_clk_period 10000

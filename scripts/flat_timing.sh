@@ -10,6 +10,8 @@ sdc_func=${*:-constraints/tlu_top.sdc}
 sdc_shift=${*:-constraints/shift.sdc constraints/tlu_top.sdc}
 work=build/flat_timing
 mkdir -p $work
+scripts/final_netlist.sh $levels $work/netlists || exit 1
+export NETLISTS=$work/netlists
 
 failed=0
 for mode in func shift; do

@@ -3,8 +3,12 @@ design = "design.json"
 patience = 3
 
 # The database judged; CI names the placed one with -D odb=...
+# The partitions' views default to their own results; a run on a frozen copy names it with
+# -D fetch_views=... -D slice_views=...
 [vars]
 odb = "build/flow/tlu_top/results/asap7/tlu_top/base/6_final.odb"
+fetch_views = "build/flow/tlu_fetch/results/asap7/tlu_fetch/base"
+slice_views = "build/flow/tlu_slice/results/asap7/tlu_slice/base"
 
 [files]
 synth = "build/flow/tlu_top/results/asap7/tlu_top/base/1_2_yosys.v"
@@ -25,15 +29,15 @@ vars = { clk_period = "10000", cfg_clk_period = "10000" }
 # Hardened partitions
 [[macro]]
 name = "tlu_fetch"
-lef = "build/flow/tlu_fetch/results/asap7/tlu_fetch/base/tlu_fetch.lef"
-gds = "build/flow/tlu_fetch/results/asap7/tlu_fetch/base/6_final.gds"
-lib = { slow = "build/flow/tlu_fetch/results/asap7/tlu_fetch/base/tlu_fetch_slow.lib", typical = "build/flow/tlu_fetch/results/asap7/tlu_fetch/base/tlu_fetch_typical.lib", fast = "build/flow/tlu_fetch/results/asap7/tlu_fetch/base/tlu_fetch_fast.lib" }
+lef = "$fetch_views/tlu_fetch.lef"
+gds = "$fetch_views/6_final.gds"
+lib = { slow = "$fetch_views/tlu_fetch_slow.lib", typical = "$fetch_views/tlu_fetch_typical.lib", fast = "$fetch_views/tlu_fetch_fast.lib" }
 
 [[macro]]
 name = "tlu_slice"
-lef = "build/flow/tlu_slice/results/asap7/tlu_slice/base/tlu_slice.lef"
-gds = "build/flow/tlu_slice/results/asap7/tlu_slice/base/6_final.gds"
-lib = { slow = "build/flow/tlu_slice/results/asap7/tlu_slice/base/tlu_slice_slow.lib", typical = "build/flow/tlu_slice/results/asap7/tlu_slice/base/tlu_slice_typical.lib", fast = "build/flow/tlu_slice/results/asap7/tlu_slice/base/tlu_slice_fast.lib" }
+lef = "$slice_views/tlu_slice.lef"
+gds = "$slice_views/6_final.gds"
+lib = { slow = "$slice_views/tlu_slice_slow.lib", typical = "$slice_views/tlu_slice_typical.lib", fast = "$slice_views/tlu_slice_fast.lib" }
 
 # Memories inside the partitions
 [[macro]]

@@ -255,6 +255,20 @@ balance "after balancing"
 detailed_placement
 global_connect
 
+# Legalisation moves the delay buffers apart, so the groups are balanced once more, and the
+# whole tree is then locked in place, so that repair's hold buffers cannot push it around.
+foreach group [dict keys $groups] {
+    dict set ranges $group [group_arrival $group]
+}
+balance "after legalisation"
+detailed_placement
+global_connect
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]] || [string match clkbuf_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
 # Timing repair with the tree built
 # The port budgets count from the mean clock arrival, so the constraints are read again now that
 # the tree exists.

@@ -61,7 +61,7 @@ export TOP_DISTRIBUTION_STRIP = 10.8
 export TOP_SLICE_CHANNEL = 8.64
 export TOP_SOUTH_STRIP = 12.96
 export TOP_EAST_COLUMN = 14
-export TOP_WEST_CHANNEL = 3.024
+export TOP_WEST_CHANNEL = 8.64
 TOP_SLICE_COUNT = 4
 TOP_ROW_HEIGHT = 0.27
 TOP_CORE_MARGIN_X = 0.216
@@ -123,7 +123,14 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supplies.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 
 # Routing: clock nets from M4, no antenna repair (ASAP7 has no antenna rules)
+# FastRoute's layer assignment left the payload bus on M5 over the slices, where the partitions
+# block it (350,000 of overflow); the CUGR router takes M7 there.
 export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -use_cugr -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# The resizer cannot rebuild CUGR's routes into trees (RSZ-0074), so timing repair ends with the
+# repair after the clock tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

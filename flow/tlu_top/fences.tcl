@@ -30,16 +30,22 @@ for {set k 1} {$k < [llength $slice_boxes]} {incr k} {
     lappend ::fence_bands channel$k [list [um [[lindex $slice_boxes $k] yMax]] [um [[lindex $slice_boxes [expr {$k - 1}]] yMin]]]
 }
 
+# The west channel beside the fetch partition holds the descriptor port, between its pins on
+# the west edge and the partition's. It comes last, so that a pin on the partition's north or
+# south edge counts for the strip there.
+lappend ::fence_bands west_channel [list [um [$fetch_box yMin]] [um [$fetch_box yMax]]]
+set fence_east [dict create west_channel [um [$fetch_box xMin]]]
+
 set module_bands {
     u_read_request_port north_strip
     u_read_data_port north_strip
     u_core_reset_sync north_strip
-    u_descriptor_port distribution_strip
+    u_descriptor_port west_channel
     u_distribution distribution_strip
     u_half_scoreboard distribution_strip
     u_core_registers distribution_strip
-    u_register_port distribution_strip
-    u_cfg_reset_sync distribution_strip
+    u_register_port south_strip
+    u_cfg_reset_sync south_strip
     u_flush_port south_strip
 }
 
@@ -185,8 +191,9 @@ foreach {name span} $::fence_bands {
     lassign $span low high
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
+    set east [expr {[dict exists $fence_east $name] ? [dict get $fence_east $name] : $cell_east}]
     odb::dbBox_create $region [expr {round($core_west * $dbu)}] [expr {round($low * $dbu)}] \
-        [expr {round($cell_east * $dbu)}] [expr {round($high * $dbu)}]
+        [expr {round($east * $dbu)}] [expr {round($high * $dbu)}]
     set group [odb::dbGroup_create $region $name]
     dict set fence_count $name 0
 }

@@ -256,19 +256,20 @@ foreach item [spread $descriptor [expr {$fetch_y + $pin_margin}] [expr {$fetch_t
 
 # East: register port and scan, only at the heights of strips and channels
 # Each slice's chains leave through the band below it and the fetch partition's through the
-# north strip. The register port sits in the distribution strip, so its pins, with scan enable,
-# test mode and the top's chains 1 to 3, are in that band.
+# north strip. The register port sits at the east end of the south strip, so its pins and its
+# chain 3 are in that band; scan enable, test mode and chains 1 and 2 are at the distribution
+# strip, whose east end is crowded with the payload bus.
 set slice_bottom [dict get $slice_y [lindex $slices end]]
 set bands {}
 lappend bands [list $pin_margin [expr {$slice_bottom - $pin_margin}] \
-    [concat scan_in\[0\] scan_out\[0\] [bus_names scan_in 20 23] [bus_names scan_out 20 23]]]
+    [concat scan_in\[0\] scan_out\[0\] [bus_names scan_in 20 23] [bus_names scan_out 20 23] \
+        scan_in\[3\] scan_out\[3\] cfg_clk cfg_rst_n cfg_req cfg_write [bus_names cfg_addr 0 3] \
+        [bus_names cfg_wdata 0 31] cfg_ack [bus_names cfg_rdata 0 31]]]
 lappend bands [list {*}[lindex $channels 2] [concat [bus_names scan_in 16 19] [bus_names scan_out 16 19]]]
 lappend bands [list {*}[lindex $channels 1] [concat [bus_names scan_in 12 15] [bus_names scan_out 12 15]]]
 lappend bands [list {*}[lindex $channels 0] [concat [bus_names scan_in 8 11] [bus_names scan_out 8 11]]]
 lappend bands [list $slices_top $fetch_y \
-    [concat scan_en scan_mode scan_in\[1\] scan_out\[1\] scan_in\[2\] scan_out\[2\] scan_in\[3\] scan_out\[3\] \
-        cfg_clk cfg_rst_n cfg_req cfg_write [bus_names cfg_addr 0 3] [bus_names cfg_wdata 0 31] \
-        cfg_ack [bus_names cfg_rdata 0 31]]]
+    [concat scan_en scan_mode scan_in\[1\] scan_out\[1\] scan_in\[2\] scan_out\[2\]]]
 lappend bands [list $fetch_top $die_height [concat [bus_names scan_in 4 7] [bus_names scan_out 4 7]]]
 foreach band $bands {
     lassign $band bottom top names
