@@ -24,6 +24,7 @@ include $(COMMON_DIR)/place.mk
 
 # Clock tree
 include $(COMMON_DIR)/cts.mk
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_post.tcl
 # Hold at FF lost 11 ps on the header buffer inputs from global route to sign-off (run 018), and
 # flat timing reads hold inside a block 4 to 6 ps worse again.
 export HOLD_SLACK_MARGIN = 22

@@ -1,0 +1,1 @@
+../tlu_fetch/clock_post.tcl
