@@ -27,3 +27,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 105,tlu_top,3_place (legal),-860.4,-811426.9,-191.4,n/a,-12.6,n/a,n/a,1595.3,98502.4,83.40,105c: each flush read copy on its channel's reset stage; worst functional path flush_rd_valid to the copies' enables
 106,tlu_top,4_cts (own trunk; estimated on placement),11.0,0.0,n/a,n/a,8.1,n/a,n/a,n/a,98502.4,n/a,106a: trunk of five LVT BUFx24 with taps on the passing wire; slice 3 pin at 235 ps; groups balanced to a middle of 528 ps; latest register 579 ps and skew 112 ps estimated at SS; 167 delay and 1015 hold buffers
 107,tlu_top,5_1_grt (CUGR),n/a,n/a,n/a,n/a,n/a,782,n/a,n/a,101174.7,n/a,107c: die 213.584 x 475.2 um with an 8.64 um west channel holding the descriptor port; register port in the south strip; FastRoute left the payload bus on M5 over the slices (350000 overflow) and CUGR takes M7; bottleneck at the distribution strip east end
+020,tlu_fetch,6_final,25.7,0.0,n/a,n/a,5.0,0,0 (router),4321,17554.1,48.1,fetch's own grid (M5 at 2.7 um and 2.16 um straps over the register files); hold margin 22 ps; M2 0.5 and M3 0.4 at global route; 3186 hold cells; final report figures (one SPEF for both corners)
+020,tlu_fetch,signoff (routed run 020),34.0,0.0,34.0,0.0,9.0,0,0,4236.5,17554.1,48.1,build/fetch/signoff_1: IR 0.62%/0.58% and hold +9.0 ps at FF pass; SIGNOFF FAIL on clock slew at TT (78.2 ps on 21 pins of one leaf) and stale pending rows
+300,tlu_fetch_r2,6_final,17.6,0.0,n/a,n/a,5.6,0,0 (router),4342,16609.3,50.9,revision two at 190.944 x 88.56 um on revision one's netlist and flow; 148 of 1284 pins moved out of the new eastmost 5%; final report figures
+300,tlu_fetch_r2,signoff (routed run 300),10.0,0.0,10.0,0.0,9.5,0,0,4258.4,16609.3,50.9,build/fetch/signoff_r2_1: SIGNOFF FAIL on port skew only (159 flops up to 60.7 ps after the mean at SS against 46.9)
