@@ -671,18 +671,24 @@ Revision two
 ============
 
 The texture unit to the east grew, and revision two gives it an east strip of 5% of the
-top's width, 8.9 um. The die becomes 169.1 x 357 um. The east column shrinks to 3.1 um
-and its register port logic moves into the strips. The fetch partition is re-implemented
-8.9 um narrower (163.1 x 79 um) and may reach 56% utilization. The netlist is frozen, so
-the fetch and the top are placed and routed again from the same netlist. The slice database
-is frozen too, and the slice instances stay where they are, although the rules would let
-them move whole. Every other target is unchanged, insertion delay included.
+top's width. The revision one die is 213.584 um wide, so the strip is 10.68 um and the die
+becomes 202.905 x 475.2 um. No row of revision one reaches into that strip, and the slices
+end at x = 199.584 um, so the top's own logic keeps its regions. The fetch partition, which
+reaches x = 210.384 um in revision one, is re-implemented at 190.944 x 88.56 um, the slices'
+width, and may reach 56% utilization. The netlist is frozen, so the fetch partition and the
+top are placed and routed again from the same netlist. The slice database is frozen too, and
+the slice instances stay where they are, although the rules would let them move whole. Every
+other target is unchanged, insertion delay included.
 
-North, south and west pins keep their exact coordinates. East pins move 8.9 um west with
+North, south and west pins keep their exact coordinates. East pins move 10.68 um west with
 the edge, in the same order and at the same heights. Because no north or south pin was
 placed in the eastmost 5% from the start, the cut moves none of them. The ``clk`` pin
-stays at x = 89 um, 4.45 um east of the new middle. A project script compares the pin
-coordinates of the two revisions.
+stays at x = 106.812 um. The script scripts/pin_compare.py compares the pin coordinates of
+the two revisions and fails on any north, south or west pin that moved.
+
+The fetch partition's own pins follow the same rule inside the top. Its north and south
+pins keep their x where they still fit, the ones that fell in the new eastmost 5% move
+west in the same order, and its east pins move with its east edge.
 
 Sizes and margins
 =================
@@ -709,10 +715,44 @@ Top's own logic   12,000 x 0.13 x 1.1 = 1,716 um2 in the strips and  8,316 um2  
 ================= ================================================== ========== =========
 
 The slice's margin is thin. Its limit of 46% allows 4,199 um2, which leaves about 30 um2,
-or about 200 cells, above the first estimate. The slice is therefore resized from the trial
-placement's measured growth before revision two, because its database is then frozen. The
-fetch in revision two has room up to 56%, which is 7,215 um2. The cells total 18,000 +
-4 x 21,000 + 12,000 = 114,000 placed, of which 51,000 are unique.
+or about 200 cells, above the first estimate. The fetch in revision two has room up to 56%,
+which is 7,215 um2. The cells total 18,000 + 4 x 21,000 + 12,000 = 114,000 placed, of which
+51,000 are unique.
+
+Outline at RTL freeze
+---------------------
+
+Synthesis in the flow gives more cells than planned: 34,037 in the slice against 21,000,
+26,243 in the fetch partition against 18,000, and 6,584 of the top's own against 12,000.
+``PIXELS_PER_CYCLE`` stays at 8, because the trial synthesis of the slice by the flat
+method gave 20,728 cells, nearest the planned 21,000, and 4 would miss the 32-cycle rate.
+The flow's synthesis counts more cells for the same logic, mostly buffers and the small
+cells of its delay-oriented mapping.
+
+Each partition's least core is the area on its routed layout (cells, taps and macros by
+their LEF outline) divided by its utilization target. The outline as built sits a few
+percent above it, because a slice placed at 44.3% (run 014) left no room for the clock tree
+and repair within 46%.
+
+=================== ============== ======== ========== =================== ========= ====== ==============
+Level               Routed area    Target   Least core Outline as built    Core      Util.  die_area_um2
+                    (um2)                   (um2)      (um)                (um2)
+=================== ============== ======== ========== =================== ========= ====== ==============
+``tlu_slice``       6,742 (016)    46%      14,657     190.944 x 82.080    15,379    43.8%  15,672.7
+``tlu_fetch``       8,443 (020)    50%      16,886     201.744 x 88.560    17,554    48.1%  17,866.4
+``tlu_fetch``, r2   8,454 (300)    56%      15,097     190.944 x 88.560    16,609    50.9%  16,910.0
+``tlu_top``         stack below                        213.584 x 475.200                    101,495.1
+``tlu_top``, r2     stack below                        202.905 x 475.200                    96,420.5
+=================== ============== ======== ========== =================== ========= ====== ==============
+
+The top's die follows from the partitions stacked as in the floorplan. Its height is the
+south strip, four slices, three channels, the distribution strip, the fetch partition and
+the north strip, 12.96 + 4 x 82.08 + 3 x 8.64 + 10.8 + 88.56 + 8.64 = 475.2 um. Its width
+is the west channel, a slice and the east column, 8.64 + 190.944 + 14.0 = 213.584 um, where
+the east column is revision two's strip of 10.68 um plus 3.32 um for the fetch partition's
+east edge and the east pins. The die is 2.2:1 rather than 2:1, because the slices grew
+more in height (56 to 82 um) than in width (163 to 191 um), and four of them stack along the
+long axis. Revision two's die is the same height and 10.68 um narrower.
 
 Measured: see runs/.
 
