@@ -194,7 +194,11 @@ tile waits for its header read and then its payload reads, and the second tile's
 return up to the full latency of the memory (100 cycles in the testbench) after the first
 one's, so the first interval of a run at 32 cycles a tile is 37 to 46 cycles. The window
 starts at the fourth tile, when the header prefetch is well ahead of the walk and the reorder
-buffer is filled. Every rate run has 48 tiles, so the window holds 44 intervals. The
+buffer is filled. Every rate figure comes from a pass of 48 tiles, so the window holds 44
+intervals. The read-bound run adds a second pass of 96 tiles at the memory's full latency,
+more than the 64 headers that the prefetch can hold, and fails when that pass takes more
+than one cycle for each line read plus 16 cycles. A header prefetch that falls behind the
+payload reads shows there. The
 testbench also prints each figure over the whole pass, (last full minus first full) / (tiles
 minus one), with the suffix ``_from_first``, so that the start-up cost stays visible.
 
