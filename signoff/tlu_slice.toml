@@ -1,14 +1,20 @@
 include = "signoff/tlu_slice.limits.toml"
 design = "designs/tlu_slice.json"
 
-# The database judged; CI names the placed one with -D odb=...
+# The database judged is the closing ECO's; CI names the placed one with -D odb=...
 [vars]
-odb = "build/flow/tlu_slice/results/asap7/tlu_slice/base/6_final.odb"
+odb = "build/flow/tlu_slice/results/asap7/tlu_slice/eco/6_final.odb"
 
 [files]
 synth = "build/flow/tlu_slice/results/asap7/tlu_slice/base/1_2_yosys.v"
 odb = "$odb"
-gds = "build/flow/tlu_slice/results/asap7/tlu_slice/base/6_final.gds"
+gds = "build/flow/tlu_slice/results/asap7/tlu_slice/eco/6_final.gds"
+
+# The top is built against the routed slice's outline and pins, which the ECO must keep.
+[frozen]
+start = "build/flow/tlu_slice/results/asap7/tlu_slice/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
+reason = "closing ECO on the routed database: clock leaves split, data slew and hold repaired by resizing and buffering"
 
 # Modes
 [[mode]]
