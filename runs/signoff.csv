@@ -1,0 +1,23 @@
+name,figure,value
+tlu_slice,bench_drain_tile_cycles,64
+tlu_slice,bench_drain_tile_cycles_from_first,63.77
+tlu_slice,bench_readbound_tile_cycles,60.95
+tlu_slice,bench_readbound_tile_cycles_from_first,61.38
+tlu_slice,bench_tile_cycles,32.14
+tlu_slice,bench_tile_cycles_2to1,33.02
+tlu_slice,bench_tile_cycles_2to1_from_first,33.32
+tlu_slice,bench_tile_cycles_from_first,32.45
+tlu_slice,bench_unequal_tile_cycles,32
+tlu_slice,bench_unequal_tile_cycles_from_first,32.38
+tlu_slice,cell_area_um2,5691.75
+tlu_slice,core_area_um2,15379
+tlu_slice,die_area_um2,15672.7
+tlu_slice,excepted_endpoints,0
+tlu_slice,exceptions,2
+tlu_slice,hold_slack_ns,0.0067
+tlu_slice,period_ns,0.937
+tlu_slice,power_mw,47.1135
+tlu_slice,setup_slack_ns,0.034877
+tlu_slice,synth_cells,34033
+tlu_slice,timed_endpoints,32719
+tlu_slice,wire_length_um,221579
