@@ -31,3 +31,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 020,tlu_fetch,signoff (routed run 020),34.0,0.0,34.0,0.0,9.0,0,0,4236.5,17554.1,48.1,build/fetch/signoff_1: IR 0.62%/0.58% and hold +9.0 ps at FF pass; SIGNOFF FAIL on clock slew at TT (78.2 ps on 21 pins of one leaf) and stale pending rows
 300,tlu_fetch_r2,6_final,17.6,0.0,n/a,n/a,5.6,0,0 (router),4342,16609.3,50.9,revision two at 190.944 x 88.56 um on revision one's netlist and flow; 148 of 1284 pins moved out of the new eastmost 5%; final report figures
 300,tlu_fetch_r2,signoff (routed run 300),10.0,0.0,10.0,0.0,9.5,0,0,4258.4,16609.3,50.9,build/fetch/signoff_r2_1: SIGNOFF FAIL on port skew only (159 flops up to 60.7 ps after the mean at SS against 46.9)
+019,tlu_slice,signoff (ECO on routed run 016),34.9,0.0,34.9,0.0,6.7,0,0,5691.8,15379.0,44.79,build/slice_eco/signoff_2: SIGNOFF PASS; 7 clock leaves split and 1360 hold cells with two full detailed routes; clock slew 44.5 ps and data slew 287 ps; hold +6.7 ps at FF short of the 8 ps aimed at
