@@ -32,3 +32,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 300,tlu_fetch_r2,6_final,17.6,0.0,n/a,n/a,5.6,0,0 (router),4342,16609.3,50.9,revision two at 190.944 x 88.56 um on revision one's netlist and flow; 148 of 1284 pins moved out of the new eastmost 5%; final report figures
 300,tlu_fetch_r2,signoff (routed run 300),10.0,0.0,10.0,0.0,9.5,0,0,4258.4,16609.3,50.9,build/fetch/signoff_r2_1: SIGNOFF FAIL on port skew only (159 flops up to 60.7 ps after the mean at SS against 46.9)
 019,tlu_slice,signoff (ECO on routed run 016),34.9,0.0,34.9,0.0,6.7,0,0,5691.8,15379.0,44.79,build/slice_eco/signoff_2: SIGNOFF PASS; 7 clock leaves split and 1360 hold cells with two full detailed routes; clock slew 44.5 ps and data slew 287 ps; hold +6.7 ps at FF short of the 8 ps aimed at
+021,tlu_fetch,6_final,24.0,0.0,n/a,n/a,1.3,0,0 (router),4325,17554.1,48.1,48 wide clock nets split after the tree (flow/tlu_fetch/clock_post.tcl); final report figures (one SPEF for both corners)
+021,tlu_fetch,signoff (routed run 021),40.1,0.0,40.1,0.0,4.4,0,0,4240.1,17554.1,48.1,build/fetch/signoff_2: SIGNOFF OPEN on the record alone; clock slew 30.3 ps at TT and port skew 32.6 ps; recorded by build/fetch/signoff_3 (--record)
+301,tlu_fetch_r2,6_final,13.3,0.0,n/a,n/a,1.9,0,0 (router),4309,16609.3,50.7,47 wide clock nets split after the tree; final report figures
+301,tlu_fetch_r2,signoff (routed run 301),13.9,0.0,13.9,0.0,6.1,0,0,4225.9,16609.3,50.7,build/fetch/signoff_r2_2: port skew 27.8 ps passes; SIGNOFF FAIL on slew at SS (3 pins of one hold cell's net up to 0.3258 ns against 0.32)
