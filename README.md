@@ -8,7 +8,7 @@ ping-pong tile memory that the flush unit reads through a 512-bit port. It is bu
 the 1,067 MHz core clock as three levels: one fetch partition (`tlu_fetch`), four instances of
 one decode slice (`tlu_slice`) and the top (`tlu_top`), with 32 SRAM macros.
 
-<img src="runs/105-tlu_top-place.png" alt="Top-level placement, run 105" width="200">
+<img src="runs/019-tlu_slice-layout.png" alt="Routed decode slice after its closing ECO, run 019" width="300">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -18,20 +18,20 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 726a8c5: after it, an RTL change
-needs a reason from a report, a review or a failing test. The outline that the utilization
-targets give, with every level's die area, is derived in the specification (Outline at RTL
-freeze): the die is 213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
+The design is **not signed off**. The slice (`tlu_slice`) reaches SIGNOFF PASS; the fetch
+partition of revision one passes every check, with its recorded run the last step; revision
+two's fetch partition misses one slew limit by 6 ps; the top of revision one is routed but far
+from closed; the top of revision two has not started. The RTL is frozen at commit 726a8c5:
+after it, an RTL change needs a reason from a report, a review or a failing test. The outline
+that the utilization targets give, with every level's die area, is derived in the
+specification (Outline at RTL freeze): the die is 213.584 x 475.2 um in revision one and
+202.905 x 475.2 um in revision two.
 
-Both partitions of revision one and the fetch partition of revision two are routed with no
-router violations, with GDS, LEF and Liberty views, and have had whole sign-off runs. The
-slice is being closed by an ECO stage on its routed database (`make eco-tlu_slice`), and the
-fetch partition's clock tree is being rebuilt for its clock-pin slew in both revisions. The
-top of revision one is placed, clocked and globally routed on copies of the partitions' run
-016 and 017 views, and was in detailed routing at this commit; the top of revision two has not
-started. CI passes (`make ci`, 16 checks, 22 minutes in a clean clone at b7a191c). Figures
-come from the run named in each row; the run records are in [runs/](runs/), and what is open
-stands in [signoff/pending](signoff/pending).
+CI passes (`make ci`, 16 checks, 22 minutes in a clean clone at b7a191c). Figures come from the
+run named in each row; the run records are in [runs/](runs/), and what is open stands in
+[signoff/pending](signoff/pending). The top of run 108 was built on copies of the partitions'
+run 016 and 017 views, before the slice's ECO (run 019) and the fetch partition's rebuilt
+clock tree (run 021), so its figures do not yet include those changes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,23 +40,25 @@ stands in [signoff/pending](signoff/pending).
 | Exactly 2:1 compression, `tile_cycles_2to1` | 33 (read-bound by the header line) | 33.02 | bench `test=ratio2to1` |
 | Full drain by the flush unit | 64 (flush-bound) | 64.00 | bench `test=drain` |
 | Read-bound pass of 96 tiles | one cycle a line read, plus 16 | 5,615 cycles for 5,614 lines | bench `test=readbound`, run 201 |
-| Core clock 0.937 ns, fetch partition, sign-off at SS and FF in both modes | no negative slack | setup +34.0 ps, hold +9.0 ps (revision one); setup +10.0 ps, hold +9.5 ps (revision two) | runs 020, 300 |
-| Core clock 0.937 ns, slice, sign-off | no negative slack | setup +32.9 ps, hold +0.1 ps before the ECO | run 018 |
-| Core clock at SS, top's own logic | no negative slack | +11.0 ps setup, +8.4 / +8.1 ps hold at SS / FF after the tree, estimated on placement | run 106a |
-| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 591.5 ps estimated at SS on placement through the partitions' measured ranges; routed flat timing not yet run | run 107c |
-| Clock skew | at most 100 ps | 101.6 ps estimated at SS on placement (slice 2 one delay buffer late) | run 107c |
-| Clock-pin slew at TT | at most 60 ps | fetch: 78.2 ps on 21 pins (revision one), rebuilt tree 34 ps at global route; slice: 88.5 ps before the ECO | runs 020, 018 |
-| Port skew at the partition's port registers | 5% of the period (46.9 ps) | fetch revision two: 60.7 ps on 159 flops, rebuilt tree 38 ps at global route | run 300 |
-| Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 43.8% / 48.1% / 50.9% | runs 016, 020, 300 |
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 019 |
+| Sign-off, fetch partition, revision one | SIGNOFF PASS | 27 checks pass, the record run last | run 021 |
+| Sign-off, fetch partition, revision two | SIGNOFF PASS | 26 pass; slew 0.3258 ns on one hold cell's net against 0.32 ns | run 301 |
+| Sign-off, top, revision one | SIGNOFF PASS | fails timing, electrical, clocks, routing and crossings (below) | run 108 |
+| Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +34.9, hold +6.7 ps; fetch +40.1 / +4.4 ps; fetch revision two +13.9 / +6.1 ps | runs 019, 021, 301 |
+| Core clock, top (routed, extracted) | no negative slack | setup **-587 ps** at SS on the unbuffered payload bus to `u_slice3`; hold **-122 ps** at SS from the fetch partition to the distribution registers | run 108 |
+| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 591.5 ps estimated at SS on placement; the routed top clocks its payload registers about 100 ps later than estimated; flat timing not yet run on routed data | runs 107c, 108 |
+| Clock skew | at most 100 ps | 101.6 ps estimated at SS on placement | run 107c |
+| Clock-pin slew at TT | at most 60 ps | slice 44.5 ps, fetch 30.3 ps; top up to 181 ps on the register port's leaves | runs 019, 021, 108 |
+| Port skew at port registers | 5% of the period (46.9 ps) | slice 20.9 ps, fetch 32.6 ps, fetch revision two 27.8 ps; top 82 to 93 ps | runs 019, 021, 301, 108 |
+| Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.8% / 48.1% / 50.7% | runs 019, 021, 301 |
 | SLVT share per level | at most 28% | slice 0.2%, fetch 0.4% on the final netlists | `scripts/slvt_share.py` |
-| Static IR drop per rail | 2% top, 1% each partition | slice within 1%; fetch 0.62% VDD, 0.58% VSS; fetch revision two passes; top not measured | runs 018, 020, 300 |
+| Static IR drop per rail | 2% top, 1% each partition | slice 0.95%; fetch 0.62% VDD, 0.58% VSS; fetch revision two passes; top not judged yet | runs 019, 020, 300 |
 | Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel) | run 107 |
-| Global route overflow, top | none | 782, at the east end of the distribution strip | run 107c |
+| Top routing | no overflow, no violation | 782 of global overflow; 35 shorts and end-of-line faults at the partitions' east-edge scan pins | runs 107c, 108 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 18, survivors explained | run 201 |
 | Coverage, lines / branches | 90% / 90% | 100% (814 of 814) / 100% (342 of 342) | run 201 |
-| DRC and LVS, partitions | no marker beyond a stock block's | pass (slice run 018, fetch runs 020 and 300) | runs 018, 020, 300 |
-| Gate-level simulation | every run from random starts | slice and fetch pass | runs 018, 020 |
-| Sign-off, every level | SIGNOFF PASS | fetch revision one: clock-pin slew only; fetch revision two: port skew only; slice: before the ECO, clock and data slew; top: not run | runs 018, 020, 300 |
+| DRC and LVS, partitions | no marker beyond a stock block's | pass at every partition | runs 019, 021, 301 |
+| Gate-level simulation | every run from random starts | slice and fetch pass | runs 019, 021 |
 
 Revision two's fetch partition keeps 1,136 of its 1,284 pins where revision one has them; the
 other 148 are the north and south pins that fell in its new eastmost 5% (run 300). The top's
