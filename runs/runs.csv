@@ -36,3 +36,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 021,tlu_fetch,signoff (routed run 021),40.1,0.0,40.1,0.0,4.4,0,0,4240.1,17554.1,48.1,build/fetch/signoff_2: SIGNOFF OPEN on the record alone; clock slew 30.3 ps at TT and port skew 32.6 ps; recorded by build/fetch/signoff_3 (--record)
 301,tlu_fetch_r2,6_final,13.3,0.0,n/a,n/a,1.9,0,0 (router),4309,16609.3,50.7,47 wide clock nets split after the tree; final report figures
 301,tlu_fetch_r2,signoff (routed run 301),13.9,0.0,13.9,0.0,6.1,0,0,4225.9,16609.3,50.7,build/fetch/signoff_r2_2: port skew 27.8 ps passes; SIGNOFF FAIL on slew at SS (3 pins of one hold cell's net up to 0.3258 ns against 0.32)
+108,tlu_top,6_final,-587.2,-12712.9,-587.2,n/a,-121.6,782 (5_1_grt),35 (router),1929,101174.7,82,107c routed (2 h of detailed routing on 4 threads) with GDS; unbuffered payload nets to the slices and a top clock about 100 ps later than estimated; first whole sign-off run in build/top/signoff_1

@@ -103,16 +103,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops become scan flops after floorplan and its chains 0 to 3 are stitched after global placement"
 
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the top's own scan outputs are tied low in the RTL and in the synthesised netlist until the chains are stitched"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the top's own scan inputs are read only once the chains are stitched after placement"
-
 # AXI read port
 [[allow]]
 what = "constant_output"
@@ -136,12 +126,6 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken through a two-flop synchroniser in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift the scan enable selects the scan input of every synchroniser flop, so the reset pins reach no register"
 
 # Test ports
 [[crossing]]
