@@ -1,4 +1,26 @@
 name,figure,value
+tlu_fetch,bench_drain_tile_cycles,64
+tlu_fetch,bench_drain_tile_cycles_from_first,63.77
+tlu_fetch,bench_readbound_tile_cycles,60.95
+tlu_fetch,bench_readbound_tile_cycles_from_first,61.38
+tlu_fetch,bench_tile_cycles,32.14
+tlu_fetch,bench_tile_cycles_2to1,33.02
+tlu_fetch,bench_tile_cycles_2to1_from_first,33.32
+tlu_fetch,bench_tile_cycles_from_first,32.45
+tlu_fetch,bench_unequal_tile_cycles,32
+tlu_fetch,bench_unequal_tile_cycles_from_first,32.38
+tlu_fetch,cell_area_um2,4240.1
+tlu_fetch,core_area_um2,17554.1
+tlu_fetch,die_area_um2,17866.4
+tlu_fetch,excepted_endpoints,0
+tlu_fetch,exceptions,2
+tlu_fetch,hold_slack_ns,0.004369
+tlu_fetch,period_ns,0.937
+tlu_fetch,power_mw,146.375
+tlu_fetch,setup_slack_ns,0.040088
+tlu_fetch,synth_cells,26243
+tlu_fetch,timed_endpoints,26317
+tlu_fetch,wire_length_um,249582
 tlu_slice,bench_drain_tile_cycles,64
 tlu_slice,bench_drain_tile_cycles_from_first,63.77
 tlu_slice,bench_readbound_tile_cycles,60.95
