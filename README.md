@@ -8,7 +8,7 @@ ping-pong tile memory that the flush unit reads through a 512-bit port. It is bu
 the 1,067 MHz core clock as three levels: one fetch partition (`tlu_fetch`), four instances of
 one decode slice (`tlu_slice`) and the top (`tlu_top`), with 32 SRAM macros.
 
-<img src="runs/019-tlu_slice-layout.png" alt="Routed decode slice after its closing ECO, run 019" width="300">
+<img src="runs/108-tlu_top-layout.png" alt="Routed top level with the fetch partition and four slices, run 108" width="220">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -18,9 +18,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The slice (`tlu_slice`) reaches SIGNOFF PASS; the fetch
-partition of revision one passes every check, with its recorded run the last step; revision
-two's fetch partition misses one slew limit by 6 ps; the top of revision one is routed but far
+The design is **not signed off**. The slice (`tlu_slice`) and the fetch partition of revision
+one (`tlu_fetch`) reach SIGNOFF PASS, both recorded in runs/signoff.csv; revision two's fetch
+partition misses one slew limit by 6 ps; the top of revision one is routed but far
 from closed; the top of revision two has not started. The RTL is frozen at commit 726a8c5:
 after it, an RTL change needs a reason from a report, a review or a failing test. The outline
 that the utilization targets give, with every level's die area, is derived in the
@@ -41,7 +41,7 @@ clock tree (run 021), so its figures do not yet include those changes.
 | Full drain by the flush unit | 64 (flush-bound) | 64.00 | bench `test=drain` |
 | Read-bound pass of 96 tiles | one cycle a line read, plus 16 | 5,615 cycles for 5,614 lines | bench `test=readbound`, run 201 |
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 019 |
-| Sign-off, fetch partition, revision one | SIGNOFF PASS | 27 checks pass, the record run last | run 021 |
+| Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | run 021 |
 | Sign-off, fetch partition, revision two | SIGNOFF PASS | 26 pass; slew 0.3258 ns on one hold cell's net against 0.32 ns | run 301 |
 | Sign-off, top, revision one | SIGNOFF PASS | fails timing, electrical, clocks, routing and crossings (below) | run 108 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +34.9, hold +6.7 ps; fetch +40.1 / +4.4 ps; fetch revision two +13.9 / +6.1 ps | runs 019, 021, 301 |
