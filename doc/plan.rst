@@ -577,7 +577,7 @@ Pins
 Edge         Ports                                           Pins    Layer   Placement
 ============ =============================================== ======= ======= ==============
 North        ``m_axi_*``, ``clk``, ``rst_n``                 588     M5      ``clk`` at
-                                                                             x = 89 um,
+                                                                             x = 106.8 um,
                                                                              ``rst_n``
                                                                              beside it
 South        ``flush_*``                                     557     M5      slice k's 128
@@ -591,7 +591,7 @@ East         ``cfg_*``, ``scan_*``                           123     M4      hei
                                                                              channels
 ============ =============================================== ======= ======= ==============
 
-No north or south pin lies in the eastmost 5% of the width (x above 169.1 um). The east
+No north or south pin lies in the eastmost 5% of the width (x above 202.9 um of revision one's 213.584 um). The east
 pins sit at the heights of strips and channels so that their nets never cross a slice: each
 slice's scan chains in the band below it, the fetch partition's in the north strip, the
 register port with the top's chain 3 and slice 3's chains at the south strip, and

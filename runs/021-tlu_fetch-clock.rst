@@ -74,7 +74,10 @@ Sign-off
                       port_skew/func/SS/clk: 0.032584 ns (at most 0.04685); 0 of 4508 port registers over
    SIGNOFF OPEN tlu_fetch (not signed off): 27 passed; open: record
 
-Only the record was open, so the run was repeated with ``--record`` into build/fetch/signoff_3.
+Only the record was open, so the run was repeated with ``--record``::
+
+   signoff run signoff/tlu_fetch.toml -j 4 --out build/fetch/signoff_3 --record
+   SIGNOFF PASS tlu_fetch: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 =============================  ==================  ==================
 Figure                         Run 020             Run 021

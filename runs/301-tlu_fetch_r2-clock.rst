@@ -35,10 +35,8 @@ Utilization                    50.9%               50.7%
 The three slow pins are the three pins of one net, driven by a hold cell, ``hold8879``
 (HB4xp67), that global route's hold repair put at (132.9, 77.8) um in front of a scan input
 20 um away. The flow repairs slew at global route before it repairs hold, on the global route's
-parasitics, so nothing looked at that net again. The miss stands in signoff/pending. The fix we
-expect to work is a slew repair with some margin after the hold repair at global route (the
-stage's POST_GLOBAL_ROUTE_TCL hook, with an incremental global route), which means another
-detailed route of about two hours. It was not run in this session.
+parasitics, so nothing looked at that net again. The miss stands in signoff/pending, and run
+302 repairs slew again after hold at global route.
 
 Hold at FF is +6.1 ps, short of the 8 ps aimed at, on the same register-file write data inputs
 as in run 021. Flat timing with a revision-two top was not run.
