@@ -4,16 +4,17 @@ patience = 3
 
 # The database judged; CI names the placed one with -D odb=...
 # The partitions' views default to their own results; a run on a frozen copy names it with
-# -D fetch_views=... -D slice_views=...
+# -D fetch_views=... -D slice_views=..., and a top built in another folder with -D results=...
 [vars]
-odb = "build/flow/tlu_top/results/asap7/tlu_top/base/6_final.odb"
+results = "build/flow/tlu_top/results/asap7/tlu_top/base"
+odb = "$results/6_final.odb"
 fetch_views = "build/flow/tlu_fetch/results/asap7/tlu_fetch/base"
 slice_views = "build/flow/tlu_slice/results/asap7/tlu_slice/base"
 
 [files]
-synth = "build/flow/tlu_top/results/asap7/tlu_top/base/1_2_yosys.v"
+synth = "$results/1_2_yosys.v"
 odb = "$odb"
-gds = "build/flow/tlu_top/results/asap7/tlu_top/base/6_final.gds"
+gds = "$results/6_final.gds"
 
 # Modes
 [[mode]]
@@ -106,8 +107,8 @@ reason = "the top's own flops become scan flops after floorplan and its chains 0
 # AXI read port
 [[allow]]
 what = "constant_output"
-names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
-reason = "every read is one 64-byte beat: ARLEN 0, ARSIZE 6, burst INCR"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]"]
+reason = "every read is one 64-byte beat of an aligned line: ARLEN 0, ARSIZE 6, burst INCR, ARADDR[5:0] 0"
 
 [[allow]]
 what = "unread_input"

@@ -7,7 +7,7 @@ module tlu_read_request_port (
 
     input  logic        ar_valid,
     output logic        ar_ready,
-    input  logic [39:0] ar_addr,
+    input  logic [39:6] ar_line,
     input  logic [6:0]  ar_id,
 
     output logic        m_axi_arvalid,
@@ -18,10 +18,10 @@ module tlu_read_request_port (
 
     logic        reset;
     logic        out_valid;
-    logic [39:0] out_addr;
+    logic [39:6] out_line;
     logic [6:0]  out_id;
     logic        skid_valid;
-    logic [39:0] skid_addr;
+    logic [39:6] skid_line;
     logic [6:0]  skid_id;
     logic        fetch_fire;
     logic        out_open;
@@ -60,7 +60,7 @@ module tlu_read_request_port (
     );
 
     always_ff @(posedge out_clk) begin
-        out_addr <= skid_valid ? skid_addr : ar_addr;
+        out_line <= skid_valid ? skid_line : ar_line;
         out_id   <= skid_valid ? skid_id : ar_id;
     end
 
@@ -76,14 +76,16 @@ module tlu_read_request_port (
     );
 
     always_ff @(posedge skid_clk) begin
-        skid_addr <= ar_addr;
+        skid_line <= ar_line;
         skid_id   <= ar_id;
     end
 
     // Pins
     // The synchronised reset closes the port at once, two cycles before this logic resets.
     assign m_axi_arvalid = out_valid & sync_rst_n;
-    assign m_axi_araddr  = out_addr;
+    // Every read is one 64-byte line, so the low six address bits are tied rather than
+    // registered from the fetch partition, whose view holds them constant.
+    assign m_axi_araddr  = {out_line, 6'd0};
     assign m_axi_arid    = out_id;
 
 endmodule

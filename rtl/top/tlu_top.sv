@@ -206,7 +206,7 @@ module tlu_top (
         .test_enable   (test_enable),
         .ar_valid      (ar_valid),
         .ar_ready      (ar_ready),
-        .ar_addr       (ar_addr),
+        .ar_line       (ar_addr[39:6]),
         .ar_id         (ar_id),
         .m_axi_arvalid (m_axi_arvalid),
         .m_axi_arready (m_axi_arready),
