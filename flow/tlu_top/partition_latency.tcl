@@ -11,9 +11,16 @@ foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*] {
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 
-read_verilog $views/6_final.v
-link_design $partition
-read_spef $views/6_final.spef
+# Routed views, or else early views with the global route's estimate
+if {[file exists $views/6_final.v]} {
+    read_verilog $views/6_final.v
+    link_design $partition
+    read_spef $views/6_final.spef
+} else {
+    read_verilog $views/$partition.v
+    link_design $partition
+    read_spef $views/${partition}_slow.spef
+}
 set clock_tree_built 1
 source $::env(PROJECT_ROOT)/constraints/$partition.sdc
 set_propagated_clock [all_clocks]
@@ -33,8 +40,9 @@ foreach cell [get_cells -hierarchical *] {
     }
 }
 set arrivals [lsort -real $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set output [open $::env(OUTPUT) w]
-puts $output [format "%s %.1f %.1f %d %d" $partition [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals] $files]
+puts $output [format "%s %.1f %.1f %d %d %.1f" $partition [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals] $files $mean]
 close $output
-puts [format "Latency: %s %.1f to %.1f ps at the slow corner over %d clock pins, %d register files" \
-    $partition [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals] $files]
+puts [format "Latency: %s %.1f to %.1f ps, mean %.1f, at the slow corner over %d clock pins, %d register files" \
+    $partition [lindex $arrivals 0] [lindex $arrivals end] $mean [llength $arrivals] $files]

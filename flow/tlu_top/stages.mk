@@ -1,15 +1,21 @@
 # Top level stages, included by the Makefile: make place-tlu_top, clock-tlu_top, route-tlu_top,
 # final-tlu_top, picture-tlu_top
 
+# Revision two (TOP_REVISION=2) is the same flow with its own configuration, folder and fetch
+# partition; its targets, named -tlu_top_r2, call these with the revision set.
 FLOW_HOME ?= /opt/orfs/flow
-TOP_BUILD ?= build/flow/tlu_top
-TOP_RESULTS := $(TOP_BUILD)/results/asap7/tlu_top/base
-TOP_REPORTS := $(TOP_BUILD)/reports/asap7/tlu_top/base
+TOP_REVISION ?= 1
+TOP_NAME := $(if $(filter 2,$(TOP_REVISION)),tlu_top_r2,tlu_top)
+TOP_FETCH_LEVEL := $(if $(filter 2,$(TOP_REVISION)),tlu_fetch_r2,tlu_fetch)
+TOP_BUILD ?= build/flow/$(TOP_NAME)
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP_NAME)/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/$(TOP_NAME)/base
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/$(TOP_NAME)/base
 TOP_CORES ?= 4
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Partition views: the partitions' own results unless named on make's command line
-TOP_FETCH_VIEWS ?= build/flow/tlu_fetch/results/asap7/tlu_fetch/base
+TOP_FETCH_VIEWS ?= build/flow/$(TOP_FETCH_LEVEL)/results/asap7/$(TOP_FETCH_LEVEL)/base
 TOP_SLICE_VIEWS ?= build/flow/tlu_slice/results/asap7/tlu_slice/base
 TOP_VIEW_FILES = $(wildcard $(foreach corner,slow typical fast,$(TOP_FETCH_VIEWS)/tlu_fetch_$(corner).lib $(TOP_SLICE_VIEWS)/tlu_slice_$(corner).lib) \
 	$(TOP_FETCH_VIEWS)/tlu_fetch.lef $(TOP_SLICE_VIEWS)/tlu_slice.lef)
@@ -21,25 +27,27 @@ TOP_HAS_VIEWS = $(and $(wildcard $(TOP_FETCH_VIEWS)/tlu_fetch_slow.lib),$(wildca
 # Flow settings given on make's command line
 # Synthesis maps to RVT and LVT only, as in the partitions; repair may still take SLVT.
 top_settings = NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
-	FETCH_VIEWS=$(abspath $(TOP_FETCH_VIEWS)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS))
+	FETCH_VIEWS=$(abspath $(TOP_FETCH_VIEWS)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+	$(if $(filter 2,$(TOP_REVISION)),TOP_PIN_FILE=$(abspath $(TOP_R1_PINS)))
 top_synth_settings = $(subst DONT_USE_CELLS=',DONT_USE_CELLS='*_ASAP7_75t_SL ,$(top_settings))
 
 # Repair after the tree may use the HB delay cells for hold, as in the partitions.
 TOP_WEAK_CELLS := A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O2A1O1*xp* OAI*xp* XNOR2xp* XOR2xp*
 TOP_REPAIR_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(TOP_WEAK_CELLS)) SDF* ICG* DFFHQx4_ASAP7_75t_*
 top_repair_settings = $(subst DONT_USE_CELLS='$(TOP_DONT_USE)',DONT_USE_CELLS='$(TOP_REPAIR_DONT_USE)',$(top_settings))
-top_route_settings = $(top_repair_settings)
+top_route_settings = $(top_repair_settings) TOP_PARTITION_LATENCY=$(abspath $(TOP_LATENCY))
 
 top_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/tlu_top/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(TOP_NAME)/config.mk \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
 	$(or $(top_$(1)_settings),$(top_settings))
 
 # Inputs of each stage
 # A stage reruns when the hash of its inputs changes, which includes the previous stage's result.
 top_synth_inputs = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) constraints/tlu_top.sdc \
-	flow/tlu_top/config.mk $(TOP_VIEW_FILES)
-top_floorplan_inputs = flow/tlu_top/floorplan.tcl flow/tlu_top/fastroute.tcl flow/common/scan_replace.tcl
+	flow/tlu_top/config.mk $(wildcard flow/$(TOP_NAME)/config.mk) $(TOP_VIEW_FILES)
+top_floorplan_inputs = flow/tlu_top/floorplan.tcl flow/tlu_top/fastroute.tcl flow/common/scan_replace.tcl \
+	$(if $(filter 2,$(TOP_REVISION)),$(TOP_R1_PINS))
 top_macros_inputs =
 top_tapcell_inputs = flow/tlu_top/tapcell.tcl
 top_pdn_inputs = flow/tlu_top/pdn.tcl
@@ -48,16 +56,50 @@ top_report_inputs = flow/common/report_place.tcl
 top_legal_inputs = flow/common/supplies.tcl
 top_placed_inputs = flow/tlu_top/report_place.tcl
 top_clock_inputs = flow/tlu_top/clock.tcl $(TOP_LATENCY)
-top_route_inputs =
+top_route_inputs = flow/tlu_top/route_report.tcl
 top_detail_inputs =
 top_final_inputs = flow/tlu_top/layer_rc.tcl flow/tlu_top/final_report.tcl
+
+# Early views of the partitions from their clocked or globally routed databases, so that the top
+# can start before the partitions' final views exist: make early-views-tlu_top, then name the
+# folders in TOP_FETCH_VIEWS and TOP_SLICE_VIEWS.
+TOP_EARLY_VIEWS ?= build/top_views
+TOP_EARLY_STAGE ?= 5_1_grt
+TOP_EARLY_LEVELS ?= tlu_fetch tlu_slice
+
+# early_view LEVEL, PARTITION
+define early_view
+$(TOP_EARLY_VIEWS)/$(1)/views.inputs: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum flow/tlu_top/early_views.tcl constraints/$(2).sdc \
+		$(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/$(TOP_EARLY_STAGE).odb > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(TOP_EARLY_VIEWS)/$(1)/views.done: $(TOP_EARLY_VIEWS)/$(1)/views.inputs
+	@echo "$(1): early views from $(TOP_EARLY_STAGE) (log in $(TOP_EARLY_VIEWS)/$(1)/views.log)"
+	@rm -f $$@ $(TOP_EARLY_VIEWS)/$(1)/views.log
+	@for corner in slow typical fast; do \
+		PARTITION=$(2) CORNER=$$$$corner OUTPUT=$(abspath $(TOP_EARLY_VIEWS)/$(1)) FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(CURDIR) \
+		DATABASE=$(abspath $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/$(TOP_EARLY_STAGE).odb) \
+			openroad -no_init -no_splash -threads $(TOP_CORES) -exit flow/tlu_top/early_views.tcl >> $(TOP_EARLY_VIEWS)/$(1)/views.log 2>&1 \
+			|| { tail -20 $(TOP_EARLY_VIEWS)/$(1)/views.log; exit 1; }; \
+	done
+	@grep "^Views:" $(TOP_EARLY_VIEWS)/$(1)/views.log
+	@sha256sum $$(addprefix $(TOP_EARLY_VIEWS)/$(1)/$(2),.lef .v _slow.spef _slow.lib _typical.lib _fast.lib) > $$@
+endef
+PARTITION_BUILD ?= build/flow
+$(foreach level,$(TOP_EARLY_LEVELS),$(eval $(call early_view,$(level),$(patsubst %_r2,%,$(level)))))
+
+.PHONY: early-views-tlu_top
+early-views-tlu_top: $(foreach level,$(TOP_EARLY_LEVELS),$(TOP_EARLY_VIEWS)/$(level)/views.done)
 
 # Clock arrival inside each partition at the slow corner, from its routed netlist and parasitics,
 # for the clock stage to balance against
 TOP_LATENCY = $(TOP_BUILD)/partition_latency.txt
 top_clock_settings = $(top_repair_settings) TOP_PARTITION_LATENCY=$(abspath $(TOP_LATENCY))
 top_latency_inputs = flow/tlu_top/partition_latency.tcl constraints/tlu_fetch.sdc constraints/tlu_slice.sdc \
-	$(wildcard $(TOP_FETCH_VIEWS)/6_final.v $(TOP_FETCH_VIEWS)/6_final.spef $(TOP_SLICE_VIEWS)/6_final.v $(TOP_SLICE_VIEWS)/6_final.spef)
+	$(wildcard $(foreach views,$(TOP_FETCH_VIEWS)/6_final $(TOP_FETCH_VIEWS)/tlu_fetch $(TOP_SLICE_VIEWS)/6_final $(TOP_SLICE_VIEWS)/tlu_slice,\
+		$(views).v $(views).spef $(views)_slow.spef))
 $(TOP_LATENCY): $(top_latency_inputs)
 	@mkdir -p $(@D)
 	@rm -f $@.new
@@ -84,7 +126,7 @@ top_report_steps = run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG
 top_legal_steps = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 top_placed_steps = run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/report_place.tcl RUN_LOG_NAME_STEM=3_report_legal
 top_clock_steps = run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/clock.tcl RUN_LOG_NAME_STEM=4_1_cts
-top_route_steps = do-5_1_grt
+top_route_steps = do-5_1_grt run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/route_report.tcl RUN_LOG_NAME_STEM=5_report
 top_detail_steps = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 top_final_steps = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 top_synth_result = $(TOP_RESULTS)/$(if $(TOP_HAS_VIEWS),1_synth.odb,1_2_yosys.v)
@@ -109,7 +151,7 @@ $(TOP_BUILD)/$(1).inputs: $(if $(2),$(TOP_BUILD)/$(2).done) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(TOP_BUILD)/$(1).done: $(TOP_BUILD)/$(1).inputs
-	@echo "tlu_top: $(1) (log in $(TOP_BUILD)/$(1).log)"
+	@echo "$(TOP_NAME): $(1) (log in $(TOP_BUILD)/$(1).log)"
 	@$$(call top_orfs,$(1)) $$(top_$(1)_steps) > $(TOP_BUILD)/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/$(1).log; exit 1; }
 	@sha256sum $$(top_$(1)_result) > $$@
 endef
@@ -134,22 +176,36 @@ synth-tlu_top: $(TOP_BUILD)/synth.done
 	@grep -E "cells$$|Chip area" $(TOP_REPORTS)/synth_stat.txt | tail -3
 
 floorplan-tlu_top: $(TOP_BUILD)/pdn.done
-	@grep "^Floorplan:" $(TOP_BUILD)/logs/asap7/tlu_top/base/2_1_floorplan.log
+	@grep "^Floorplan:" $(TOP_LOGS)/2_1_floorplan.log
 
 place-tlu_top: $(TOP_BUILD)/placed.done
 	@cat $(TOP_REPORTS)/place_legal_summary.txt
 
 clock-tlu_top: $(TOP_BUILD)/clock.done
-	@grep "^Clock:" $(TOP_BUILD)/logs/asap7/tlu_top/base/4_1_cts.log
+	@grep "^Clock:" $(TOP_LOGS)/4_1_cts.log
 
 route-tlu_top: $(TOP_BUILD)/route.done
-	@grep -E "GRT-0(096|018)|overflow" $(TOP_BUILD)/logs/asap7/tlu_top/base/5_1_grt.log | tail -5
+	@grep -E "GRT-0(096|018)|overflow" $(TOP_LOGS)/5_1_grt.log | tail -5
+	@grep "^Route:" $(TOP_LOGS)/5_report.log
 
 detail-tlu_top: $(TOP_BUILD)/detail.done
-	@grep -E "DRT-0199|Total wire length =|Number of violations" $(TOP_BUILD)/logs/asap7/tlu_top/base/5_2_route.log | tail -3
+	@grep -E "DRT-0199|Total wire length =|Number of violations" $(TOP_LOGS)/5_2_route.log | tail -3
 
 final-tlu_top: $(TOP_BUILD)/final.done
-	@grep "^Final:" $(TOP_BUILD)/logs/asap7/tlu_top/base/6_report.log
+	@grep "^Final:" $(TOP_LOGS)/6_report.log
+
+# Revision two: pins where revision one's floorplan put them, the east ones on the new edge
+TOP_R1_BUILD ?= build/flow/tlu_top
+TOP_R1_PINS = $(TOP_BUILD)/tlu_top.pins
+$(TOP_R1_PINS): $(TOP_R1_BUILD)/results/asap7/tlu_top/base/2_1_floorplan.odb scripts/pin_order.tcl
+	@mkdir -p $(@D)
+	ODB=$< OUT=$@ openroad -no_init -no_splash -exit scripts/pin_order.tcl > $(TOP_BUILD)/pin_order.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/pin_order.log; exit 1; }
+
+TOP_R2_TARGETS := synth floorplan place clock route detail final picture
+.PHONY: $(addsuffix -tlu_top_r2,$(TOP_R2_TARGETS))
+$(addsuffix -tlu_top_r2,$(TOP_R2_TARGETS)): %-tlu_top_r2: FORCE
+	@$(MAKE) --no-print-directory $*-tlu_top TOP_REVISION=2
 
 # Placement picture, cells coloured by module
 PYTHON_EXE ?= python3
