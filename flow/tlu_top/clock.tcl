@@ -123,6 +123,10 @@ foreach slice $slices clock $slice_clocks net [list $distribution $distribution 
 # The flops of a strip or channel share one branch, and each clock gate has a branch of its own,
 # so that each group's delay can be set apart: the tree builder does not balance a gated tree
 # against the free one. Each group keeps its clock pins as they were before the leaf trees.
+# Every branch buffer stands beside its trunk buffer, so that a trunk net joins only those and
+# the next trunk buffer. With the gates' branches at the gates, the global router took the
+# trunk from the clk pin through the west channel on M5 to reach the descriptor port's gate on
+# the way, and slice 3's pin came 180 ps later than estimated.
 proc net_sinks {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -143,9 +147,8 @@ dict for {name group_sinks} $sinks {
             lappend flops $iterm
             continue
         }
-        set box [$inst getBBox]
         set gate_name [string map {/ _ \\ {} [ _ ] _ . _} [$inst getName]]
-        set branch [add_buffer clock_branch_$gate_name $branch_cell [um [$box xMin]] [um [$box yMin]] [dict get $trunk $name]]
+        set branch [add_buffer clock_branch_$gate_name $branch_cell $x $y [dict get $trunk $name]]
         $iterm disconnect
         $iterm connect $branch
         set gated [[$inst findITerm GCLK] getNet]
@@ -164,10 +167,24 @@ dict for {name group_sinks} $sinks {
 }
 
 # Leaf trees below the branches, below the clock gates and on cfg_clk
-lappend leaf_nets [[[$block findBTerm cfg_clk] getNet] getName]
+# The register port's gated clock needs its own leaf tree too: left out, its 32 registers hung on
+# the bare gate output (181 ps of clock-pin slew at TT, run 108).
+set register_clock [[$block findBTerm cfg_clk] getNet]
+lappend leaf_nets [$register_clock getName]
+foreach iterm [$register_clock getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+
+# Clock wires: horizontal runs on M4, as the branches and leaf trees in the strips route, and
+# vertical ones on M7, where the trunk crosses the partitions. With M7 throughout, the routed
+# registers were clocked about 100 ps later than balanced (run 108).
+set_wire_rc -clock -layers {M4 M7}
+
 # The names go in as one plain string, because the tree builder splits it at spaces and a list
 # would brace the escaped names of the strip registers' gated clocks.
-set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
     -root_buf BUFx8_ASAP7_75t_R -sink_clustering_enable -apply_ndr none
 detailed_placement
@@ -185,15 +202,12 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
-# Trunk and branch wires cross the partitions on M7, so the arrivals are estimated with its values.
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M7
 
 # Middle of each group's arrivals at the slow corner, a partition's through its own range
 proc group_arrival {group} {
     global groups inner
     estimate_parasitics -placement
-    report_checks -path_delay max -corner slow > /dev/null
     lassign [dict get $groups $group] driver group_sinks kind
     set arrivals [lmap iterm $group_sinks {
         get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
@@ -229,6 +243,27 @@ proc add_delay {group count} {
             -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name clock_delay_${group}_[incr ::delay_count($group)]
     }
 }
+# A delay buffer comes out again where legalisation or repair left a group late by more than half a
+# buffer.
+proc last_delay {group} {
+    global groups
+    set driver [[[lindex [dict get $groups $group] 0] getFirstOutput] getInst]
+    return [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+}
+proc remove_delay {group} {
+    set inst [last_delay $group]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr ::delay_count($group) -1
+}
 proc balance {stage} {
     global groups ranges target
     foreach group [dict keys $groups] {
@@ -238,17 +273,54 @@ proc balance {stage} {
         set step 26.0
         for {set round 0} {$round < 10} {incr round} {
             set short [expr {$target - [middle [dict get $ranges $group]]}]
-            if {$short < $step / 2} {
+            set before [middle [dict get $ranges $group]]
+            if {$short >= $step / 2} {
+                set count [expr {max(1, int(0.7 * $short / $step))}]
+                add_delay $group $count
+                dict set ranges $group [group_arrival $group]
+                set step [expr {max(15.0, ([middle [dict get $ranges $group]] - $before) / $count)}]
+            } elseif {$short <= -$step / 2 && $::delay_count($group) > 0} {
+                remove_delay $group
+                dict set ranges $group [group_arrival $group]
+            } else {
                 break
             }
-            set count [expr {max(1, int(0.7 * $short / $step))}]
-            set before [middle [dict get $ranges $group]]
-            add_delay $group $count
-            dict set ranges $group [group_arrival $group]
-            set step [expr {max(15.0, ([middle [dict get $ranges $group]] - $before) / $count)}]
         }
         puts [format "Clock: %s %.1f to %.1f ps at the slow corner %s, %d delay buffers" $group \
             {*}[dict get $ranges $group] $stage $::delay_count($group)]
+    }
+}
+
+# Trim: the delay buffer nearest the group takes a slower or a faster cell where that brings the
+# group's middle nearer the target, since a whole buffer (about 26 ps) is a quarter of the skew
+# limit.
+proc trim {} {
+    global groups ranges target
+    foreach group [dict keys $groups] {
+        set short [expr {$target - [middle [dict get $ranges $group]]}]
+        if {$::delay_count($group) == 0 || abs($short) < 4.0} {
+            continue
+        }
+        set inst [last_delay $group]
+        set name [$inst getName]
+        set best_cell [[$inst getMaster] getName]
+        set best_range [dict get $ranges $group]
+        set cells [expr {$short > 0 ? {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R} : {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}}]
+        foreach cell $cells {
+            replace_cell $name $cell
+            set range [group_arrival $group]
+            if {abs($target - [middle $range]) < abs($target - [middle $best_range])} {
+                set best_cell $cell
+                set best_range $range
+            } else {
+                break
+            }
+        }
+        if {$best_cell ne [[$inst getMaster] getName]} {
+            replace_cell $name $best_cell
+        }
+        dict set ranges $group $best_range
+        puts [format "Clock: %s %.1f to %.1f ps at the slow corner after trimming with %s" $group {*}$best_range $best_cell]
     }
 }
 balance "after balancing"
@@ -261,6 +333,7 @@ foreach group [dict keys $groups] {
     dict set ranges $group [group_arrival $group]
 }
 balance "after legalisation"
+trim
 detailed_placement
 global_connect
 foreach inst [$block getInsts] {
@@ -280,11 +353,21 @@ set_propagated_clock [all_clocks]
 # stopped, and shift times their paths at 10 ns, so setup repair leaves them; hold repair does not.
 set_false_path -setup -from [get_ports {scan_en scan_mode}]
 
-# Signal wires at M5's values rather than the platform's lower-layer average, because the top's
-# long nets cross the partitions on M7. Repair after global routing sees the layers as routed.
-set_wire_rc -signal -layer M5
+# Repeaters on the long nets
+# Placement repair found the nets to the partitions within limits, yet routed, one inverter drove
+# a payload bit to all four slices (134 fF, 3.1 ns of slew at u_slice3) and scan_en reached the
+# north strip at 1.38 ns (run 108). Nothing repairs after global routing, so the repeaters go in
+# here, with M4 and M5 values for signal wires (above M7's, where the long nets cross the
+# partitions), 20% of margin, and no wire longer than 150 um left unbuffered. Legalisation then
+# moves them from over the partitions into the nearest strip or channel.
+set_wire_rc -signal -layers {M4 M5}
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -sequence "unbuffer,sizeup,swap,buffer"
+repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
+detailed_placement
+global_connect
+
+estimate_parasitics -placement
+repair_timing -setup -hold -setup_margin 10 -hold_margin 15 -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 global_connect
 

@@ -36,6 +36,10 @@ for {set k 1} {$k < [llength $slice_boxes]} {incr k} {
 lappend ::fence_bands west_channel [list [um [$fetch_box yMin]] [um [$fetch_box yMax]]]
 set fence_east [dict create west_channel [um [$fetch_box xMin]]]
 
+# The core side of the register port sits beside the port in the south strip. From the
+# distribution strip its 41 nets to the port (request fields, both handshake levels and the
+# response word) ran down the east column from the strip's east end, the most crowded corner of
+# the global route (run 109a).
 set module_bands {
     u_read_request_port north_strip
     u_read_data_port north_strip
@@ -43,7 +47,7 @@ set module_bands {
     u_descriptor_port west_channel
     u_distribution distribution_strip
     u_half_scoreboard distribution_strip
-    u_core_registers distribution_strip
+    u_core_registers south_strip
     u_register_port south_strip
     u_cfg_reset_sync south_strip
     u_flush_port south_strip
