@@ -37,3 +37,6 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 301,tlu_fetch_r2,6_final,13.3,0.0,n/a,n/a,1.9,0,0 (router),4309,16609.3,50.7,47 wide clock nets split after the tree; final report figures
 301,tlu_fetch_r2,signoff (routed run 301),13.9,0.0,13.9,0.0,6.1,0,0,4225.9,16609.3,50.7,build/fetch/signoff_r2_2: port skew 27.8 ps passes; SIGNOFF FAIL on slew at SS (3 pins of one hold cell's net up to 0.3258 ns against 0.32)
 108,tlu_top,6_final,-587.2,-12712.9,-587.2,n/a,-121.6,782 (5_1_grt),35 (router),1929,101174.7,82,107c routed (2 h of detailed routing on 4 threads) with GDS; unbuffered payload nets to the slices and a top clock about 100 ps later than estimated; first whole sign-off run in build/top/signoff_1
+109,tlu_top,5_1_grt (CUGR; early views),-410.6,-23467.0,n/a,n/a,-224.0,1684,n/a,n/a,101168.1,n/a,109a: early views from the partitions' 5_1_grt databases; repair_design after the tree (1183 repeaters); trunk net from the clk pin routed through the west channel to the descriptor port's gate (slice 3 pin 419.5 ps against 243 estimated); global-route estimates
+109,tlu_top,5_1_grt (CUGR; early views),-262.6,-952.6,n/a,n/a,-8.5,376,n/a,n/a,101168.1,n/a,109b: branch buffers beside the trunk repeaters and trimmed delays; core registers in the south strip; insertion 591.6 ps and skew 97.3 ps on early latencies; 216 nets over slice 1 routed round the slices on M3/M5
+302,tlu_fetch_r2,signoff (routed run 302),14.3,0.0,14.3,0.0,12.5,0,0,4402.7,16609.3,51.8,build/fetch/signoff_r2_s3: hold to 30 ps then slew with 20% to spare after global route; slew 0.2604 ns; SIGNOFF FAIL only on the two stale pending slew rows and the record

@@ -21,6 +21,28 @@ tlu_fetch,setup_slack_ns,0.040088
 tlu_fetch,synth_cells,26243
 tlu_fetch,timed_endpoints,26317
 tlu_fetch,wire_length_um,249582
+tlu_fetch_r2,bench_drain_tile_cycles,64
+tlu_fetch_r2,bench_drain_tile_cycles_from_first,63.77
+tlu_fetch_r2,bench_readbound_tile_cycles,60.95
+tlu_fetch_r2,bench_readbound_tile_cycles_from_first,61.38
+tlu_fetch_r2,bench_tile_cycles,32.14
+tlu_fetch_r2,bench_tile_cycles_2to1,33.02
+tlu_fetch_r2,bench_tile_cycles_2to1_from_first,33.32
+tlu_fetch_r2,bench_tile_cycles_from_first,32.45
+tlu_fetch_r2,bench_unequal_tile_cycles,32
+tlu_fetch_r2,bench_unequal_tile_cycles_from_first,32.38
+tlu_fetch_r2,cell_area_um2,4402.72
+tlu_fetch_r2,core_area_um2,16609.3
+tlu_fetch_r2,die_area_um2,16910
+tlu_fetch_r2,excepted_endpoints,0
+tlu_fetch_r2,exceptions,2
+tlu_fetch_r2,hold_slack_ns,0.012489
+tlu_fetch_r2,period_ns,0.937
+tlu_fetch_r2,power_mw,146.667
+tlu_fetch_r2,setup_slack_ns,0.014292
+tlu_fetch_r2,synth_cells,26243
+tlu_fetch_r2,timed_endpoints,26317
+tlu_fetch_r2,wire_length_um,278404
 tlu_slice,bench_drain_tile_cycles,64
 tlu_slice,bench_drain_tile_cycles_from_first,63.77
 tlu_slice,bench_readbound_tile_cycles,60.95
