@@ -47,7 +47,7 @@ top_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 top_synth_inputs = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) constraints/tlu_top.sdc \
 	flow/tlu_top/config.mk $(wildcard flow/$(TOP_NAME)/config.mk) $(TOP_VIEW_FILES)
 top_floorplan_inputs = flow/tlu_top/floorplan.tcl flow/tlu_top/fastroute.tcl flow/common/scan_replace.tcl \
-	$(if $(filter 2,$(TOP_REVISION)),$(TOP_R1_PINS))
+	$(if $(filter 2,$(TOP_REVISION)),$(TOP_R1_PINS) flow/$(TOP_NAME)/floorplan.tcl)
 top_macros_inputs =
 top_tapcell_inputs = flow/tlu_top/tapcell.tcl
 top_pdn_inputs = flow/tlu_top/pdn.tcl
@@ -201,6 +201,10 @@ $(TOP_R1_PINS): $(TOP_R1_BUILD)/results/asap7/tlu_top/base/2_1_floorplan.odb scr
 	@mkdir -p $(@D)
 	ODB=$< OUT=$@ openroad -no_init -no_splash -exit scripts/pin_order.tcl > $(TOP_BUILD)/pin_order.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/pin_order.log; exit 1; }
+
+ifeq ($(TOP_REVISION),2)
+$(TOP_BUILD)/floorplan.inputs: $(TOP_R1_PINS)
+endif
 
 TOP_R2_TARGETS := synth floorplan place clock route detail final picture
 .PHONY: $(addsuffix -tlu_top_r2,$(TOP_R2_TARGETS))

@@ -6,3 +6,4 @@ export TOP_EAST_COLUMN = 3.321
 export TOP_PIN_REFERENCE_WIDTH = 213.584
 include $(dir $(DESIGN_CONFIG))../tlu_top/config.mk
 export DESIGN_NICKNAME = tlu_top_r2
+export FOOTPRINT_TCL = $(dir $(DESIGN_CONFIG))floorplan.tcl
