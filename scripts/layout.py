@@ -8,7 +8,7 @@ import odb
 def read_layout(path):
     db = odb.dbDatabase.create()
     if path.endswith(".def"):
-        platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+        platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
         odb.read_lef(db, os.path.join(platform, "asap7_tech_1x_201209.lef"))
         for lef in sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))):
             odb.read_lef(db, lef)
