@@ -40,3 +40,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 109,tlu_top,5_1_grt (CUGR; early views),-410.6,-23467.0,n/a,n/a,-224.0,1684,n/a,n/a,101168.1,n/a,109a: early views from the partitions' 5_1_grt databases; repair_design after the tree (1183 repeaters); trunk net from the clk pin routed through the west channel to the descriptor port's gate (slice 3 pin 419.5 ps against 243 estimated); global-route estimates
 109,tlu_top,5_1_grt (CUGR; early views),-262.6,-952.6,n/a,n/a,-8.5,376,n/a,n/a,101168.1,n/a,109b: branch buffers beside the trunk repeaters and trimmed delays; core registers in the south strip; insertion 591.6 ps and skew 97.3 ps on early latencies; 216 nets over slice 1 routed round the slices on M3/M5
 302,tlu_fetch_r2,signoff (routed run 302),14.3,0.0,14.3,0.0,12.5,0,0,4402.7,16609.3,51.8,build/fetch/signoff_r2_s3: hold to 30 ps then slew with 20% to spare after global route; slew 0.2604 ns; SIGNOFF FAIL only on the two stale pending slew rows and the record
+022,tlu_fetch,signoff (rebuilt run 021),40.1,0.0,40.1,0.0,4.4,0,0,4240.1,17554.1,48.1,build/fetch/signoff_s3: rebuilt from the repository on a new machine; SIGNOFF PASS with run 021's figures
+022,tlu_slice,signoff (ECO on 8 threads),31.7,0.0,31.7,0.0,7.3,0,0,5652.6,15379.0,44.5,build/slice/signoff_s3: rebuilt from the repository; ECO rounds routed on 8 threads (50 and 60 min); 3 clock leaves split and 1042 hold cells; SIGNOFF PASS

@@ -6,7 +6,9 @@
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
 eco_inputs = flow/tlu_slice/eco.tcl flow/tlu_slice/eco_clock.tcl flow/tlu_slice/eco_hold.tcl \
 	flow/tlu_slice/eco_report.tcl
-eco_settings = $(cts_settings) FLOW_VARIANT=eco CORNERS='slow typical fast'
+# Each round routes the whole slice again, so it may take more threads than the other stages
+ECO_CORES := 8
+eco_settings = NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(REPAIR_DONT_USE_CELLS)' FLOW_VARIANT=eco CORNERS='slow typical fast'
 eco_result = $(addprefix $(call eco_results,$(1))/,6_final.odb 6_final.gds)
 
 # round LEVEL, NAME, EDITS, HOLD_MARGIN, START, RESULT
