@@ -359,11 +359,13 @@ set_false_path -setup -from [get_ports {scan_en scan_mode}]
 # north strip at 1.38 ns (run 108). Nothing repairs after global routing, so the repeaters go in
 # here, with M4 and M5 values for signal wires (above M7's, where the long nets cross the
 # partitions), 20% of margin, and no wire longer than 150 um left unbuffered. Legalisation then
-# moves them from over the partitions into the nearest strip or channel.
+# moves them from over the partitions into the nearest strip or channel, up to 100 um away, as
+# at the placement stage; revision two left four repeaters over the fetch partition beyond the
+# default reach (DPL-0036).
 set_wire_rc -signal -layers {M4 M5}
 estimate_parasitics -placement
 repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
-detailed_placement
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 global_connect
 
 estimate_parasitics -placement
