@@ -42,3 +42,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 302,tlu_fetch_r2,signoff (routed run 302),14.3,0.0,14.3,0.0,12.5,0,0,4402.7,16609.3,51.8,build/fetch/signoff_r2_s3: hold to 30 ps then slew with 20% to spare after global route; slew 0.2604 ns; SIGNOFF FAIL only on the two stale pending slew rows and the record
 022,tlu_fetch,signoff (rebuilt run 021),40.1,0.0,40.1,0.0,4.4,0,0,4240.1,17554.1,48.1,build/fetch/signoff_s3: rebuilt from the repository on a new machine; SIGNOFF PASS with run 021's figures
 022,tlu_slice,signoff (ECO on 8 threads),31.7,0.0,31.7,0.0,7.3,0,0,5652.6,15379.0,44.5,build/slice/signoff_s3: rebuilt from the repository; ECO rounds routed on 8 threads (50 and 60 min); 3 clock leaves split and 1042 hold cells; SIGNOFF PASS
+110,tlu_top,6_final,-378.3,-4110.6,n/a,n/a,0.9,350 (5_1_grt),46 (router),2152,101168.1,82,on the partitions' final views (fetch as run 021; slice as run 016); 1189 repeaters after the tree and 246 hold cells; payload repeater nets routed round the slices; router shorts at the partitions' east-edge scan pins; final report figures (one SPEF for both corners)
+110,tlu_top,signoff (routed run 110; no DRC),-378.3,n/a,n/a,n/a,0.9,n/a,46,n/a,101168.1,n/a,build/top_a/signoff_1: hold met everywhere and no capacitance miss; setup -378 ps at SS on 49 endpoints; 177 slew pins (worst 1.35 ns); port register 49.5 ps from the mean at FF; clock slew 76.8 ps at TT on 8 pins; 3 supply shorts
