@@ -60,3 +60,11 @@ foreach sdc $sdc_files {
     source $sdc
 }
 set_propagated_clock [all_clocks]
+
+# Scan inputs held as sign-off's func mode holds them, so chains are timed in shift alone
+if {$mode eq "func"} {
+    set scan_inputs [get_ports -quiet scan_in*]
+    if {[llength $scan_inputs]} {
+        set_case_analysis 0 $scan_inputs
+    }
+}
