@@ -8,7 +8,7 @@ ping-pong tile memory that the flush unit reads through a 512-bit port. It is bu
 the 1,067 MHz core clock as three levels: one fetch partition (`tlu_fetch`), four instances of
 one decode slice (`tlu_slice`) and the top (`tlu_top`), with 32 SRAM macros.
 
-<img src="runs/108-tlu_top-layout.png" alt="Routed top level with the fetch partition and four slices, run 108" width="220">
+<img src="runs/110-tlu_top-layout.png" alt="Routed top level with the fetch partition and four slices, run 110" width="220">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -18,20 +18,28 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The slice (`tlu_slice`) and the fetch partition of revision
-one (`tlu_fetch`) reach SIGNOFF PASS, both recorded in runs/signoff.csv; revision two's fetch
-partition misses one slew limit by 6 ps; the top of revision one is routed but far
-from closed; the top of revision two has not started. The RTL is frozen at commit 726a8c5:
-after it, an RTL change needs a reason from a report, a review or a failing test. The outline
-that the utilization targets give, with every level's die area, is derived in the
-specification (Outline at RTL freeze): the die is 213.584 x 475.2 um in revision one and
-202.905 x 475.2 um in revision two.
+The design is **not signed off**. All three partitions reach SIGNOFF PASS and are recorded in
+runs/signoff.csv: the slice (`tlu_slice`), the fetch partition of revision one (`tlu_fetch`)
+and that of revision two (`tlu_fetch_r2`). Both partitions of revision one were rebuilt from
+this repository on a new machine and passed again (run 022). The top of revision one is
+routed and signed off without DRC (run 110): hold is met, setup misses by 378 ps at SS on
+payload nets that the global router takes round the slices, and 46 router shorts remain at the
+partitions' east-edge pins. Flat timing and clock insertion have been run on the routed
+hierarchy (run 500). The top of revision two has its floorplan and pins, and the pin comparison
+between the two tops passes (run 400); it is not routed.
 
-CI passes (`make ci`, 16 checks, 22 minutes in a clean clone at b7a191c). Figures come from the
-run named in each row; the run records are in [runs/](runs/), and what is open stands in
-[signoff/pending](signoff/pending). The top of run 108 was built on copies of the partitions'
-run 016 and 017 views, before the slice's ECO (run 019) and the fetch partition's rebuilt
-clock tree (run 021), so its figures do not yet include those changes.
+The RTL is frozen at commit 726a8c5. One change followed, with its reason from run 108's
+sign-off reports: the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
+partition's constant bits (6d9407e). The outline that the utilization targets give, with every
+level's die area, is derived in the specification (Outline at RTL freeze): the die is
+213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
+
+CI passes (`make ci`, 16 checks, in a clean clone with an empty environment; the commit and
+time are in the last paragraph of this section). Figures come from the run named in each row;
+the run records are in [runs/](runs/), and what is open stands in
+[signoff/pending](signoff/pending). The top of run 110 was built on the slice's views from
+before its ECO (as run 016), so the top's own sign-off reads those; flat timing reads the slice
+after its ECO.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,29 +48,31 @@ clock tree (run 021), so its figures do not yet include those changes.
 | Exactly 2:1 compression, `tile_cycles_2to1` | 33 (read-bound by the header line) | 33.02 | bench `test=ratio2to1` |
 | Full drain by the flush unit | 64 (flush-bound) | 64.00 | bench `test=drain` |
 | Read-bound pass of 96 tiles | one cycle a line read, plus 16 | 5,615 cycles for 5,614 lines | bench `test=readbound`, run 201 |
-| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 019 |
-| Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | run 021 |
-| Sign-off, fetch partition, revision two | SIGNOFF PASS | 26 pass; slew 0.3258 ns on one hold cell's net against 0.32 ns | run 301 |
-| Sign-off, top, revision one | SIGNOFF PASS | fails timing, electrical, clocks, routing and crossings (below) | run 108 |
-| Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +34.9, hold +6.7 ps; fetch +40.1 / +4.4 ps; fetch revision two +13.9 / +6.1 ps | runs 019, 021, 301 |
-| Core clock, top (routed, extracted) | no negative slack | setup **-587 ps** at SS on the unbuffered payload bus to `u_slice3`; hold **-122 ps** at SS from the fetch partition to the distribution registers | run 108 |
-| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 591.5 ps estimated at SS on placement; the routed top clocks its payload registers about 100 ps later than estimated; flat timing not yet run on routed data | runs 107c, 108 |
-| Clock skew | at most 100 ps | 101.6 ps estimated at SS on placement | run 107c |
-| Clock-pin slew at TT | at most 60 ps | slice 44.5 ps, fetch 30.3 ps; top up to 181 ps on the register port's leaves | runs 019, 021, 108 |
-| Port skew at port registers | 5% of the period (46.9 ps) | slice 20.9 ps, fetch 32.6 ps, fetch revision two 27.8 ps; top 82 to 93 ps | runs 019, 021, 301, 108 |
-| Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.8% / 48.1% / 50.7% | runs 019, 021, 301 |
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs 019, 022 |
+| Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022 |
+| Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 302 |
+| Sign-off, top, revision one | SIGNOFF PASS | fails setup, slew, clocks and routing; DRC and bench checks not yet run on it | run 110 |
+| Sign-off, top, revision two | SIGNOFF PASS | not routed | run 400 |
+| Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
+| Core clock, top (routed, extracted) | no negative slack | setup **-378 ps** at SS on 49 endpoints (payload bits to `u_slice2` and `u_slice3`, and `scan_in[6]`); hold met at every corner | run 110 |
+| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup **-435.8 ps** at SS; hold **-88.7 ps** at SS on the flush port's inputs | run 500 |
+| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 516.4 ps at SS, 333.1 ps at FF, on flat timing | run 500 |
+| Clock skew | at most 100 ps | **150.1 ps** at SS on flat timing (fetch's earliest flops to the top's south strip) | run 500 |
+| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps; top **76.8 ps** on 8 pins | runs 022, 302, 110 |
+| Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps; top **49.5 ps** on 1 of 1,289 at FF | runs 022, 302, 110 |
+| Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.5% / 48.1% / 51.8% | runs 022, 302 |
 | SLVT share per level | at most 28% | slice 0.2%, fetch 0.4% on the final netlists | `scripts/slvt_share.py` |
-| Static IR drop per rail | 2% top, 1% each partition | slice 0.95%; fetch 0.62% VDD, 0.58% VSS; fetch revision two passes; top not judged yet | runs 019, 020, 300 |
+| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top passes, an estimate with the partitions' power from their views | runs 022, 302, 110 |
 | Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel) | run 107 |
-| Top routing | no overflow, no violation | 782 of global overflow; 35 shorts and end-of-line faults at the partitions' east-edge scan pins | runs 107c, 108 |
+| Top routing | no overflow, no violation | 350 of global overflow; **46** shorts at the partitions' east-edge scan pins | run 110 |
+| Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 pins, east edge 10.679 um west (floorplans) | run 400 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 18, survivors explained | run 201 |
 | Coverage, lines / branches | 90% / 90% | 100% (814 of 814) / 100% (342 of 342) | run 201 |
-| DRC and LVS, partitions | no marker beyond a stock block's | pass at every partition | runs 019, 021, 301 |
-| Gate-level simulation | every run from random starts | slice and fetch pass | runs 019, 021 |
+| DRC and LVS, partitions | no marker beyond a stock block's | pass at every partition | runs 022, 302 |
+| Gate-level simulation | every run from random starts | slice and both fetch partitions pass | runs 022, 302 |
 
 Revision two's fetch partition keeps 1,136 of its 1,284 pins where revision one has them; the
-other 148 are the north and south pins that fell in its new eastmost 5% (run 300). The top's
-pin comparison between the revisions waits for the top of revision two.
+other 148 are the north and south pins that fell in its new eastmost 5% (run 300).
 
 ## Tools
 
@@ -84,7 +94,9 @@ four-state reset simulation.
 | `make place-tlu_slice`, `make place-tlu_fetch` | A partition through synthesis, floorplan, grid, placement and legalisation |
 | `make views-tlu_fetch`, `make views-tlu_fetch_r2` | A fetch partition of either revision routed, with GDS, LEF and Liberty at three corners |
 | `make eco-tlu_slice` | The slice's closing ECO on its routed database, with GDS and views |
-| `make place-tlu_top`, `make clock-tlu_top`, `make route-tlu_top` | The top's stages (see `flow/tlu_top/stages.mk`) |
+| `make place-tlu_top`, `make clock-tlu_top`, `make route-tlu_top`, `make final-tlu_top` | The top's stages on the partitions' views (see `flow/tlu_top/stages.mk`); the same targets ending in `-tlu_top_r2` build revision two |
+| `make early-views-tlu_top` | Views of the partitions from their global-routed databases, so that the top can start before they are routed |
+| `scripts/flat_timing.sh LEVELS`, `scripts/clock_insertion.sh LEVELS` | Flat timing of the hierarchy and clock insertion through it, on a folder holding each level's sign-off run (run 500) |
 | `make handoff` | GDS, LEF, Liberty, final netlist, SPEF, constraints by mode and pin order of every level and revision under `build/handoff`, with a manifest |
 | `make signoff` | Every level rebuilt from a clean checkout to GDS, `signoff run` on each, and the project's own checks, ending with a table of verdicts (hours; outside CI) |
 
