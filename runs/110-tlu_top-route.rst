@@ -91,7 +91,11 @@ so the access is decided by the full design's congestion there. Restricting vias
 (``-via_in_pin_bottom_layer``/``-via_in_pin_top_layer``) would leave the router only that
 access; it was not tried yet.
 
-Not run: DRC, LVS, IR drop (running when this was written, see below), the bench checks on the
+The top's static IR drop, judged for the first time, passes: 0.36% on VDD and 1.06% on VSS
+against the top's 2%, with the supplies fed at the M9 pin shapes.
+
+Not run: DRC, and LVS had not finished in ``build/top_a/signoff_1`` when this was written; a whole run
+(``build/top_a/signoff_2``) was started after it. Also not run: the bench checks on the
 netlists (gatesim, equiv, rtl), scripts/clock_insertion.sh and the other project scripts on the
 routed top. The slice views are those of its base run (016's), not of its ECO (019).
 
