@@ -94,8 +94,12 @@ access; it was not tried yet.
 The top's static IR drop, judged for the first time, passes: 0.36% on VDD and 1.06% on VSS
 against the top's 2%, with the supplies fed at the M9 pin shapes.
 
-Not run: DRC, and LVS had not finished in ``build/top_a/signoff_1`` when this was written; a whole run
-(``build/top_a/signoff_2``) was started after it. Also not run: the bench checks on the
+LVS passes 6 of 7 items; it finds the same supply shorts as the router (``fail shorts: 2 shorts:
+VDD to net11546 to net9946, VSS to net9305``). The run ends ``SIGNOFF FAIL`` only on the three
+stale pending rows, removed here; the rest is open under the updated rows. Hold slack is
++5.8 ps and the top's cell area 2,032.5 um2 by sign-off's figures.
+
+Not run: DRC (a whole run, ``build/top_a/signoff_2``, was started after this one), the bench checks on the
 netlists (gatesim, equiv, rtl), scripts/clock_insertion.sh and the other project scripts on the
 routed top. The slice views are those of its base run (016's), not of its ECO (019).
 
