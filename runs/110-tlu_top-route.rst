@@ -95,8 +95,8 @@ The top's static IR drop, judged for the first time, passes: 0.36% on VDD and 1.
 against the top's 2%, with the supplies fed at the M9 pin shapes.
 
 LVS passes 6 of 7 items; it finds the same supply shorts as the router (``fail shorts: 2 shorts:
-VDD to net11546 to net9946, VSS to net9305``). The run ends ``SIGNOFF FAIL`` only on the three
-stale pending rows, removed here; the rest is open under the updated rows. Hold slack is
+VDD to net11546 to net9946, VSS to net9305``). The run ends ``SIGNOFF FAIL`` only on the four
+stale pending rows of structure, crossings and constrained, removed here; the rest is open under the updated rows. Hold slack is
 +5.8 ps and the top's cell area 2,032.5 um2 by sign-off's figures.
 
 Not run: DRC (a whole run, ``build/top_a/signoff_2``, was started after this one), the bench checks on the

@@ -33,9 +33,14 @@ every group is delayed past it and the latest register lands near 614 ps against
 limit. That group's leaf tree needs to be faster, or the target kept at the partitions' latest
 middle; neither is in this run.
 
-The stage was started again at 17:35 on 2 threads, because the machine carried the slice ECO
-and the fetch sign-off (load about 16); see the report for how far it got. Nothing of revision
-two has been routed or signed off.
+The stage was run again from 17:35 on 2 threads, because the machine carried the slice ECO and
+the fetch sign-off (load about 16)::
+
+   Clock: insertion 621.5 ps, skew 84.8 ps at the slow corner, estimated
+
+so revision two misses the 590 ps insertion limit on its estimate, for the reason above. Its
+global route was running when this was written. Nothing of revision two has been routed in
+detail or signed off.
 
 Commands: ``make route-tlu_top_r2 TOP_BUILD=build/top_a/r2 TOP_R1_BUILD=build/top_a/r1b
 TOP_CORES=2 TOP_FETCH_VIEWS=build/flow/tlu_fetch_r2/results/asap7/tlu_fetch_r2/base
