@@ -527,7 +527,7 @@ Die                                                               178 x 357     
 North port strip       AXI port registers                         178 x 8       349 to 357
 ``u_fetch``            18,000 cells, 16 macros, at 50%            172 x 79      270 to 349
 Distribution strip     Payload register, header rewrite,          178 x 10      260 to 270
-                       scoreboard, core registers
+                       scoreboard
 ``u_slice0``           21,000 cells, 4 macros, at 46%             163 x 56      204 to 260
 Channel                Clock, repeaters, flush registers of the   163 x 8       196 to 204
                        slice above, reset stage of the slice
@@ -537,7 +537,8 @@ Channel                                                           163 x 8       
 ``u_slice2``                                                      163 x 56      76 to 132
 Channel                                                           163 x 8       68 to 76
 ``u_slice3``                                                      163 x 56      12 to 68
-South port strip       Flush port registers, register port        178 x 12      0 to 12
+South port strip       Flush port registers, register port,       178 x 12      0 to 12
+                       core registers
 East column            No cells (kept for revision two)           12 x 248      12 to 260
 ====================== ========================================== ============= ============
 

@@ -62,7 +62,7 @@ after its ECO.
 | Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps; top **49.5 ps** on 1 of 1,289 at FF | runs 022, 302, 110 |
 | Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.5% / 48.1% / 51.8% | runs 022, 302 |
 | SLVT share per level | at most 28% | slice 0.2%, fetch 0.4% on the final netlists | `scripts/slvt_share.py` |
-| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top passes, an estimate with the partitions' power from their views | runs 022, 302, 110 |
+| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top 0.36% / 1.06%, an estimate with the partitions' power from their views | runs 022, 302, 110 |
 | Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel) | run 107 |
 | Top routing | no overflow, no violation | 350 of global overflow; **46** shorts at the partitions' east-edge scan pins | run 110 |
 | Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 pins, east edge 10.679 um west (floorplans) | run 400 |
