@@ -9,50 +9,64 @@ its own SPEF by path. Both scripts ran on a folder of links to those three sign-
    scripts/flat_timing.sh build/flat/levels
    scripts/clock_insertion.sh build/flat/levels
 
-The first pass timed the scan chains in mode func as well, and reported -590.6 ps on
-``scan_in[6]`` to a fetch partition scan input. Sign-off's func mode holds the scan inputs
-at 0, so ``scripts/flat_design.tcl`` now does the same in func, and the chains are timed in
-shift alone. It still fails on its bad input (tests/cases/flat_late). The second pass::
+Two faults of our own scripts showed in the first pass, and both are fixed.
 
-   flat_timing: func SS setup_wns_ps -435.8 setup_tns_ps -22448.9 hold_wns_ps -88.7 hold_tns_ps -6926.8
-   flat_timing: func FF setup_wns_ps -109.4 setup_tns_ps -654.4 hold_wns_ps -51.1 hold_tns_ps -23483.3
-   flat_timing: shift SS setup_wns_ps 4665.9 setup_tns_ps 0.0 hold_wns_ps -57.5 hold_tns_ps -162.6
-   flat_timing: shift FF setup_wns_ps 4815.1 setup_tns_ps 0.0 hold_wns_ps -39.1 hold_tns_ps -2027.9
+First, almost no net inside a level had parasitics. Sign-off's SPEF divides with ``|`` and
+keeps the ``/`` of the flattened names bare, while the Verilog netlists escape it, so
+``read_spef`` found none of those nets (1.17 million ``STA-1650 net ... not found`` warnings
+at FF) and timed them without wires. A slice path to its register file read -51.0 ps of hold
+flat and +18.4 ps in the slice's own sign-off: the same cells, with a QN delay of 35.4 ps
+against 47.5 ps and no wire delay. ``scripts/flat_design.tcl`` now copies each SPEF with ``/``
+as its divider and every ``/`` in a name escaped (a slice alone then has 47 unannotated drivers,
+not 32,308), and stops when ``read_spef`` finds any name missing from the netlist. That check
+fails in CI on a copy of tests/cases/flat_late with one slice net renamed. The 441 drivers
+still unannotated in the flat design are tie cells and unconnected outputs.
+
+Second, the scan chains were timed in mode func as well (-590.6 ps on ``scan_in[6]`` to a fetch
+scan input). Sign-off's func mode holds the scan inputs at 0, so the script does the same, and
+the chains are timed in shift alone. The script still fails on its bad input
+(tests/cases/flat_late). The second pass, with both fixes::
+
+   flat_timing: func SS setup_wns_ps -469.5 setup_tns_ps -53232.0 hold_wns_ps -19.8 hold_tns_ps -9197.5
+   flat_timing: func FF setup_wns_ps -128.2 setup_tns_ps -739.9 hold_wns_ps -13.3 hold_tns_ps -1299.9
+   flat_timing: shift SS setup_wns_ps 4647.5 setup_tns_ps 0.0 hold_wns_ps -6.4 hold_tns_ps -6.4
+   flat_timing: shift FF setup_wns_ps 4807.7 setup_tns_ps 0.0 hold_wns_ps -10.9 hold_tns_ps -19.8
    flat_timing: FAIL (logs in build/flat_timing)
 
-   clock_insertion: SS: latest 516.4 ps at u_core_registers/errors[0]$_SDFF_PN0_/CLK
-   clock_insertion: SS: earliest 366.3 ps at u_fetch/u_setup/line[424]$_DFF_P_/CLK
-   clock_insertion: SS: insertion 516.4 ps, skew 150.1 ps: FAIL: skew 150.1 ps over 100
-   clock_insertion: FF: insertion 333.1 ps, skew 122.1 ps: FAIL: skew 122.1 ps over 100
+   clock_insertion: SS: latest 528.9 ps at u_core_registers/response_data[11]$_SDFF_PN0_/CLK
+   clock_insertion: SS: earliest 405.2 ps at u_fetch/u_tracker/write_data[484]$_DFF_P_/CLK
+   clock_insertion: SS: insertion 528.9 ps, skew 123.7 ps: FAIL: skew 123.7 ps over 100
+   clock_insertion: FF: insertion 336.5 ps, skew 101.6 ps: FAIL: skew 101.6 ps over 100
 
 The worst setup path is the one that the top's own sign-off reports (run 110): a payload bit
 from the distribution strip to ``u_slice3`` whose net the router took round the slices, 745 ps
 in one BUFx24 stage::
 
-    48.0  608.7 v wire10042/Y (BUFx24_ASAP7_75t_R)
-   744.5 1353.2 v wire11797/Y (BUFx24_ASAP7_75t_R)
-   316.4 1669.6 v u_slice3/input443/Y (BUFx2_ASAP7_75t_L)
+    48.6  676.5 v wire10042/Y (BUFx24_ASAP7_75t_R)
+   744.5 1421.0 v wire11797/Y (BUFx24_ASAP7_75t_R)
+   318.8 1739.8 v u_slice3/input443/Y (BUFx2_ASAP7_75t_L)
 
-The worst hold paths run from the flush port's inputs to their registers in the south strip,
-which the top clocks at 516 ps at SS. The constraints count the port budgets from the mean
-clock arrival that they find in the design they are read with: 346 ps in func at SS in the
-flat design, where the top's own sign-off, with the partitions as macros, finds hold met on
-these paths. The reference point of the flat run was not traced further. The
-same registers are the latest flops of the clock insertion run: the top's leaves in the south
-strip reach 516 ps while the fetch partition's earliest flops see 366 ps, a skew of 150 ps
-against 100. Insertion delay itself is within the 590 ps limit at both corners.
+The hold misses are of two kinds. At FF in func, ``u_slice3/u_memory/flush_data[15]`` to the
+top's ``u_flush_port/strip_data[399]`` misses by 13.3 ps, a crossing that the top's sign-off
+on the slice's views finds met; those views are from before the slice's ECO, while flat timing
+reads the slice after it. The others run from input ports to their port registers
+(``m_axi_rresp[1]`` -19.8 ps at SS, ``flush_rd_target`` -10.9 ps in shift at FF), whose budgets
+the constraints count from the mean clock arrival that they find in the flat design, not from
+the top's registers as in the top's sign-off. That reference was not traced further. Inside
+the partitions no hold miss is among the worst paths.
 
-==============================  ==================  ==========================
-Figure                          Estimate, run 107c  Flat, routed (this run)
-==============================  ==================  ==========================
-Insertion delay at SS           591.5 ps            516.4 ps
-Skew at SS                      101.6 ps            150.1 ps
-Setup WNS, func, SS             n/a                 -435.8 ps
-Hold WNS, func, SS / FF         n/a                 -88.7 / -51.1 ps
-Hold WNS, shift, SS / FF        n/a                 -57.5 / -39.1 ps
-==============================  ==================  ==========================
+Insertion delay is within the 590 ps limit at both corners. Skew is 123.7 ps at SS, from the
+fetch partition's earliest flops to the top's core registers in the south strip.
 
-The top of run 110 was built on the slice's views before its ECO (run 016's equal), while flat
-timing reads the slice after it, so the top's tree was balanced against slice latencies a few
-picoseconds off those timed here. Revision two has no routed top, and its flat timing was not
-run.
+==============================  ==================  ==================  ==================
+Figure                          Estimate, run 107c  Flat, first pass    Flat, fixed script
+==============================  ==================  ==================  ==================
+Insertion delay at SS           591.5 ps            516.4 ps            528.9 ps
+Skew at SS / FF                 101.6 ps / n/a      150.1 / 122.1 ps    123.7 / 101.6 ps
+Setup WNS, func, SS / FF        n/a                 -435.8 / -109.4 ps  -469.5 / -128.2 ps
+Hold WNS, func, SS / FF         n/a                 -88.7 / -51.1 ps    -19.8 / -13.3 ps
+Hold WNS, shift, SS / FF        n/a                 -57.5 / -39.1 ps    -6.4 / -10.9 ps
+==============================  ==================  ==================  ==================
+
+The first pass is kept in the table only to show what the unannotated nets hid. Revision two
+has no routed top, and its flat timing was not run.

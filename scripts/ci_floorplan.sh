@@ -41,6 +41,10 @@ expect_failure slvt_share_bad FAIL python3 scripts/slvt_share.py tests/cases/slv
 expect_failure pin_compare_bad FAIL python3 scripts/pin_compare.py tests/cases/pins_first.pins tests/cases/pins_moved.pins
 expect_failure clock_insertion_bad FAIL scripts/clock_insertion.sh tests/cases/flat_late tests/cases/flat_late/clock.sdc
 expect_failure flat_timing_bad FAIL scripts/flat_timing.sh tests/cases/flat_late tests/cases/flat_late/clock.sdc
+# The same design with one slice net renamed in its parasitics
+rm -rf build/ci/flat_names && cp -r tests/cases/flat_late build/ci/flat_names
+sed -i 's/^\*D_NET d /*D_NET d_renamed /' build/ci/flat_names/tlu_slice/parasitics/*.spef
+expect_failure flat_names_bad "not found in the netlist" scripts/flat_timing.sh build/ci/flat_names tests/cases/flat_late/clock.sdc
 expect_failure scan_shift_bad FAIL scripts/scan_shift.sh tests/cases/top_faulty.v tests/cases/no_partition.v tests/cases/no_partition.v
 expect_failure reset_x_bad FAIL scripts/reset_x.sh tests/cases/top_faulty.v tests/cases/no_partition.v tests/cases/no_partition.v
 exit $failed

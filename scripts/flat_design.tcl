@@ -33,19 +33,41 @@ foreach level {tlu_slice tlu_fetch tlu_top} {
 link_design tlu_top
 
 # Parasitics, one copy for each instance of a partition
-proc read_parasitics {spef args} {
+# Sign-off's SPEF divides with '|' and keeps the flattened names' '/' bare, while the Verilog
+# netlists escape that '/', so with the SPEF as written almost no net inside a level was found.
+# Each SPEF is copied with '/' as divider and every '/' in a name escaped.
+set parasitics_work [expr {[info exists ::env(NETLISTS)] ? [file dirname $::env(NETLISTS)] : "/tmp"}]/parasitics
+file mkdir $parasitics_work
+proc read_parasitics {level spef args} {
+    global parasitics_work corner
     if {![file exists $spef]} {
         error "no parasitics $spef"
     }
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    set divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    if {$divider ne "/"} {
+        set copy $parasitics_work/${level}_$corner.spef
+        exec awk {/^[*]DIVIDER/ { print "*DIVIDER /"; next } /^[*](NAME_MAP|PORTS|D_NET)/ { body = 1 } { if (body) gsub("/", "\\/"); print }} $spef > $copy
+        set spef $copy
+    }
+    sta::redirect_string_begin
     read_spef {*}$args $spef
-    sta::set_path_divider /
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    set missing [regexp -all {not found} $messages]
+    if {$missing} {
+        error "$missing names of $spef not found in the netlist, first: [lindex [split [string trim $messages] \n] 0]"
+    }
 }
-read_parasitics $levels/tlu_top/parasitics/$corner.spef
-read_parasitics $levels/tlu_fetch/parasitics/$corner.spef -path u_fetch
+read_parasitics tlu_top $levels/tlu_top/parasitics/$corner.spef
+read_parasitics tlu_fetch $levels/tlu_fetch/parasitics/$corner.spef -path u_fetch
 foreach k {0 1 2 3} {
-    read_parasitics $levels/tlu_slice/parasitics/$corner.spef -path u_slice$k
+    read_parasitics tlu_slice $levels/tlu_slice/parasitics/$corner.spef -path u_slice$k
 }
+
+# Unconnected outputs, such as unread register file data, count here too
+sta::redirect_string_begin
+report_parasitic_annotation
+puts "flat_design: [string trim [sta::redirect_string_end]]"
 
 # Constraints of the mode, with the tree built
 set clock_tree_built 1
