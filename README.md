@@ -34,8 +34,8 @@ partition's constant bits (6d9407e). The outline that the utilization targets gi
 level's die area, is derived in the specification (Outline at RTL freeze): the die is
 213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
 
-CI passes (`make ci`, 16 checks, in a clean clone with an empty environment; the commit and
-time are in the last paragraph of this section). Figures come from the run named in each row;
+CI passes (`make ci`, 16 checks, 21 minutes in a clean clone with an empty environment at
+46e4e1e). Figures come from the run named in each row;
 the run records are in [runs/](runs/), and what is open stands in
 [signoff/pending](signoff/pending). The top of run 110 was built on the slice's views from
 before its ECO (as run 016), so the top's own sign-off reads those; flat timing reads the slice
@@ -55,9 +55,9 @@ after its ECO.
 | Sign-off, top, revision two | SIGNOFF PASS | not routed | run 400 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
 | Core clock, top (routed, extracted) | no negative slack | setup **-378 ps** at SS on 49 endpoints (payload bits to `u_slice2` and `u_slice3`, and `scan_in[6]`); hold met at every corner | run 110 |
-| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup **-435.8 ps** at SS; hold **-88.7 ps** at SS on the flush port's inputs | run 500 |
-| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 516.4 ps at SS, 333.1 ps at FF, on flat timing | run 500 |
-| Clock skew | at most 100 ps | **150.1 ps** at SS on flat timing (fetch's earliest flops to the top's south strip) | run 500 |
+| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup **-469.5 ps** at SS on the payload bits to `u_slice3`; hold **-19.8 ps** at SS and -13.3 ps at FF on input ports and one slice-to-top crossing | run 500 |
+| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 528.9 ps at SS, 336.5 ps at FF, on flat timing | run 500 |
+| Clock skew | at most 100 ps | **123.7 ps** at SS, 101.6 ps at FF, on flat timing (fetch's earliest flops to the top's core registers in the south strip) | run 500 |
 | Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps; top **76.8 ps** on 8 pins | runs 022, 302, 110 |
 | Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps; top **49.5 ps** on 1 of 1,289 at FF | runs 022, 302, 110 |
 | Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.5% / 48.1% / 51.8% | runs 022, 302 |
