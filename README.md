@@ -39,7 +39,10 @@ CI passes (`make ci`, 16 checks, 21 minutes in a clean clone with an empty envir
 the run records are in [runs/](runs/), and what is open stands in
 [signoff/pending](signoff/pending). The top of run 110 was built on the slice's views from
 before its ECO (as run 016), so the top's own sign-off reads those; flat timing reads the slice
-after its ECO.
+after its ECO. Run 110 was routed with the detailed router's iterations capped at 20 on make's
+command line, and the top's clock stage has changed since (c938ae8), so `make final-tlu_top`
+builds it again from the clock stage rather than repeating run 110. `make signoff` has not yet
+been run end to end; its parts were run one at a time as the records say.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
