@@ -34,8 +34,8 @@ partition's constant bits (6d9407e). The outline that the utilization targets gi
 level's die area, is derived in the specification (Outline at RTL freeze): the die is
 213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
 
-CI passes (`make ci`, 16 checks, 21 minutes in a clean clone with an empty environment at
-46e4e1e). Figures come from the run named in each row;
+CI passes (`make ci`, 17 checks, 22 minutes in a clean clone with an empty environment at
+8d4d663). Figures come from the run named in each row;
 the run records are in [runs/](runs/), and what is open stands in
 [signoff/pending](signoff/pending). The top of run 110 was built on the slice's views from
 before its ECO (as run 016), so the top's own sign-off reads those; flat timing reads the slice
