@@ -67,7 +67,7 @@ been run end to end; its parts were run one at a time as the records say.
 | SLVT share per level | at most 28% | slice 0.2%, fetch 0.4% on the final netlists | `scripts/slvt_share.py` |
 | Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top 0.36% / 1.06%, an estimate with the partitions' power from their views | runs 022, 302, 110 |
 | Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel) | run 107 |
-| Top routing | no overflow, no violation | 350 of global overflow; **46** shorts at the partitions' east-edge scan pins | run 110 |
+| Top routing | no overflow, no violation | 350 of global overflow; **46** shorts at the partitions' east-edge scan pins (45 when routed again with vias in pins on M1 only) | runs 110, 111 |
 | Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 pins, east edge 10.679 um west (floorplans) | run 400 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 18, survivors explained | run 201 |
 | Coverage, lines / branches | 90% / 90% | 100% (814 of 814) / 100% (342 of 342) | run 201 |
