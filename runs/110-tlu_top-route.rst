@@ -111,3 +111,29 @@ TOP_SLICE_VIEWS=build/flow/tlu_slice/results/asap7/tlu_slice/base``, with
 -D results=build/top_a/r1b/results/asap7/tlu_top/base -D fetch_views=... -D slice_views=...
 --out build/top_a/signoff_1``. Layout picture from ``flow/common/layout_picture.py`` on the
 merged GDS (runs/110-tlu_top-layout.png).
+
+Whole sign-off on the slice's ECO views
+---------------------------------------
+
+A whole run with DRC and the bench checks was started on run 110's database with the slice's
+views after its ECO (run 022) and the fetch partition's of run 022::
+
+   signoff run signoff/tlu_top.toml -j 8 -D results=build/top_a/r1b/results/asap7/tlu_top/base \
+      -D fetch_views=build/flow/tlu_fetch/results/asap7/tlu_fetch/base \
+      -D slice_views=build/flow/tlu_slice/results/asap7/tlu_slice/eco --out build/top/signoff_3
+
+Timing on the ECO views is as on the views that the top was built with: setup -380.5 ps at SS
+on 50 endpoints, -188.8 ps at TT and -67.0 ps at FF, hold met. Structure, crossings,
+constrained, design, equivalence, bench (16 items), gate-level simulation (24 items),
+coverage, mutants and IR pass, as do the other checks but for the open rows. LVS fails
+because the top's GDS was merged with the slice's GDS from before its ECO, which is no longer
+the one that these views name::
+
+   FAIL  lvs          fail gds/cells: 1 cells differ between the GDS and the database: tlu_slice is not drawn as in its library
+
+That miss belongs to this run's mix of views and not to the design; a top built on the ECO
+views merges their GDS. An earlier whole run on the views the top was built with
+(build/top_a/signoff_2) ended without a verdict when the session's helper stopped.
+
+DRC had run for 45 minutes on 8 threads without a result when this record was written, so the
+run has no verdict and DRC of the top is still unjudged.

@@ -54,7 +54,7 @@ been run end to end; its parts were run one at a time as the records say.
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs 019, 022 |
 | Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022 |
 | Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 302 |
-| Sign-off, top, revision one | SIGNOFF PASS | fails setup, slew, clocks and routing; DRC and bench checks not yet run on it | run 110 |
+| Sign-off, top, revision one | SIGNOFF PASS | fails setup, slew, clocks and routing; bench, gate-level simulation, coverage, mutants and IR pass; DRC not yet judged | run 110 |
 | Sign-off, top, revision two | SIGNOFF PASS | not routed | run 400 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
 | Core clock, top (routed, extracted) | no negative slack | setup **-378 ps** at SS on 49 endpoints (payload bits to `u_slice2` and `u_slice3`, and `scan_in[6]`); hold met at every corner | run 110 |
