@@ -9,7 +9,7 @@ platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 mkdir -p $work
 kit="$platform/asap7_tech_1x_201209.lef $(ls $platform/asap7sc7p5t_28_*_1x_220121a.lef | tr '\n' ' ') $platform/fakeregfile_128x64.lef $platform/fakeregfile_64x64.lef"
 fetch_views=${FETCH_VIEWS:-build/flow/tlu_fetch/results/asap7/tlu_fetch/base}
-slice_views=${SLICE_VIEWS:-build/flow/tlu_slice/results/asap7/tlu_slice/base}
+slice_views=${SLICE_VIEWS:-build/flow/tlu_slice/results/asap7/tlu_slice/eco}
 partitions="$fetch_views/tlu_fetch.lef $slice_views/tlu_slice.lef"
 for level in tlu_slice tlu_fetch tlu_top; do
     [ -f $levels/$level/layout/final.v ] && continue

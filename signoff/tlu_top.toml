@@ -9,7 +9,7 @@ patience = 3
 results = "build/flow/tlu_top/results/asap7/tlu_top/base"
 odb = "$results/6_final.odb"
 fetch_views = "build/flow/tlu_fetch/results/asap7/tlu_fetch/base"
-slice_views = "build/flow/tlu_slice/results/asap7/tlu_slice/base"
+slice_views = "build/flow/tlu_slice/results/asap7/tlu_slice/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -11,7 +11,7 @@ patience = 3
 results = "build/flow/tlu_top_r2/results/asap7/tlu_top_r2/base"
 odb = "$results/6_final.odb"
 fetch_views = "build/flow/tlu_fetch_r2/results/asap7/tlu_fetch_r2/base"
-slice_views = "build/flow/tlu_slice/results/asap7/tlu_slice/base"
+slice_views = "build/flow/tlu_slice/results/asap7/tlu_slice/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

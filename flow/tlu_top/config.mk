@@ -15,7 +15,7 @@ export TOP_SDC_FILE = $(SDC_FILE)
 # Partition views, written by each partition's flow
 PARTITION_RESULTS ?= $(PROJECT_ROOT)/build/flow
 FETCH_VIEWS ?= $(PARTITION_RESULTS)/tlu_fetch/results/asap7/tlu_fetch/base
-SLICE_VIEWS ?= $(PARTITION_RESULTS)/tlu_slice/results/asap7/tlu_slice/base
+SLICE_VIEWS ?= $(PARTITION_RESULTS)/tlu_slice/results/asap7/tlu_slice/eco
 export FETCH_VIEWS SLICE_VIEWS
 PARTITION_LIBS := $(wildcard $(FETCH_VIEWS)/tlu_fetch_slow.lib $(SLICE_VIEWS)/tlu_slice_slow.lib)
 ifneq ($(words $(PARTITION_LIBS)),2)
@@ -128,6 +128,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -use_cugr -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# CUGR takes several hundred nets round the slices (runs 109, 110); straight_guides.tcl gives them
+# straight guides over the slices on M7, and the short nets on the partitions' east-edge pins
+# guides out of the pins on M4, before the global route is saved for the detailed router.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/straight_guides.tcl
 # The resizer cannot rebuild CUGR's routes into trees (RSZ-0074), so timing repair ends with the
 # repair after the clock tree.
 export SKIP_INCREMENTAL_REPAIR = 1

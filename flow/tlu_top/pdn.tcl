@@ -13,7 +13,12 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 
 # Whole die
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 8.64 -offset 2.0
+# M7 in narrow straps, one every 2.16 um, VDD and VSS in turn: each routing cell of the global
+# router (0.57 um) keeps at least four of its nine M7 tracks for the signals that cross the
+# partitions. The 0.544 um pairs every 8.64 um of runs 107 to 110 left whole columns without an
+# M7 track, and 189 of the 409 nets that the router took round the slices had their pins under
+# one; this carries 7.4% of M7 against 12.6%, with four times the joints to the partitions' M6.
+add_pdn_stripe -grid top -layer M7 -width 0.16 -spacing 2.0 -pitch 4.32 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
 

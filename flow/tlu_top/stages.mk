@@ -16,7 +16,8 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Partition views: the partitions' own results unless named on make's command line
 TOP_FETCH_VIEWS ?= build/flow/$(TOP_FETCH_LEVEL)/results/asap7/$(TOP_FETCH_LEVEL)/base
-TOP_SLICE_VIEWS ?= build/flow/tlu_slice/results/asap7/tlu_slice/base
+# The slice's views are those of its closing ECO (make eco-tlu_slice), whose GDS the top merges.
+TOP_SLICE_VIEWS ?= build/flow/tlu_slice/results/asap7/tlu_slice/eco
 TOP_VIEW_FILES = $(wildcard $(foreach corner,slow typical fast,$(TOP_FETCH_VIEWS)/tlu_fetch_$(corner).lib $(TOP_SLICE_VIEWS)/tlu_slice_$(corner).lib) \
 	$(TOP_FETCH_VIEWS)/tlu_fetch.lef $(TOP_SLICE_VIEWS)/tlu_slice.lef)
 
@@ -56,7 +57,7 @@ top_report_inputs = flow/common/report_place.tcl
 top_legal_inputs = flow/common/supplies.tcl
 top_placed_inputs = flow/tlu_top/report_place.tcl
 top_clock_inputs = flow/tlu_top/clock.tcl $(TOP_LATENCY)
-top_route_inputs = flow/tlu_top/route_report.tcl
+top_route_inputs = flow/tlu_top/route_report.tcl flow/tlu_top/straight_guides.tcl
 top_detail_inputs =
 top_final_inputs = flow/tlu_top/layer_rc.tcl flow/tlu_top/final_report.tcl
 
