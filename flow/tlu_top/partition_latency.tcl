@@ -23,6 +23,12 @@ if {[file exists $views/6_final.v]} {
 }
 set clock_tree_built 1
 source $::env(PROJECT_ROOT)/constraints/$partition.sdc
+# The clock pin is driven as the top drives it, by its tap buffer beside the pin. The partition's
+# constraints drive every input, clk too, with a BUFx2, whose slow edge on the tree's root read
+# each partition about 70 ps later inside than flat timing finds it, so the top clocked the
+# partitions that much before its own registers (run 500: top registers 470 to 529 ps at SS,
+# fetch 405 to 470 ps, slices 423 to 504 ps; skew 123.7 ps).
+set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports clk]
 set_propagated_clock [all_clocks]
 
 # Latest rising arrival at every sink
