@@ -45,3 +45,6 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 110,tlu_top,6_final,-378.3,-4110.6,n/a,n/a,0.9,350 (5_1_grt),46 (router),2152,101168.1,82,on the partitions' final views (fetch as run 021; slice as run 016); 1189 repeaters after the tree and 246 hold cells; payload repeater nets routed round the slices; router shorts at the partitions' east-edge scan pins; final report figures (one SPEF for both corners)
 110,tlu_top,signoff (routed run 110; no DRC),-378.3,n/a,n/a,n/a,0.9,n/a,46,n/a,101168.1,n/a,build/top_a/signoff_1: hold met everywhere and no capacitance miss; setup -378 ps at SS on 49 endpoints; 177 slew pins (worst 1.35 ns); port register 49.5 ps from the mean at FF; clock slew 76.8 ps at TT on 8 pins; 3 supply shorts
 111,tlu_top,6_final,-266.4,-4766.5,n/a,n/a,3.0,350 (5_1_grt of run 110),45 (router),n/a,101168.1,n/a,run 110's global route detailed-routed again on 8 threads with vias in pins on M1 only; the same shorts at the partitions' east-edge pins; not signed off
+112,tlu_top,5_1_grt probe (run 110's clock stage),-111.2,-841.6,n/a,n/a,-18.9,412,n/a,n/a,101168.1,n/a,run 110's database routed again by CUGR with pin access: 618 nets round the slices; global-route estimate
+112,tlu_top,5_1_grt probe (M7 straps 0.16 um every 2.16 um),-119.2,-786.6,n/a,n/a,-18.6,273,n/a,n/a,101168.1,n/a,579 nets round the slices; 51 slew violations on the estimate
+112,tlu_top,5_1_grt probe (straps and straight guides),3.1,0.0,n/a,n/a,-18.6,273,n/a,n/a,101168.1,n/a,321 nets given straight guides over the slices and 43 east-edge pin nets guided out on M4; 1 slew violation on the estimate; not routed
