@@ -14,6 +14,12 @@
 # port and no pin on a partition's east edge (the scan chains, which run in the east column by
 # design).
 
+# The flow sources its hooks inside a procedure; this script keeps its state at global level.
+if {[info level] > 0} {
+    uplevel #0 [list source [info script]]
+    return
+}
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,34 +29,34 @@ if {$grid eq "NULL"} {
 }
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
-set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-if {$gcell != [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]} {
+set sg_gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+if {$sg_gcell != [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]} {
     error "straight_guides: routing cells are not square"
 }
 set columns [llength $grid_x]
 set rows [llength $grid_y]
 set layer_names {M1 M2 M3 M4 M5 M6 M7}
 foreach name $layer_names {
-    set layer($name) [$tech findLayer $name]
+    set sg_layer($name) [$tech findLayer $name]
 }
 
 # Partitions
-set slices {}
-set partitions {}
+set sg_slices {}
+set sg_partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend partitions $inst
+        lappend sg_partitions $inst
         if {[[$inst getMaster] getName] eq "tlu_slice"} {
-            lappend slices [$inst getBBox]
+            lappend sg_slices [$inst getBBox]
         }
     }
 }
-if {[llength $slices] == 0} {
+if {[llength $sg_slices] == 0} {
     error "straight_guides: no slice found"
 }
 
-proc cell_x {x} { return [expr {int($x / $::gcell)}] }
-proc cell_y {y} { return [expr {int($y / $::gcell)}] }
+proc cell_x {x} { return [expr {int($x / $::sg_gcell)}] }
+proc cell_y {y} { return [expr {int($y / $::sg_gcell)}] }
 
 # Pins of a net: {x y layer kind} with kind cell, north, south or east (partition edges)
 proc net_pins {net} {
@@ -98,7 +104,7 @@ proc guide_length {net} {
     set length 0
     foreach guide [$net getGuides] {
         set box [$guide getBox]
-        set span [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) - $::gcell}]
+        set span [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) - $::sg_gcell}]
         if {$span > 0} {
             incr length $span
         }
@@ -108,7 +114,7 @@ proc guide_length {net} {
 
 # Does the pins' north-south span cover a whole slice?
 proc crosses_slice {ymin ymax} {
-    foreach box $::slices {
+    foreach box $::sg_slices {
         if {$ymin <= [$box yMin] && $ymax >= [$box yMax]} {
             return 1
         }
@@ -163,7 +169,7 @@ foreach net [$block getNets] {
 }
 
 # M7 use of the remaining guides in each routing cell, to place the new columns where M7 has room
-array set m7_use {}
+array set sg_m7_use {}
 set chosen_ids [lmap entry $chosen { [lindex $entry 0] getId }]
 foreach net [$block getNets] {
     if {[$net getId] in $chosen_ids} {
@@ -176,7 +182,7 @@ foreach net [$block getNets] {
         set box [$guide getBox]
         for {set cx [cell_x [$box xMin]]} {$cx <= [cell_x [expr {[$box xMax] - 1}]]} {incr cx} {
             for {set cy [cell_y [$box yMin]]} {$cy <= [cell_y [expr {[$box yMax] - 1}]]} {incr cy} {
-                incr m7_use($cx,$cy)
+                incr sg_m7_use($cx,$cy)
             }
         }
     }
@@ -184,8 +190,8 @@ foreach net [$block getNets] {
 proc column_use {cx cy0 cy1} {
     set worst 0
     for {set cy $cy0} {$cy <= $cy1} {incr cy} {
-        if {[info exists ::m7_use($cx,$cy)]} {
-            set worst [expr {max($worst, $::m7_use($cx,$cy))}]
+        if {[info exists ::sg_m7_use($cx,$cy)]} {
+            set worst [expr {max($worst, $::sg_m7_use($cx,$cy))}]
         }
     }
     return $worst
@@ -193,7 +199,7 @@ proc column_use {cx cy0 cy1} {
 
 # A guide over routing cells cx0..cx1, cy0..cy1: a wire on one layer, or a via to the layer above
 proc add_guide {net name cx0 cy0 cx1 cy1 {via_to ""}} {
-    set g $::gcell
+    set g $::sg_gcell
     if {$via_to eq ""} {
         set via_to $name
     }
@@ -201,7 +207,7 @@ proc add_guide {net name cx0 cy0 cx1 cy1 {via_to ""}} {
     set x1 [expr {max($cx0, $cx1)}]
     set y0 [expr {min($cy0, $cy1)}]
     set y1 [expr {max($cy0, $cy1)}]
-    odb::dbGuide_create $net $::layer($name) $::layer($via_to) [odb::new_Rect [expr {$x0 * $g}] [expr {$y0 * $g}] \
+    odb::dbGuide_create $net $::sg_layer($name) $::sg_layer($via_to) [odb::new_Rect [expr {$x0 * $g}] [expr {$y0 * $g}] \
         [expr {($x1 + 1) * $g}] [expr {($y1 + 1) * $g}]] 0
 }
 
@@ -250,7 +256,7 @@ foreach entry $chosen {
     }
     add_guide $net M7 $best $cy0 $best $cy1
     for {set cy $cy0} {$cy <= $cy1} {incr cy} {
-        incr m7_use($best,$cy)
+        incr sg_m7_use($best,$cy)
     }
     foreach r $reach {
         lassign $r cx cy out pin_layer kind
@@ -283,7 +289,7 @@ puts [format "Guides: %d nets straightened over the slices, %.0f um of guides sa
 # (46 shorts in run 110). Each short net on such a pin is guided out of the pin on M4 to the first
 # routing column clear of the partition, and runs north or south in that column on M3, M5 or M7.
 proc partition_edge_column {x y} {
-    foreach inst $::partitions {
+    foreach inst $::sg_partitions {
         set box [$inst getBBox]
         if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
             return [expr {[cell_x [$box xMax]] + 1}]
