@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] .. tlu_top floorplan.tcl]
 
 # Every pin is drawn again from the file, by odb: place_pin moves a pin off a track that another
 # pin held earlier in the session, even after that pin has gone.
+# Pins are FIRM, as place_pin leaves them, because the placement stage's pin step (place_pins)
+# moves every pin that is only PLACED.
 set file [open $pin_file]
 set lines [split [read $file] "\n"]
 close $file
@@ -36,7 +38,7 @@ foreach line $lines {
     }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $layer {*}$box
-    $bpin setPlacementStatus PLACED
+    $bpin setPlacementStatus FIRM
     incr placed
 }
 puts "Floorplan: $placed pins from $pin_file"
