@@ -187,14 +187,57 @@ foreach net [$block getNets] {
         }
     }
 }
-proc column_use {cx cy0 cy1} {
-    set worst 0
-    for {set cy $cy0} {$cy <= $cy1} {incr cy} {
-        if {[info exists ::sg_m7_use($cx,$cy)]} {
-            set worst [expr {max($worst, $::sg_m7_use($cx,$cy))}]
+# M7 tracks of each routing column that the supply straps leave free: a track is lost where it
+# comes within a track's half width and the wide-wire spacing (0.072 um) of a strap
+set m7_layer $sg_layer(M7)
+set m7_pitch [$m7_layer getPitch]
+set m7_offset [$m7_layer getOffset]
+set m7_keep [expr {[$m7_layer getWidth] / 2 + round(0.072 * $dbu)}]
+set straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M7"
+                    && [$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} {
+                lappend straps [list [$box xMin] [$box xMax]]
+            }
         }
     }
-    return $worst
+}
+array set sg_m7_free {}
+for {set cx 0} {$cx < $columns} {incr cx} {
+    set free 0
+    set first [expr {int(ceil(double($cx * $sg_gcell - $m7_offset) / $m7_pitch))}]
+    for {set track $first} {$track * $m7_pitch + $m7_offset < ($cx + 1) * $sg_gcell} {incr track} {
+        set x [expr {$track * $m7_pitch + $m7_offset}]
+        set blocked 0
+        foreach strap $straps {
+            if {$x > [lindex $strap 0] - $m7_keep && $x < [lindex $strap 1] + $m7_keep} {
+                set blocked 1
+                break
+            }
+        }
+        incr free [expr {!$blocked}]
+    }
+    set sg_m7_free($cx) $free
+}
+
+# Room left in three columns centred on cx over rows cy0..cy1: free tracks less guides, at the
+# tightest row
+proc column_room {cx cy0 cy1} {
+    set room 1000
+    for {set cy $cy0} {$cy <= $cy1} {incr cy} {
+        set left 0
+        foreach x [list [expr {$cx - 1}] $cx [expr {$cx + 1}]] {
+            set used [expr {[info exists ::sg_m7_use($x,$cy)] ? $::sg_m7_use($x,$cy) : 0}]
+            incr left [expr {$::sg_m7_free($x) - $used}]
+        }
+        set room [expr {min($room, $left)}]
+    }
+    return $room
 }
 
 # A guide over routing cells cx0..cx1, cy0..cy1: a wire on one layer, or a via to the layer above
@@ -234,27 +277,29 @@ foreach entry $chosen {
     set outs [lmap r $reach { lindex $r 2 }]
     set cy0 [tcl::mathfunc::min {*}$outs]
     set cy1 [tcl::mathfunc::max {*}$outs]
-    # Column: the pins' middle, or up to four cells aside where M7 is less used
+    # Column: the pins' middle, or up to six cells aside where three columns have more M7 room
     set xs [lsort -integer [lmap r $reach { lindex $r 0 }]]
     set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    set middle [expr {max(1, min($columns - 2, $middle))}]
     set best $middle
-    set best_use [column_use $middle $cy0 $cy1]
-    foreach step {1 -1 2 -2 3 -3 4 -4} {
+    set best_room [column_room $middle $cy0 $cy1]
+    foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
         set cx [expr {$middle + $step}]
-        if {$cx < 0 || $cx >= $columns - 1} {
+        if {$cx < 1 || $cx >= $columns - 1} {
             continue
         }
-        set use [column_use $cx $cy0 $cy1]
-        if {$use + 1 < $best_use} {
+        set room [column_room $cx $cy0 $cy1]
+        if {$room > $best_room + 1} {
             set best $cx
-            set best_use $use
+            set best_room $room
         }
     }
     set before [guide_length $net]
     foreach guide [$net getGuides] {
         odb::dbGuide_destroy $guide
     }
-    add_guide $net M7 $best $cy0 $best $cy1
+    # Three columns wide, so that the detailed router can take any free track near the middle
+    add_guide $net M7 [expr {$best - 1}] $cy0 [expr {$best + 1}] $cy1
     for {set cy $cy0} {$cy <= $cy1} {incr cy} {
         incr sg_m7_use($best,$cy)
     }
