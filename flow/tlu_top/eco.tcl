@@ -15,6 +15,9 @@ set microns [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+# As in the clock stage: scan_en and scan_mode are 0 in functional operation and shift times their
+# paths at 10 ns, so setup repair leaves them; hold repair does not.
+set_false_path -setup -from [get_ports {scan_en scan_mode}]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Parasitics of the routed wires, read for each corner; nets that the edits change lose theirs
@@ -30,6 +33,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 remove_fillers
+# The clock stage locked the tree; the clock edits move its leaf buffers
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
