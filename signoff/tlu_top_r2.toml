@@ -4,19 +4,23 @@ include = "signoff/tlu_top.limits.toml"
 design = "design.json"
 patience = 3
 
-# The database judged; CI names the placed one with -D odb=...
+# The database judged is the closing ECO's (make eco-tlu_top); CI names the placed one with -D odb=...
 # The partitions' views default to their own results; a run on a frozen copy names it with
-# -D fetch_views=... -D slice_views=..., and a top built in another folder with -D results=...
+# -D fetch_views=... -D slice_views=..., and a top built in another folder with -D results=... -D final=...
 [vars]
 results = "build/flow/tlu_top_r2/results/asap7/tlu_top_r2/base"
-odb = "$results/6_final.odb"
+final = "build/flow/tlu_top_r2/results/asap7/tlu_top_r2/eco"
+odb = "$final/6_final.odb"
 fetch_views = "build/flow/tlu_fetch_r2/results/asap7/tlu_fetch_r2/base"
 slice_views = "build/flow/tlu_slice/results/asap7/tlu_slice/eco"
+# Each partition's own whole run, which the levels check reads; make signoff writes them here
+fetch_report = "build/signoff/tlu_fetch_r2/report.json"
+slice_report = "build/signoff/tlu_slice/report.json"
 
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$odb"
-gds = "$results/6_final.gds"
+gds = "$final/6_final.gds"
 
 # Modes
 [[mode]]
@@ -35,12 +39,14 @@ name = "tlu_fetch"
 lef = "$fetch_views/tlu_fetch.lef"
 gds = "$fetch_views/6_final.gds"
 lib = { slow = "$fetch_views/tlu_fetch_slow.lib", typical = "$fetch_views/tlu_fetch_typical.lib", fast = "$fetch_views/tlu_fetch_fast.lib" }
+report = "$fetch_report"
 
 [[macro]]
 name = "tlu_slice"
 lef = "$slice_views/tlu_slice.lef"
 gds = "$slice_views/6_final.gds"
 lib = { slow = "$slice_views/tlu_slice_slow.lib", typical = "$slice_views/tlu_slice_typical.lib", fast = "$slice_views/tlu_slice_fast.lib" }
+report = "$slice_report"
 
 # Memories inside the partitions
 [[macro]]

@@ -20,8 +20,11 @@ endif
 handoff_tlu_fetch = $(call results,tlu_fetch) final-tlu_fetch views-tlu_fetch
 handoff_tlu_fetch_needs = $(BUILD)/tlu_fetch/views.done
 
-# Top, from its final stage; it has no LEF and Liberty views until a stage writes them
-ifdef top_final_result
+# Top, from its closing ECO; it has no LEF and Liberty views until a stage writes them
+ifdef TOP_ECO_RESULTS
+handoff_tlu_top = $(TOP_ECO_RESULTS) eco-tlu_top $(if $(top_views_result),views-tlu_top,-)
+handoff_tlu_top_needs = $(TOP_BUILD)/eco.done $(if $(top_views_result),$(TOP_BUILD)/views.done)
+else ifdef top_final_result
 handoff_tlu_top = $(TOP_RESULTS) final-tlu_top $(if $(top_views_result),views-tlu_top,-)
 handoff_tlu_top_needs = $(TOP_BUILD)/final.done $(if $(top_views_result),$(TOP_BUILD)/views.done)
 else
@@ -37,8 +40,8 @@ handoff_tlu_fetch_r2_absent = flow/stages/revision2_fetch.mk is not in this chec
 endif
 
 ifneq ($(wildcard flow/tlu_top_r2/config.mk),)
-handoff_tlu_top_r2 = $(BUILD)/tlu_top_r2/results/asap7/tlu_top_r2/base final-tlu_top_r2 views-tlu_top_r2
-handoff_tlu_top_r2_needs = final-tlu_top_r2 views-tlu_top_r2
+handoff_tlu_top_r2 = $(BUILD)/tlu_top_r2/results/asap7/tlu_top_r2/eco eco-tlu_top_r2 -
+handoff_tlu_top_r2_needs = eco-tlu_top_r2
 else
 handoff_tlu_top_r2_absent = flow/tlu_top_r2/config.mk is not in this checkout
 endif

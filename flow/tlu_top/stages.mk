@@ -174,33 +174,43 @@ $(eval $(call top_stage,final,detail))
 # Closing ECO on the routed top: clock leaves split where their far pins see over 50 ps of slew at
 # TT and data slew mended (the slice's edits, flow/tlu_slice/eco_clock.tcl), setup repaired by
 # sizing, hold repaired with 15 ps to spare, then the top routed again (flow/tlu_top/eco.tcl). One
-# round; its report times the result on its own extraction at each corner. The ECO writes a flow
-# variant of its own, so the routed database stays its start.
+# round, then its report (flow/tlu_top/eco_report.tcl) times the result on its own extraction at
+# each corner, and its GDS. The ECO writes a flow variant of its own, so the routed database stays
+# its start.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP_NAME)/eco
 TOP_ECO_CORES ?= 8
 top_eco_inputs = flow/tlu_top/eco.tcl flow/tlu_top/eco_setup.tcl flow/tlu_top/straight_guides.tcl flow/tlu_top/east_pin_guides.tcl \
-	flow/tlu_slice/eco_clock.tcl flow/tlu_slice/eco_hold.tcl flow/tlu_slice/eco_report.tcl
+	flow/tlu_slice/eco_clock.tcl flow/tlu_slice/eco_hold.tcl
 top_eco_settings = $(subst NUM_CORES=$(TOP_CORES),NUM_CORES=$(TOP_ECO_CORES),$(top_repair_settings)) FLOW_VARIANT=eco \
 	CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_FETCH_VIEWS))/tlu_fetch_typical.lib $(abspath $(TOP_SLICE_VIEWS))/tlu_slice_typical.lib' \
-	LEVEL_SDC=$(CURDIR)/constraints/tlu_top.sdc COMMON_DIR=$(CURDIR)/flow/common STRAIGHT_GUIDES_TCL=$(CURDIR)/flow/tlu_top/straight_guides.tcl \
-	EAST_PIN_GUIDES_TCL=$(CURDIR)/flow/tlu_top/east_pin_guides.tcl
+	STRAIGHT_GUIDES_TCL=$(CURDIR)/flow/tlu_top/straight_guides.tcl EAST_PIN_GUIDES_TCL=$(CURDIR)/flow/tlu_top/east_pin_guides.tcl
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/final.done FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(top_eco_settings)"; sha256sum $(top_eco_inputs) $(TOP_BUILD)/final.done; } > $@.new
+	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum $(top_eco_inputs) $(TOP_BUILD)/final.done; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.inputs
 	@echo "$(TOP_NAME): eco (log in $(TOP_BUILD)/eco.log)"
-	@( $(call top_orfs,eco) run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/eco.tcl RUN_LOG_NAME_STEM=eco_edits ECO_ROUND=eco_edits \
+	@$(call top_orfs,eco) run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/eco.tcl RUN_LOG_NAME_STEM=eco_edits ECO_ROUND=eco_edits \
 		ECO_EDITS='$(CURDIR)/flow/tlu_slice/eco_clock.tcl $(CURDIR)/flow/tlu_top/eco_setup.tcl $(CURDIR)/flow/tlu_slice/eco_hold.tcl' \
-		ECO_HOLD_MARGIN=15 ECO_START=$(CURDIR)/$(TOP_RESULTS)/6_final.odb ECO_RESULT=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_fill.odb && \
-	  $(call top_orfs,eco) run RUN_SCRIPT=$(CURDIR)/flow/tlu_slice/eco_report.tcl RUN_LOG_NAME_STEM=eco_report && \
-	  $(call top_orfs,eco) do-gds ) > $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
+		ECO_HOLD_MARGIN=15 ECO_START=$(CURDIR)/$(TOP_RESULTS)/6_final.odb ECO_RESULT=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_fill.odb \
+		> $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
+	@sha256sum $(TOP_ECO_RESULTS)/6_1_fill.odb > $@
+
+$(TOP_BUILD)/eco_final.inputs: $(TOP_BUILD)/eco.done FORCE
+	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum flow/tlu_top/eco_report.tcl $(TOP_BUILD)/eco.done; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_BUILD)/eco_final.done: $(TOP_BUILD)/eco_final.inputs
+	@echo "$(TOP_NAME): eco_final (log in $(TOP_BUILD)/eco_final.log)"
+	@( $(call top_orfs,eco) run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/eco_report.tcl RUN_LOG_NAME_STEM=eco_report && \
+	  $(call top_orfs,eco) do-gds ) > $(TOP_BUILD)/eco_final.log 2>&1 || { tail -30 $(TOP_BUILD)/eco_final.log; exit 1; }
 	@sha256sum $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds > $@
 
 .PHONY: eco-tlu_top
-eco-tlu_top: $(TOP_BUILD)/eco.done
-	@grep -E "^(worst slack|Clock pins over)" $(TOP_BUILD)/logs/asap7/$(TOP_NAME)/eco/eco_report.log | tail -4
+eco-tlu_top: $(TOP_BUILD)/eco_final.done
+	@grep -E "^(worst slack|Clock pins over)" $(TOP_BUILD)/logs/asap7/$(TOP_NAME)/eco/eco_report.log | tail -3
+
 
 # Stage targets
 .PHONY: synth-tlu_top floorplan-tlu_top place-tlu_top clock-tlu_top route-tlu_top detail-tlu_top final-tlu_top picture-tlu_top
