@@ -2,7 +2,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_1_fill.odb
+read_db $::env(RESULTS_DIR)/6_1_check.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set ::clock_tree_built 1

@@ -174,8 +174,9 @@ $(eval $(call top_stage,final,detail))
 # Closing ECO on the routed top: clock leaves split where their far pins see over 50 ps of slew at
 # TT and data slew mended (the slice's edits, flow/tlu_slice/eco_clock.tcl), setup repaired by
 # sizing, hold repaired with 15 ps to spare, then the top routed again (flow/tlu_top/eco.tcl). One
-# round, then its report (flow/tlu_top/eco_report.tcl) times the result on its own extraction at
-# each corner, and its GDS. The ECO writes a flow variant of its own, so the routed database stays
+# round, a check round on its routed extraction (flow/tlu_top/eco_check.tcl: slew, capacitance and
+# hold with 8 ps to spare), then the report (flow/tlu_top/eco_report.tcl) times the result on its
+# own extraction at each corner, and the GDS. The ECO writes a flow variant of its own, so the routed database stays
 # its start.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP_NAME)/eco
 TOP_ECO_CORES ?= 8
@@ -197,8 +198,21 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.inputs
 		> $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }
 	@sha256sum $(TOP_ECO_RESULTS)/6_1_fill.odb > $@
 
-$(TOP_BUILD)/eco_final.inputs: $(TOP_BUILD)/eco.done FORCE
-	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum flow/tlu_top/eco_report.tcl $(TOP_BUILD)/eco.done; } > $@.new
+# Check round: slew, capacitance and hold again on the first round's routed extraction
+$(TOP_BUILD)/eco_check.inputs: $(TOP_BUILD)/eco.done FORCE
+	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum $(top_eco_inputs) flow/tlu_top/eco_check.tcl $(TOP_BUILD)/eco.done; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_BUILD)/eco_check.done: $(TOP_BUILD)/eco_check.inputs
+	@echo "$(TOP_NAME): eco_check (log in $(TOP_BUILD)/eco_check.log)"
+	@$(call top_orfs,eco) run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/eco.tcl RUN_LOG_NAME_STEM=eco_check ECO_ROUND=eco_check \
+		ECO_EDITS='$(CURDIR)/flow/tlu_top/eco_check.tcl $(CURDIR)/flow/tlu_slice/eco_hold.tcl' \
+		ECO_HOLD_MARGIN=8 ECO_START=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_RESULT=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_check.odb \
+		> $(TOP_BUILD)/eco_check.log 2>&1 || { tail -30 $(TOP_BUILD)/eco_check.log; exit 1; }
+	@sha256sum $(TOP_ECO_RESULTS)/6_1_check.odb > $@
+
+$(TOP_BUILD)/eco_final.inputs: $(TOP_BUILD)/eco_check.done FORCE
+	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum flow/tlu_top/eco_report.tcl $(TOP_BUILD)/eco_check.done; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_BUILD)/eco_final.done: $(TOP_BUILD)/eco_final.inputs
