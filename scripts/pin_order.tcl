@@ -7,8 +7,9 @@ set die [$block getDieArea]
 
 set pins {}
 foreach bterm [$block getBTerms] {
+    # Supply pins are the M9 straps, which follow the grid and not the pin order
     set bpins [$bterm getBPins]
-    if {![llength $bpins]} {
+    if {![llength $bpins] || [$bterm getSigType] in {POWER GROUND}} {
         continue
     }
     set box [lindex [[lindex $bpins 0] getBoxes] 0]
