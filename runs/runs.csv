@@ -48,3 +48,8 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 112,tlu_top,5_1_grt probe (run 110's clock stage),-111.2,-841.6,n/a,n/a,-18.9,412,n/a,n/a,101168.1,n/a,run 110's database routed again by CUGR with pin access: 618 nets round the slices; global-route estimate
 112,tlu_top,5_1_grt probe (M7 straps 0.16 um every 2.16 um),-119.2,-786.6,n/a,n/a,-18.6,273,n/a,n/a,101168.1,n/a,579 nets round the slices; 51 slew violations on the estimate
 112,tlu_top,5_1_grt probe (straps and straight guides),3.1,0.0,n/a,n/a,-18.6,273,n/a,n/a,101168.1,n/a,321 nets given straight guides over the slices and 43 east-edge pin nets guided out on M4; 1 slew violation on the estimate; not routed
+113,tlu_top,6_final,29.6,0.0,n/a,n/a,2.7,180 (5_1_grt),4 (router),2005.8,101168.1,81.7,rebuilt from the repository: M7 straps 0.16 um every 2.16 um; 296 nets given straight guides and 43 east-edge pin nets guided out on M4; partition latencies with the tap cell on clk (balanced to 504.9 ps); 29 min of detailed routing on 8 threads; 4 shorts at u_fetch/scan_en; final report figures
+113,tlu_top,signoff (before the ECO; no DRC),32.9,0.0,n/a,n/a,2.7,n/a,4,1993.2,101168.1,81.7,build/top/signoff_s4: setup and hold met in both modes at every corner; port registers within 33.4 ps; 14 clock pins over 60 ps at TT; 1 slew pin; IR 1.81% with the partitions at no power
+113,tlu_top,signoff (ECO round one; with DRC),n/a,n/a,n/a,n/a,n/a,n/a,0,n/a,101168.1,n/a,build/top/signoff_s4e: 3 clock split buffers and 116 hold cells; routing and LVS clean; clocks met; 2 electrical pins from a hold cell on a 243 um net; DRC: 1755 M4.W.3 markers on the fetch partition's black-box supply vias; IR 14.09% / 9.77% with the partitions at their own power
+113,tlu_top,signoff (ECO check round; no DRC),6.3,0.0,n/a,n/a,8.9,n/a,0,2005.8,101168.1,81.7,build/top/signoff_s4f: routing and LVS clean; clocks met (slew 33.1 ps; port registers within 34.0 ps); 1 slew pin 4.4 ps over; IR 14.09% / 9.77%; levels pass; power 343.4 mW
+501,flat,flat timing (run 113 top; run 022 partitions),-58.3,-3346.9,n/a,n/a,6.7,n/a,n/a,n/a,n/a,n/a,func setup -58.3 ps at SS into the fetch partition's tracker; hold met in both modes; insertion 538.2 ps; skew 98.0 ps at SS and 101.5 ps at FF
