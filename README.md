@@ -8,7 +8,7 @@ ping-pong tile memory that the flush unit reads through a 512-bit port. It is bu
 the 1,067 MHz core clock as three levels: one fetch partition (`tlu_fetch`), four instances of
 one decode slice (`tlu_slice`) and the top (`tlu_top`), with 32 SRAM macros.
 
-<img src="runs/110-tlu_top-layout.png" alt="Routed top level with the fetch partition and four slices, run 110" width="220">
+<img src="runs/113-tlu_top-layout.png" alt="Routed top level with the fetch partition and four slices, run 113 after the ECO's first round" width="220">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -20,13 +20,28 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**. All three partitions reach SIGNOFF PASS and are recorded in
 runs/signoff.csv: the slice (`tlu_slice`), the fetch partition of revision one (`tlu_fetch`)
-and that of revision two (`tlu_fetch_r2`). Both partitions of revision one were rebuilt from
-this repository on a new machine and passed again (run 022). The top of revision one is
-routed and signed off without DRC (run 110): hold is met, setup misses by 378 ps at SS on
-payload nets that the global router takes round the slices, and 46 router shorts remain at the
-partitions' east-edge pins. Flat timing and clock insertion have been run on the routed
-hierarchy (run 500). The top of revision two has its floorplan and pins, and the pin comparison
-between the two tops passes (run 400); it is not routed.
+and that of revision two (`tlu_fetch_r2`); both partitions of revision one were rebuilt from
+this repository on a new machine and passed again (run 022).
+
+The top of revision one was rebuilt from this repository and closed in timing (run 113): setup
+and hold are met in both modes at every corner, the router and LVS find no short, clock-pin
+slew and port skew are met, and bench, gate-level simulation, coverage, mutants and the
+partitions' own runs pass. Its sign-off still fails on three things: one repeater input 4.4 ps
+over the slew limit; the static IR drop, which with each partition drawing the power of its own
+run (343 mW in all) is 14.1% on VDD and 9.8% on VSS against 2% (the top's grid was only ever
+judged with the partitions at no power); and DRC markers on the fetch partition's supply vias
+over its register files, which are black boxes that the top's DRC reads without their pins
+(a 'tool:' row). The throughput goal (32.14 against 32 cycles a tile) is open as before. Flat
+timing of the routed hierarchy (run 501) meets hold everywhere and insertion delay; setup misses
+by 58 ps at SS into the fetch partition, and skew is 98.0 ps at SS and 101.5 ps at FF against
+100.
+
+The top of revision two is routed (run 401) after a fault that moved all its pins at placement
+was found and fixed; its pins match revision one's on the routed databases (1,398 signal pins,
+east edge 10.679 um west). Before any ECO it misses setup by 23.4 ps at SS on three endpoints,
+has 12 router shorts at the partitions' east-edge scan pins, three slew pins and eight clock pins
+over their limits, and the same IR drop as revision one; its closing ECO stopped on two nets
+whose new guides were cut (run 401), and it is not signed off.
 
 The RTL is frozen at commit 726a8c5. One change followed, with its reason from run 108's
 sign-off reports: the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
@@ -34,15 +49,14 @@ partition's constant bits (6d9407e). The outline that the utilization targets gi
 level's die area, is derived in the specification (Outline at RTL freeze): the die is
 213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
 
-CI passes (`make ci`, 17 checks, 22 minutes in a clean clone with an empty environment at
-8d4d663). Figures come from the run named in each row;
-the run records are in [runs/](runs/), and what is open stands in
-[signoff/pending](signoff/pending). The top of run 110 was built on the slice's views from
-before its ECO (as run 016), so the top's own sign-off reads those; flat timing reads the slice
-after its ECO. Run 110 was routed with the detailed router's iterations capped at 20 on make's
-command line, and the top's clock stage has changed since (c938ae8), so `make final-tlu_top`
-builds it again from the clock stage rather than repeating run 110. `make signoff` has not yet
-been run end to end; its parts were run one at a time as the records say.
+CI passes (`make ci`, 17 checks, 19 minutes in a clean clone with an empty environment at
+ef46656). Figures come from the run named in each row; the run records are in [runs/](runs/),
+and what is open stands in [signoff/pending](signoff/pending). Run 113 is what `make
+final-tlu_top` and `make eco-tlu_top` build from this repository, on the partitions' results; its
+first route stage and its first ECO report stopped on script faults that later commits fixed,
+and the ECO's first round was not repeated after its stages were split (its inputs did not
+change). `make signoff` has not yet been run end to end; its parts were run one at a time as the
+records say.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,25 +68,25 @@ been run end to end; its parts were run one at a time as the records say.
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs 019, 022 |
 | Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022 |
 | Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 302 |
-| Sign-off, top, revision one | SIGNOFF PASS | fails setup, slew, clocks and routing; bench, gate-level simulation, coverage, mutants and IR pass; DRC not yet judged | run 110 |
-| Sign-off, top, revision two | SIGNOFF PASS | not routed | run 400 |
+| Sign-off, top, revision one | SIGNOFF PASS | fails IR (**14.1% / 9.8%**), one slew pin and DRC (fetch partition's black-box supply vias, 'tool:' row); slack, clocks, routing, LVS, bench, gate-level simulation, coverage, mutants and levels pass | run 113 |
+| Sign-off, top, revision two | SIGNOFF PASS | before its ECO: fails setup (-23.4 ps), slew (3 pins), clock slew (8 pins), routing (12 shorts) and IR (13.8% / 11.0%); DRC not run; its ECO stopped (DRT-0218) | run 401 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
-| Core clock, top (routed, extracted) | no negative slack | setup **-378 ps** at SS on 49 endpoints (payload bits to `u_slice2` and `u_slice3`, and `scan_in[6]`); hold met at every corner | run 110 |
-| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup **-469.5 ps** at SS on the payload bits to `u_slice3`; hold **-19.8 ps** at SS and -13.3 ps at FF on input ports and one slice-to-top crossing | run 500 |
-| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 528.9 ps at SS, 336.5 ps at FF, on flat timing | run 500 |
-| Clock skew | at most 100 ps | **123.7 ps** at SS, 101.6 ps at FF, on flat timing (fetch's earliest flops to the top's core registers in the south strip) | run 500 |
-| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps; top **76.8 ps** on 8 pins | runs 022, 302, 110 |
-| Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps; top **49.5 ps** on 1 of 1,289 at FF | runs 022, 302, 110 |
+| Core clock, top (routed, extracted) | no negative slack | setup +6.3 ps at SS, +137 at TT, +190 at FF; hold +8.9 ps at FF, both modes; revision two before its ECO: setup **-23.4 ps** at SS on 3 endpoints | runs 113, 401 |
+| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup **-58.3 ps** at SS (into the fetch partition's tracker, clocked 74 ps before the top's register), +175.5 ps at FF; hold met everywhere (+6.7 ps at worst) | run 501 |
+| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 538.2 ps at SS, 338.9 ps at FF, on flat timing | run 501 |
+| Clock skew | at most 100 ps | 98.0 ps at SS; **101.5 ps** at FF, on flat timing (the read data port's registers to slice 3's register files) | run 501 |
+| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 33.1 ps; top of revision two before its ECO **104.1 ps** on 8 pins | runs 022, 302, 113, 401 |
+| Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 34.0 ps | runs 022, 302, 113 |
 | Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.5% / 48.1% / 51.8% | runs 022, 302 |
 | SLVT share per level | at most 28% | slice 0.2%, fetch 0.4% on the final netlists | `scripts/slvt_share.py` |
-| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top 0.36% / 1.06%, an estimate with the partitions' power from their views | runs 022, 302, 110 |
+| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top **14.09% / 9.77%** with each partition at its own run's power (fetch 146.4 mW, slice 47.1 mW; run 110's 0.36% / 1.06% counted them at none) | runs 022, 302, 113 |
 | Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel) | run 107 |
-| Top routing | no overflow, no violation | 350 of global overflow; **46** shorts at the partitions' east-edge scan pins (45 when routed again with vias in pins on M1 only) | runs 110, 111 |
-| Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 pins, east edge 10.679 um west (floorplans) | run 400 |
+| Top routing | no overflow, no violation | revision one: no router violation after the ECO, 180 of global overflow; revision two before its ECO: **12** shorts at the partitions' east-edge scan pins, 1,353 of overflow | runs 113, 401 |
+| Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 signal pins, east edge 10.679 um west, on the routed databases | runs 113, 401 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 18, survivors explained | run 201 |
 | Coverage, lines / branches | 90% / 90% | 100% (814 of 814) / 100% (342 of 342) | run 201 |
-| DRC and LVS, partitions | no marker beyond a stock block's | pass at every partition | runs 022, 302 |
-| Gate-level simulation | every run from random starts | slice and both fetch partitions pass | runs 022, 302 |
+| DRC and LVS | no marker beyond a stock block's | partitions pass; top: LVS passes, DRC **1,755** M4.W.3 markers in 212 of 1,056 windows, all on the fetch partition's supply vias over its black-box register files (round one of the ECO) | runs 022, 302, 113 |
+| Gate-level simulation | every run from random starts | slice, both fetch partitions and the top pass | runs 022, 302, 113 |
 
 Revision two's fetch partition keeps 1,136 of its 1,284 pins where revision one has them; the
 other 148 are the north and south pins that fell in its new eastmost 5% (run 300).
@@ -97,7 +111,7 @@ four-state reset simulation.
 | `make place-tlu_slice`, `make place-tlu_fetch` | A partition through synthesis, floorplan, grid, placement and legalisation |
 | `make views-tlu_fetch`, `make views-tlu_fetch_r2` | A fetch partition of either revision routed, with GDS, LEF and Liberty at three corners |
 | `make eco-tlu_slice` | The slice's closing ECO on its routed database, with GDS and views |
-| `make place-tlu_top`, `make clock-tlu_top`, `make route-tlu_top`, `make final-tlu_top` | The top's stages on the partitions' views (see `flow/tlu_top/stages.mk`); the same targets ending in `-tlu_top_r2` build revision two |
+| `make place-tlu_top`, `make clock-tlu_top`, `make route-tlu_top`, `make final-tlu_top`, `make eco-tlu_top` | The top's stages on the partitions' views (see `flow/tlu_top/stages.mk`), the last its closing ECO on the routed top; the same targets ending in `-tlu_top_r2` build revision two |
 | `make early-views-tlu_top` | Views of the partitions from their global-routed databases, so that the top can start before they are routed |
 | `scripts/flat_timing.sh LEVELS`, `scripts/clock_insertion.sh LEVELS` | Flat timing of the hierarchy and clock insertion through it, on a folder holding each level's sign-off run (run 500) |
 | `make handoff` | GDS, LEF, Liberty, final netlist, SPEF, constraints by mode and pin order of every level and revision under `build/handoff`, with a manifest |
