@@ -636,11 +636,12 @@ gets a tap buffer beside its clock pin, slices 1 and 3 on the passing wire in th
 Each partition builds its own tree from its clock pin.
 
 The limit is 590 ps of insertion delay from the block's clock pin to every flop and every
-SRAM clock pin, through the partitions. Measured on their routed netlists at SS, the slices'
-own trees reach their flops and SRAM pins 253 to 333 ps after the slice's clock pin, and the
-fetch partition's 290 to 361 ps (``flow/tlu_top/partition_latency.tcl``). Slice 3 is the
-farthest and the slowest, so the top gets about 257 ps to its pin and the other partitions
-are delayed to it. Skew is at most 100 ps across all flops and all 64 SRAM clock pins, and a
+SRAM clock pin, through the partitions. Measured on their routed netlists at SS with the clock
+pin driven by the top's tap cell, the slice's own tree (after its ECO) reaches its flops and
+SRAM pins 215 to 288 ps after the slice's clock pin, and the fetch partition's 237 to 302 ps
+(``flow/tlu_top/partition_latency.tcl``). Driven by the BUFx2 that the partitions' own
+constraints put on every input, the same trees read about 65 ps later, and a top balanced on
+that clocked the partitions before its own registers. Skew is at most 100 ps across all flops and all 64 SRAM clock pins, and a
 slice alone spans 80 ps, so every partition is centred on the same middle arrival. The stock
 tree builder puts SRAMs on a separate macro tree that lands about 150 ps away from the flops
 on this kit, so inside each partition the SRAM clock pins are disconnected before clock tree
@@ -650,7 +651,8 @@ The top's own flops hang on one branch buffer in each strip and channel, and eac
 on a branch of its own, because the tree builder does not balance a gated tree against a free
 one. It builds only the leaf trees below those branches. Delay buffers then go ahead of every
 partition tap and every branch until the middle of each group's arrivals is within a delay
-buffer of the latest middle, which is slice 3's. Trunk wires are estimated with the M7 values
+buffer of the latest middle, which in run 113 is the flush output gate's group in the south
+strip. Trunk wires are estimated with the M7 values
 because they cross the partitions on M7.
 
 Sign-off also holds every register on a port path close to the mean clock arrival at each
@@ -664,7 +666,9 @@ Power grid and IR drop
 ======================
 
 The power grid is M8 and M9 straps over the whole die, joined through M7 to the
-partitions' M6 power pins. The static IR drop limit of 3% per rail is split between the
+partitions' M6 power pins. The M7 straps are 0.16 um wide, one every 2.16 um, VDD and VSS in
+turn, so that every routing cell of the global router keeps M7 tracks for the signals that
+cross the partitions. The static IR drop limit of 3% per rail is split between the
 levels, because their drops add. The top takes 2% and each partition 1%. For the analysis
 each 128x64 macro draws 3 mW and each 64x64 macro 2 mW, which is 40 mW in the fetch,
 12 mW in each slice and 88 mW in all. The logic's power comes from the activity of the
