@@ -53,3 +53,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 113,tlu_top,signoff (ECO round one; with DRC),n/a,n/a,n/a,n/a,n/a,n/a,0,n/a,101168.1,n/a,build/top/signoff_s4e: 3 clock split buffers and 116 hold cells; routing and LVS clean; clocks met; 2 electrical pins from a hold cell on a 243 um net; DRC: 1755 M4.W.3 markers on the fetch partition's black-box supply vias; IR 14.09% / 9.77% with the partitions at their own power
 113,tlu_top,signoff (ECO check round; no DRC),6.3,0.0,n/a,n/a,8.9,n/a,0,2005.8,101168.1,81.7,build/top/signoff_s4f: routing and LVS clean; clocks met (slew 33.1 ps; port registers within 34.0 ps); 1 slew pin 4.4 ps over; IR 14.09% / 9.77%; levels pass; power 343.4 mW
 501,flat,flat timing (run 113 top; run 022 partitions),-58.3,-3346.9,n/a,n/a,6.7,n/a,n/a,n/a,n/a,n/a,func setup -58.3 ps at SS into the fetch partition's tracker; hold met in both modes; insertion 538.2 ps; skew 98.0 ps at SS and 101.5 ps at FF
+401,tlu_top_r2,6_final,-23.4,-33.7,n/a,n/a,2.2,1353 (5_1_grt),12 (router),n/a,96093.0,n/a,build/top_r2_s4: pins FIRM so placement no longer moves them (1a98931); 13513 legal cells as revision one; 69 min of detailed routing on 4 threads; 12 shorts at east-edge scan-enable pins; final report figures
+401,tlu_top_r2,signoff (before any ECO; no DRC),-23.4,-33.7,n/a,n/a,n/a,n/a,12,n/a,96093.0,n/a,build/top/signoff_r2_s4: 3 setup endpoints; 3 slew pins; 8 clock pins over 60 ps; 1 LVS short; IR 13.78% / 10.97%; levels pass; the ECO stopped on DRT-0218
