@@ -28,15 +28,16 @@ and hold are met in both modes at every corner, the router and LVS find no short
 slew and port skew are met, and bench, gate-level simulation, coverage, mutants and the
 partitions' own runs pass. Its sign-off still fails on three things: one repeater input 4.4 ps
 over the slew limit; the static IR drop, which with each partition drawing the power of its own
-run (343 mW in all) is 14.1% on VDD and 9.8% on VSS against 2% (the top's grid was only ever
-judged with the partitions at no power); and DRC markers on the fetch partition's supply vias
+run (343 mW in all) is 14.1% on VDD and 9.8% on VSS against 2% (until run 113 the top's grid had
+only been judged with the partitions at no power); and DRC markers on the fetch partition's supply vias
 over its register files, which are black boxes that the top's DRC reads without their pins
 (a 'tool:' row). The throughput goal (32.14 against 32 cycles a tile) is open as before. Flat
 timing of the routed hierarchy (run 501) meets hold everywhere and insertion delay; setup misses
 by 58 ps at SS into the fetch partition, and skew is 98.0 ps at SS and 101.5 ps at FF against
 100.
 
-The top of revision two is routed (run 401) after a fault that moved all its pins at placement
+The top of revision two is routed (run 401, `make final-tlu_top_r2 TOP_BUILD=build/top_r2_s4
+TOP_CORES=4`) after a fault that moved all its pins at placement
 was found and fixed; its pins match revision one's on the routed databases (1,398 signal pins,
 east edge 10.679 um west). Before any ECO it misses setup by 23.4 ps at SS on three endpoints,
 has 12 router shorts at the partitions' east-edge scan pins, three slew pins and eight clock pins
@@ -52,7 +53,9 @@ level's die area, is derived in the specification (Outline at RTL freeze): the d
 CI passes (`make ci`, 17 checks, 19 minutes in a clean clone with an empty environment at
 ef46656). Figures come from the run named in each row; the run records are in [runs/](runs/),
 and what is open stands in [signoff/pending](signoff/pending). Run 113 is what `make
-final-tlu_top` and `make eco-tlu_top` build from this repository, on the partitions' results; its
+final-tlu_top TOP_CORES=8` and `make eco-tlu_top TOP_CORES=8` build from this repository, on the
+partitions' results (the thread count is part of each stage's settings, and the default of 4
+builds the top again); its
 first route stage and its first ECO report stopped on script faults that later commits fixed,
 and the ECO's first round was not repeated after its stages were split (its inputs did not
 change). `make signoff` has not yet been run end to end; its parts were run one at a time as the
