@@ -121,7 +121,12 @@ configuration names that run (``[[macro]] report``), and without it the partitio
 (run 110's 0.36% / 1.06%). With the fetch partition at 146.4 mW and each slice at 47.1 mW, the
 drop reaches 98.6 mV at the fetch partition's node, against 14 mV allowed. The narrow M7 straps
 of this run carry 7.4% of M7 against 12.6% before; the grid from M9 down to the partitions' M6
-pins was sized for the top's own 9 mW and needs to be designed for 343 mW.
+pins was sized for the top's own 9 mW and needs to be designed for 343 mW. The analysis's
+current map (``ir/VDD.current.csv``) shows where the fetch partition's current enters: at one
+node on each of its 17 M6 VDD pin rows, all at the partition's middle (x = 109.512 um), 4 to
+11 mA a row, which then runs along the 0.288 um M6 rows to the nearest M7 straps. Whether a
+current spread over the partition's area would read lower was not tried; the grid near that
+column carries the whole partition either way.
 
 Second, DRC of the top was judged for the first time (212 of 1,056 windows, 75 minutes on 8
 threads). All 1,755 markers of the one failing rule lie on the fetch partition's M4-M5 supply
