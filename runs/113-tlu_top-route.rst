@@ -81,7 +81,7 @@ Sign-off of the final database
 ``signoff run signoff/tlu_top.toml -j 4 -D fetch_report=build/fetch/signoff_s3/report.json
 -D slice_report=build/slice/signoff_s3/report.json`` with every check but DRC, into
 ``build/top/signoff_s4f``; DRC ran on round one's database in ``build/top/signoff_s4e`` (the
-check round changed three cells after it)::
+check round changed three cells after it; the final database's DRC followed, below)::
 
    FAIL  ir           fail drop/VDD: 14.087 % (at most 2), 98.6 mV at u_fetch (109.512, 422.637)
                       fail drop/VSS: 9.7717 % (at most 2), 68.4 mV at u_fetch (109.512, 422.253)
@@ -136,5 +136,7 @@ fetch partition's own run takes those black boxes as their LEF pins and passes; 
 reads the partition's GDS, in which the nested register files are empty. That row is pending
 with a 'tool:' reason, and no project check of our own stands in for it yet.
 
-Not run on the final database: DRC (round one's), the project's scan shift and reset scripts.
+DRC of the final database ran afterwards on its own (``--only drc``, ``build/top/signoff_s4f_drc``,
+75 minutes on 8 threads): the same 1,755 markers of M4.W.3 and nothing else, OPEN under the
+pending 'tool:' row. Not run on the final database: the project's scan shift and reset scripts.
 Flat timing and clock insertion ran on it (run 501).

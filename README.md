@@ -88,7 +88,7 @@ records say.
 | Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 signal pins, east edge 10.679 um west, on the routed databases | runs 113, 401 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 18, survivors explained | run 201 |
 | Coverage, lines / branches | 90% / 90% | 100% (814 of 814) / 100% (342 of 342) | run 201 |
-| DRC and LVS | no marker beyond a stock block's | partitions pass; top: LVS passes, DRC **1,755** M4.W.3 markers in 212 of 1,056 windows, all on the fetch partition's supply vias over its black-box register files (round one of the ECO) | runs 022, 302, 113 |
+| DRC and LVS | no marker beyond a stock block's | partitions pass; top: LVS passes, DRC **1,755** M4.W.3 markers in 212 of 1,056 windows, all on the fetch partition's supply vias over its black-box register files ('tool:' row) | runs 022, 302, 113 |
 | Gate-level simulation | every run from random starts | slice, both fetch partitions and the top pass | runs 022, 302, 113 |
 
 Revision two's fetch partition keeps 1,136 of its 1,284 pins where revision one has them; the
