@@ -44,13 +44,17 @@ foreach net [$block getNets] {
             if {$gx1 > $edge_column || $gy1 < $inside_y0 || $gy0 > $inside_y1} {
                 continue
             }
-            if {$name eq "M7"} {
-                if {$py < $gy0 || $py > $gy1} {
+            # An upright run on M3 or M5 here lies in the routing column that straddles the
+            # partition's edge; in a narrow east column (revision two) the router puts whole
+            # runs there, so they move east like an M7 run instead of being dropped.
+            set upright [expr {$name in {M3 M5} && $gy1 > $gy0}]
+            if {$name eq "M7" || $upright} {
+                if {$name eq "M7" && ($py < $gy0 || $py > $gy1)} {
                     continue
                 }
                 # The run over the partition moves east of it
                 odb::dbGuide_destroy $guide
-                add_guide $net M7 $column $gy0 $column $gy1
+                add_guide $net $name $column $gy0 $column $gy1
                 foreach end [list $gy0 $gy1] {
                     if {$end >= $inside_y0 && $end <= $inside_y1} {
                         continue
@@ -58,7 +62,7 @@ foreach net [$block getNets] {
                     add_guide $net M4 $gx0 $end $column $end
                     add_guide $net M6 $gx0 $end $column $end
                     foreach at [list $gx0 $column] {
-                        foreach layer {M4 M5 M6} next {M5 M6 M7} {
+                        foreach layer {M3 M4 M5 M6} next {M4 M5 M6 M7} {
                             add_guide $net $layer $at $end $at $end $next
                         }
                     }
