@@ -19,8 +19,13 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offs
 # M7 track, and 189 of the 409 nets that the router took round the slices had their pins under
 # one; this carries 7.4% of M7 against 12.6%, with four times the joints to the partitions' M6.
 add_pdn_stripe -grid top -layer M7 -width 0.16 -spacing 2.0 -pitch 4.32 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
+
+# M8 every 5.4 um and M9 every 10.8 um. The partitions draw 343 mW through their M6 pins, and the
+# narrow M7 straps (2.5 ohm/um) can only carry it a short way up to M8: with M8 every 21.6 um the
+# fetch partition's pins sat 2.8% below the supply and the north strip's 2.9%. Neither layer
+# carries signals at the top.
+add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
 # Vias
 # M6 to M7 and M8 to M9 need cut pitches wider than pdngen's default arrays, or the deck's
