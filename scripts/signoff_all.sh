@@ -76,6 +76,11 @@ for revision in r1 r2; do
     cp -r build/flat_timing $out/flat_timing_$revision/work 2> /dev/null
     check clock_insertion_$revision scripts/clock_insertion.sh $levels
     cp -r build/clock_insertion $out/clock_insertion_$revision/work 2> /dev/null
+
+    # The top's drop with each partition's power spread along its pins, where sign-off's IR check
+    # puts it at the middle of each pin
+    check ir_spread_$revision scripts/ir_spread.sh $out/$top $out/$fetch/report.json $out/tlu_slice/report.json \
+        signoff/tlu_top.limits.toml $out/ir_spread_$revision/work
 done
 
 # Floorplan, scan chains and SLVT share of each level's final database and netlist
