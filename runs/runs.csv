@@ -55,3 +55,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 501,flat,flat timing (run 113 top; run 022 partitions),-58.3,-3346.9,n/a,n/a,6.7,n/a,n/a,n/a,n/a,n/a,func setup -58.3 ps at SS into the fetch partition's tracker; hold met in both modes; insertion 538.2 ps; skew 98.0 ps at SS and 101.5 ps at FF
 401,tlu_top_r2,6_final,-23.4,-33.7,n/a,n/a,2.2,1353 (5_1_grt),12 (router),n/a,96093.0,n/a,build/top_r2_s4: pins FIRM so placement no longer moves them (1a98931); 13513 legal cells as revision one; 69 min of detailed routing on 4 threads; 12 shorts at east-edge scan-enable pins; final report figures
 401,tlu_top_r2,signoff (before any ECO; no DRC),-23.4,-33.7,n/a,n/a,n/a,n/a,12,n/a,96093.0,n/a,build/top/signoff_r2_s4: 3 setup endpoints; 3 slew pins; 8 clock pins over 60 ps; 1 LVS short; IR 13.78% / 10.97%; levels pass; the ECO stopped on DRT-0218
+114,tlu_top,IR probes on run 113 (own check; grid drawn again),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,build/ir_spread_s4f: own check with partition power spread along its pins 2.77% VDD / 2.93% VSS (FAIL); M8 0.8 um / 5.4 um and M9 1.6 um / 10.8 um drawn on the same database 0.48% at the fetch partition and 1.63% in the north strip; the engine's macro model 14.08% and 2.24% with every layer above M6 ideal
