@@ -669,8 +669,8 @@ The power grid is M8 and M9 straps over the whole die, joined through M7 to the
 partitions' M6 power pins. The M7 straps are 0.16 um wide, one every 2.16 um, VDD and VSS in
 turn, so that every routing cell of the global router keeps M7 tracks for the signals that
 cross the partitions. Such a strap has 2.5 ohm/um, so M8 comes often: 0.8 um straps every
-5.4 um for each net, and M9 1.6 um straps every 10.8 um. The partitions draw 343 mW of the
-top's 352 mW, and with M8 every 21.6 um the pins of the fetch partition sat 2.8% below the
+5.4 um for each net, and M9 1.6 um straps every 10.8 um. The partitions draw 335 mW of the
+block's 343 mW, and with M8 every 21.6 um the pins of the fetch partition sat 2.8% below the
 supply. The static IR drop limit of 3% per rail is split between the
 levels, because their drops add. The top takes 2% and each partition 1%. For the analysis
 each 128x64 macro draws 3 mW and each 64x64 macro 2 mW, which is 40 mW in the fetch,

@@ -20,7 +20,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offs
 # one; this carries 7.4% of M7 against 12.6%, with four times the joints to the partitions' M6.
 add_pdn_stripe -grid top -layer M7 -width 0.16 -spacing 2.0 -pitch 4.32 -offset 2.0
 
-# M8 every 5.4 um and M9 every 10.8 um. The partitions draw 343 mW through their M6 pins, and the
+# M8 every 5.4 um and M9 every 10.8 um. The partitions draw 335 mW through their M6 pins, and the
 # narrow M7 straps (2.5 ohm/um) can only carry it a short way up to M8: with M8 every 21.6 um the
 # fetch partition's pins sat 2.8% below the supply and the north strip's 2.9%. Neither layer
 # carries signals at the top.
