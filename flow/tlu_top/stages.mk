@@ -116,7 +116,8 @@ $(TOP_LATENCY): $(top_latency_inputs)
 
 $(TOP_BUILD)/clock.inputs: $(TOP_LATENCY)
 
-# ORFS steps of each stage, and the result it leaves
+# ORFS steps of each stage, and the result it leaves. A report stage passes its database on too,
+# or a change that leaves the report as it was (the grid above M7) stops there.
 top_synth_steps = do-yosys-canonicalize do-yosys $(if $(TOP_HAS_VIEWS),do-1_synth)
 top_floorplan_steps = do-2_1_floorplan
 top_macros_steps = do-2_2_floorplan_macro
@@ -136,9 +137,9 @@ top_macros_result = $(TOP_RESULTS)/2_2_floorplan_macro.odb
 top_tapcell_result = $(TOP_RESULTS)/2_3_floorplan_tapcell.odb
 top_pdn_result = $(TOP_RESULTS)/2_floorplan.odb
 top_place_result = $(TOP_RESULTS)/3_3_place_gp.odb
-top_report_result = $(TOP_REPORTS)/place_summary.txt
+top_report_result = $(TOP_REPORTS)/place_summary.txt $(TOP_RESULTS)/3_3_place_gp.odb
 top_legal_result = $(TOP_RESULTS)/3_place.odb
-top_placed_result = $(TOP_REPORTS)/place_legal_summary.txt
+top_placed_result = $(TOP_REPORTS)/place_legal_summary.txt $(TOP_RESULTS)/3_place.odb
 top_clock_result = $(TOP_RESULTS)/4_cts.odb
 top_route_result = $(TOP_RESULTS)/5_1_grt.odb
 top_detail_result = $(TOP_RESULTS)/5_route.odb
