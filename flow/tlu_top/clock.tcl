@@ -368,6 +368,11 @@ repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 global_connect
 
+# The partitions' views leave out their own 5% derate and the top's input slew, since
+# write_timing_model ignores derates and the views are written with no input driver. On run 113's
+# worst crossing the fetch partition's setup arc was 401.8 ps where flat timing needs 466.1 ps, so
+# the views' check arcs are derated by 16% for repair.
+set_timing_derate -cell_check -late 1.16 [get_lib_cells {tlu_fetch tlu_slice}]
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin 10 -hold_margin 15 -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
