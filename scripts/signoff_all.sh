@@ -101,9 +101,15 @@ for entry in r1/tlu_top r2/tlu_top_r2; do
     results=$(sed -n '1s/^# [a-z_0-9]* from //p' build/handoff/$entry/manifest.txt 2> /dev/null)
     if [ -z "$results" ]; then
         row channel_width_$level FAIL "$level is absent from the hand-off (build/handoff/manifest.txt)"
+        row blackbox_clearance_$level FAIL "$level is absent from the hand-off (build/handoff/manifest.txt)"
         continue
     fi
     check channel_width_$level openroad -python -exit scripts/channel_width.py $results/6_final.odb
+
+    # Stands in for the top's DRC at the register files, which it reads without their pins
+    platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+    check blackbox_clearance_$level ${PYTHON_EXE:-python3} scripts/blackbox_clearance.py $results/6_final.gds \
+        $platform/KLayout/asap7.lyt $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef
 done
 first=build/handoff/r1/tlu_top/tlu_top.pins
 second=build/handoff/r2/tlu_top_r2/tlu_top_r2.pins
