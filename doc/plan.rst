@@ -629,7 +629,7 @@ The top is timed against the partitions' Liberty views, and these are optimistic
 crossing. OpenSTA's ``write_timing_model`` ignores the 5% derate, and the views are written
 with no input driver, so a setup arc leaves out the late data and early clock inside the
 partition and the slew that the top's driver brings. On the worst crossing of run 113 the
-fetch partition's arc was 401.8 ps where flat timing needs 466.1 ps (64.6 ps: 43 ps of derate,
+fetch partition's arc was 401.8 ps where flat timing needs 466.1 ps (64.6 ps: 42 ps of derate,
 23 ps of slew). The top's repair therefore derates the partitions' setup arcs by 16%, and
 crossings are judged by flat timing of the whole hierarchy.
 
