@@ -68,7 +68,8 @@ its own (``--only drc -j 6``, ``build/top/signoff_s5_drc``)::
    OPEN  electrical   fail slew/func/SS: 1 pins over; worst wire12593/A 0.3258 ns (at most 0.32)
                       fail slew/shift/SS: the same pin
    PASS  slack        30 of 30 items passed
-   PASS  clocks       16 of 16 items passed
+   PASS  clocks       16 of 16 items passed   (clock-pin slew 32.65 ps at TT, port registers within
+                                                34.97 ps of the mean, build/top/signoff_s5_clocks)
    PASS  routing      6 of 6 items passed
    OPEN  ir           fail drop/VDD: 6.6344 % (at most 2), 46.4 mV at u_fetch (109.512, 422.637)
                       fail drop/VSS: 3.0231 % (at most 2), 21.2 mV at u_fetch (109.512, 422.253)
@@ -101,6 +102,14 @@ and slice of run 022 and to ``build/top/signoff_s5``), the IR analysis on ``buil
 (``build/own_s5/ir_spread``), and the clearance check on the ECO's GDS. The crossing that missed
 by 58.3 ps in run 501 now passes, and no path of the hierarchy misses setup or hold. Skew at FF
 is 1.4 ps worse than in run 501, from the same two ends.
+
+The clearance check (``scripts/blackbox_clearance.py``) is new, and stands in for the top's DRC
+where that reads the register files without their pins. On run 113's GDS it passes (32 black
+boxes, no shape of the top within 0.2 um on M1 to M4 or V0 to V4), and on a copy of that GDS
+with one M4 shape added over a register file it fails (``M4: 1 shapes of the top near a black
+box``). Its first form, which looked for any shape of the top below M7 inside a partition,
+found 112 along the partitions' west edges (M3 to M6 wires and strap ends up to 0.5 um inside
+the outline). Run 113's DRC flagged none of them, and they lie far from any register file.
 
 ==========================================  ==================  ==================
 Figure                                      Run 113             Run 115

@@ -33,9 +33,10 @@ current into the middle of each of its supply pins, which leaves 2.24% even with
 above M6. That row is a 'tool:' row, and the project's own analysis with the current spread
 along the pins stands in and passes (0.49% on VDD, 1.62% on VSS). The top's DRC reads the
 register files inside the fetch partition without their pins, and so flags the partition's
-supply vias onto them (a 'tool:' row, DRC_STATUS). Our own check that the top draws nothing
+supply vias onto them (a 'tool:' row; run 113 gave 1,755 such markers and nothing else, and
+the DRC of run 115 is DRC_RUN). Our own check that the top draws nothing
 near those black boxes stands in and passes. The throughput goal (32.14 against 32 cycles a
-tile) is open as before, and skew on flat timing is SKEW_STATUS.
+tile) is open as before, and skew on flat timing is 97.5 ps at SS but 102.9 ps at FF against 100.
 
 REV2_STATUS
 
@@ -75,8 +76,8 @@ records say.
 | Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup +9.5 ps at SS, +172.6 ps at FF; hold +16.7 / +6.7 ps; shift hold +43.4 / +8.7 ps (run 501 on run 113: setup -58.3 ps) | run 115 |
 | Insertion delay, every flop and SRAM clock pin | at most 590 ps | 540.5 ps at SS, 340.8 ps at FF, on flat timing | run 115 |
 | Clock skew | at most 100 ps | 97.5 ps at SS; **102.9 ps** at FF, on flat timing (the read data port's registers to slice 3's register files) | run 115 |
-| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top CLOCK_SLEW ps; REV2_CLOCK | runs 022, 302, 115, 402 |
-| Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top PORT_SKEW ps | runs 022, 302, 115 |
+| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 32.7 ps; REV2_CLOCK | runs 022, 302, 115, 402 |
+| Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 35.0 ps | runs 022, 302, 115 |
 | Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.5% / 48.1% / 51.8% | runs 022, 302 |
 | SLVT share per level | at most 28% | slice 0.2%, fetch 0.4% on the final netlists | `scripts/slvt_share.py` |
 | Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top 0.49% / 1.62% with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`); sign-off's check, which feeds it in at the middle of each pin, **6.63% / 3.02%** ('tool:' row) | runs 022, 302, 115 |
