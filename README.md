@@ -34,11 +34,15 @@ above M6. That row is a 'tool:' row, and the project's own analysis with the cur
 along the pins stands in and passes (0.49% on VDD, 1.62% on VSS). The top's DRC reads the
 register files inside the fetch partition without their pins, and so flags the partition's
 supply vias onto them (a 'tool:' row; run 113 gave 1,755 such markers and nothing else, and
-the DRC of run 115 is DRC_RUN). Our own check that the top draws nothing
+the DRC of run 115 is running). Our own check that the top draws nothing
 near those black boxes stands in and passes. The throughput goal (32.14 against 32 cycles a
 tile) is open as before, and skew on flat timing is 97.5 ps at SS but 102.9 ps at FF against 100.
 
-REV2_STATUS
+The top of revision two was rebuilt the same way (run 402, `make eco-tlu_top_r2
+TOP_BUILD=build/top_r2_s4 TOP_CORES=4 TOP_ECO_CORES=6`). Its closing ECO, which had stopped on two
+scan-enable nets whose guides were cut (run 401), now routes with no violation, and meets setup
+(+0.7 ps) and hold (+12.3 ps) with no clock pin over 60 ps. Its pins match revision one's on the
+routed databases of run 401 (1,398 signal pins, east edge 10.679 um west). Its sign-off is running; DRC of revision two has not been run.
 
 The RTL is frozen at commit 726a8c5. One change followed, with its reason from run 108's
 sign-off reports: the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
@@ -69,24 +73,24 @@ records say.
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs 019, 022 |
 | Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022 |
 | Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 302 |
-| Sign-off, top, revision one | SIGNOFF PASS | open: IR (**6.63% / 3.02%** by sign-off's check, a 'tool:' row; own check 0.49% / 1.62% passes), one slew pin 5.8 ps over, DRC (DRC_CELL); slack, clocks, routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence and levels pass | run 115 |
+| Sign-off, top, revision one | SIGNOFF PASS | open: IR (**6.63% / 3.02%** by sign-off's check, a 'tool:' row; own check 0.49% / 1.62% passes), one slew pin 5.8 ps over, DRC (run 113: 1,755 markers on the fetch partition's black-box supply vias, a 'tool:' row; run 115's is running); slack, clocks, routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence and levels pass | run 115 |
 | Sign-off, top, revision two | SIGNOFF PASS | before its ECO: fails setup (-23.4 ps), slew (3 pins), clock slew (8 pins), routing (12 shorts) and IR (13.8% / 11.0%); DRC not run; its ECO stopped (DRT-0218) | run 401 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
-| Core clock, top (routed, extracted) | no negative slack | setup +9.5 ps at SS, +134.8 at TT, +190.0 at FF; hold +8.7 ps at FF, both modes (the partitions timed by their views); REV2_SLACK | runs 115, 402 |
+| Core clock, top (routed, extracted) | no negative slack | setup +9.5 ps at SS, +134.8 at TT, +190.0 at FF; hold +8.7 ps at FF, both modes (the partitions timed by their views); revision two after its ECO: setup +0.7 ps, hold +12.3 ps (ECO report) | runs 115, 402 |
 | Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup +9.5 ps at SS, +172.6 ps at FF; hold +16.7 / +6.7 ps; shift hold +43.4 / +8.7 ps (run 501 on run 113: setup -58.3 ps) | run 115 |
 | Insertion delay, every flop and SRAM clock pin | at most 590 ps | 540.5 ps at SS, 340.8 ps at FF, on flat timing | run 115 |
 | Clock skew | at most 100 ps | 97.5 ps at SS; **102.9 ps** at FF, on flat timing (the read data port's registers to slice 3's register files) | run 115 |
-| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 32.7 ps; REV2_CLOCK | runs 022, 302, 115, 402 |
+| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 32.7 ps; top of revision two after its ECO: no clock pin over 60 ps (ECO report) | runs 022, 302, 115, 402 |
 | Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 35.0 ps | runs 022, 302, 115 |
 | Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.5% / 48.1% / 51.8% | runs 022, 302 |
 | SLVT share per level | at most 28% | slice 0.2%, fetch 0.4% on the final netlists | `scripts/slvt_share.py` |
 | Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top 0.49% / 1.62% with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`); sign-off's check, which feeds it in at the middle of each pin, **6.63% / 3.02%** ('tool:' row) | runs 022, 302, 115 |
 | Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel) | run 107 |
-| Top routing | no overflow, no violation | revision one: no router violation after the ECO, 181 of global overflow; REV2_ROUTING | runs 115, 402 |
+| Top routing | no overflow, no violation | revision one: no router violation after the ECO, 181 of global overflow; revision two: no router violation after the ECO (12 shorts before it), 1,353 of global overflow | runs 115, 402 |
 | Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 signal pins, east edge 10.679 um west, on the routed databases | runs 113, 401 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 18, survivors explained | run 201 |
 | Coverage, lines / branches | 90% / 90% | 100% (814 of 814) / 100% (342 of 342) | run 201 |
-| DRC and LVS | no marker beyond a stock block's | partitions pass; top: LVS passes, DRC DRC_ROW | runs 022, 302, 115 |
+| DRC and LVS | no marker beyond a stock block's | partitions pass; top: LVS passes, DRC of run 113: **1,755** M4.W.3 markers in 212 of 1,056 windows, all on the fetch partition's supply vias over its black-box register files ('tool:' row; `scripts/blackbox_clearance.py` stands in and passes); run 115's is running | runs 022, 302, 115 |
 | Gate-level simulation | every run from random starts | slice, both fetch partitions and the top pass | runs 022, 302, 115 |
 
 Revision two's fetch partition keeps 1,136 of its 1,284 pins where revision one has them; the
