@@ -103,8 +103,11 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, rumur (for the protocol m
 sign-off command `signoff`, which judges every level. Only SIGNOFF PASS counts as signed off.
 The project's own scripts cover what `signoff` doesn't measure: utilization, pin sides and
 keep-outs (`scripts/floorplan_check.py`), channel widths, SLVT share, pin comparison between
-revisions, insertion delay and skew on flat timing, scan shift through all 24 chains, and a
-four-state reset simulation.
+revisions, insertion delay and skew on flat timing, scan shift through all 24 chains, a
+four-state reset simulation, and two that stand in where the command can't serve this
+hierarchy: the top's IR drop with each partition's current spread along its pins
+(`scripts/ir_spread.sh`), and the top's clearance from the register files inside the partitions,
+which the top's DRC reads without their pins (`scripts/blackbox_clearance.py`).
 
 ## Use
 
@@ -119,6 +122,7 @@ four-state reset simulation.
 | `make place-tlu_top`, `make clock-tlu_top`, `make route-tlu_top`, `make final-tlu_top`, `make eco-tlu_top` | The top's stages on the partitions' views (see `flow/tlu_top/stages.mk`), the last its closing ECO on the routed top; the same targets ending in `-tlu_top_r2` build revision two |
 | `make early-views-tlu_top` | Views of the partitions from their global-routed databases, so that the top can start before they are routed |
 | `scripts/flat_timing.sh LEVELS`, `scripts/clock_insertion.sh LEVELS` | Flat timing of the hierarchy and clock insertion through it, on a folder holding each level's sign-off run (run 500) |
+| `scripts/ir_spread.sh TOP_SIGNOFF FETCH_REPORT SLICE_REPORT LIMITS` | The top's static IR drop with each partition's power spread along its supply pins (run 114) |
 | `make handoff` | GDS, LEF, Liberty, final netlist, SPEF, constraints by mode and pin order of every level and revision under `build/handoff`, with a manifest |
 | `make signoff` | Every level rebuilt from a clean checkout to GDS, `signoff run` on each, and the project's own checks, ending with a table of verdicts (hours; outside CI) |
 
