@@ -42,7 +42,36 @@ Sign-off
 RTL-level function checks (bench, coverage and mutants, whose RTL is revision one's), into
 ``build/top/signoff_r2_s5``, with ``-D fetch_report=build/fetch/signoff_r2_s5/report.json``::
 
-R2_SIGNOFF
+   PASS  routing      no router violation, no open or short
+   OPEN  electrical   fail slew/func/SS: 3 pins over; worst wire13993/A 0.5517 ns (at most 0.32)
+                      fail capacitance/func/SS: 1 pins over; worst wire13994/Y 25.88 fF (at most 23.04)
+   PASS  slack        setup and hold met in both modes at every corner
+   OPEN  clocks       fail port_skew/func/FF/clk: 0.047073 ns (at most 0.04685), 3 of 1289 port
+                      registers over, worst u_flush_port/flush_last[0]
+   OPEN  ir           fail drop/VDD: 5.9594 % (at most 2), 41.7 mV at u_fetch (104.112, 422.637)
+                      fail drop/VSS: 4.2374 % (at most 2), 29.7 mV at u_fetch (104.112, 422.253)
+   (LVS still running when this was written)
 
-Not run: DRC of revision two, the RTL-level function checks, flat timing and clock insertion of
-revision two, and the own IR analysis on it.
+Placement, grid, size, structure, design, equivalence, crossings, parasitics, corners, macros,
+sdc, constrained, exceptions, power and gate-level simulation pass. The slew and capacitance
+pins are on the payload net ``in_data[480]`` to slice 2, where the check round's hold repair
+left an HB1xp67 delay cell (``wire13994``, 507.5 ps of slew into 25.9 fF) after its slew repair,
+the same cause as revision one's slew pin. The port skew is 0.2 ps over, on three of the flush
+port's registers beside the slices.
+
+The project's own checks on this run::
+
+   flat_timing: func SS setup_wns_ps 0.7 setup_tns_ps 0.0 hold_wns_ps 16.0 hold_tns_ps 0.0
+   flat_timing: func FF setup_wns_ps 164.0 setup_tns_ps 0.0 hold_wns_ps 6.2 hold_tns_ps 0.0
+   flat_timing: shift SS setup_wns_ps 4790.8 setup_tns_ps 0.0 hold_wns_ps 48.2 hold_tns_ps 0.0
+   flat_timing: shift FF setup_wns_ps 4888.7 setup_tns_ps 0.0 hold_wns_ps 16.3 hold_tns_ps 0.0
+   flat_timing: PASS
+   ir_spread: VDD: worst 0.51%: PASS
+   ir_spread: VSS: worst 1.01%: PASS
+   blackbox_clearance: PASS
+
+Flat timing ran on ``build/flat/levels_r2_s5`` (the fetch partition of run 302, the slice of run
+022 and ``build/top/signoff_r2_s5``), the IR analysis in ``build/own_s5/ir_spread_r2``.
+
+Not run: DRC of revision two, the RTL-level function checks, clock insertion on flat timing,
+and the scan shift and reset simulations.

@@ -42,7 +42,12 @@ The top of revision two was rebuilt the same way (run 402, `make eco-tlu_top_r2
 TOP_BUILD=build/top_r2_s4 TOP_CORES=4 TOP_ECO_CORES=6`). Its closing ECO, which had stopped on two
 scan-enable nets whose guides were cut (run 401), now routes with no violation, and meets setup
 (+0.7 ps) and hold (+12.3 ps) with no clock pin over 60 ps. Its pins match revision one's on the
-routed databases of run 401 (1,398 signal pins, east edge 10.679 um west). Its sign-off is running; DRC of revision two has not been run.
+routed databases of run 401 (1,398 signal pins, east edge 10.679 um west). Its sign-off (without
+DRC and the RTL-level checks) passes slack, routing and gate-level simulation, and flat timing
+of its hierarchy passes in both modes at SS and FF. It stays open on three slew pins and one
+capacitance pin on a payload net, port skew 0.2 ps over at FF on three flush registers, and IR
+under the same 'tool:' row (5.96% / 4.24% by sign-off's check, 0.51% / 1.01% by our own); LVS
+is still running. DRC of revision two has not been run.
 
 The RTL is frozen at commit 726a8c5. One change followed, with its reason from run 108's
 sign-off reports: the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
@@ -74,17 +79,17 @@ records say.
 | Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022 |
 | Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 302 |
 | Sign-off, top, revision one | SIGNOFF PASS | open: IR (**6.63% / 3.02%** by sign-off's check, a 'tool:' row; own check 0.49% / 1.62% passes), one slew pin 5.8 ps over, DRC (run 113: 1,755 markers on the fetch partition's black-box supply vias, a 'tool:' row; run 115's is running); slack, clocks, routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence and levels pass | run 115 |
-| Sign-off, top, revision two | SIGNOFF PASS | before its ECO: fails setup (-23.4 ps), slew (3 pins), clock slew (8 pins), routing (12 shorts) and IR (13.8% / 11.0%); DRC not run; its ECO stopped (DRT-0218) | run 401 |
+| Sign-off, top, revision two | SIGNOFF PASS | after its ECO: open on slew (3 pins) and capacitance (1 pin), port skew (47.07 ps at FF, 0.2 ps over) and IR (**5.96% / 4.24%** by sign-off's check, 'tool:' row; own check 0.51% / 1.01% passes); slack, routing, gate-level simulation and equivalence pass; LVS running; DRC not run | run 402 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
-| Core clock, top (routed, extracted) | no negative slack | setup +9.5 ps at SS, +134.8 at TT, +190.0 at FF; hold +8.7 ps at FF, both modes (the partitions timed by their views); revision two after its ECO: setup +0.7 ps, hold +12.3 ps (ECO report) | runs 115, 402 |
-| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup +9.5 ps at SS, +172.6 ps at FF; hold +16.7 / +6.7 ps; shift hold +43.4 / +8.7 ps (run 501 on run 113: setup -58.3 ps) | run 115 |
+| Core clock, top (routed, extracted) | no negative slack | setup +9.5 ps at SS, +134.8 at TT, +190.0 at FF; hold +8.7 ps at FF, both modes (the partitions timed by their views); revision two after its ECO: setup and hold met (+0.7 / +12.3 ps in its ECO report) | runs 115, 402 |
+| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup +9.5 ps at SS, +172.6 ps at FF; hold +16.7 / +6.7 ps; shift hold +43.4 / +8.7 ps (run 501 on run 113: setup -58.3 ps); revision two: setup +0.7 ps, hold +6.2 ps | runs 115, 402 |
 | Insertion delay, every flop and SRAM clock pin | at most 590 ps | 540.5 ps at SS, 340.8 ps at FF, on flat timing | run 115 |
 | Clock skew | at most 100 ps | 97.5 ps at SS; **102.9 ps** at FF, on flat timing (the read data port's registers to slice 3's register files) | run 115 |
-| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 32.7 ps; top of revision two after its ECO: no clock pin over 60 ps (ECO report) | runs 022, 302, 115, 402 |
-| Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 35.0 ps | runs 022, 302, 115 |
+| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 32.7 ps; top of revision two within 60 ps after its ECO | runs 022, 302, 115, 402 |
+| Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 35.0 ps; top of revision two **47.07 ps** at FF on 3 registers | runs 022, 302, 115, 402 |
 | Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.5% / 48.1% / 51.8% | runs 022, 302 |
 | SLVT share per level | at most 28% | slice 0.2%, fetch 0.4% on the final netlists | `scripts/slvt_share.py` |
-| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top 0.49% / 1.62% with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`); sign-off's check, which feeds it in at the middle of each pin, **6.63% / 3.02%** ('tool:' row) | runs 022, 302, 115 |
+| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top 0.49% / 1.62% with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`); sign-off's check, which feeds it in at the middle of each pin, **6.63% / 3.02%** ('tool:' row); revision two 0.51% / 1.01% (sign-off's check **5.96% / 4.24%**) | runs 022, 302, 115, 402 |
 | Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel) | run 107 |
 | Top routing | no overflow, no violation | revision one: no router violation after the ECO, 181 of global overflow; revision two: no router violation after the ECO (12 shorts before it), 1,353 of global overflow | runs 115, 402 |
 | Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 signal pins, east edge 10.679 um west, on the routed databases | runs 113, 401 |
