@@ -58,7 +58,8 @@ level's die area, is derived in the specification (Outline at RTL freeze): the d
 CI passes (`make ci`, 17 checks, 24 minutes in a clean clone with an empty environment at
 0db0858, sharing the machine with two flow runs). Figures come from the run named in each row;
 the run records are in [runs/](runs/), and what is open stands in
-[signoff/pending](signoff/pending). Run 115 is what `make eco-tlu_top TOP_CORES=8` builds from
+[signoff/pending](signoff/pending). Runs 115 and 402 were built from the flow as it stands at 9b6d911, the last
+commit that changes a flow script. Run 115 is what `make eco-tlu_top TOP_CORES=8` builds from
 this repository on the partitions' results (the thread count is part of each stage's settings,
 and the default of 4 builds the top again); its first ECO check round, without setup repair,
 was stopped and run again once that was added. The partitions' stages in the Makefile pass only
