@@ -50,9 +50,13 @@ RTL-level function checks (bench, coverage and mutants, whose RTL is revision on
                       registers over, worst u_flush_port/flush_last[0]
    OPEN  ir           fail drop/VDD: 5.9594 % (at most 2), 41.7 mV at u_fetch (104.112, 422.637)
                       fail drop/VSS: 4.2374 % (at most 2), 29.7 mV at u_fetch (104.112, 422.253)
-   (LVS still running when this was written)
+   PASS  lvs          no open, short or port fault (one short in run 401)
+   PASS  levels       2 of 2 items passed
+   SIGNOFF FAIL tlu_top_r2 (not signed off): 17 passed; failed: routing, lvs, slack;
+   open: ir, clocks, electrical; not run: bench, coverage, mutants, rtl, drc, ...
 
-Placement, grid, size, structure, design, equivalence, crossings, parasitics, corners, macros,
+Routing, LVS and slack fail only on their stale pending rows, which are removed. Placement,
+grid, size, structure, design, equivalence, crossings, parasitics, corners, macros,
 sdc, constrained, exceptions, power and gate-level simulation pass. The slew and capacitance
 pins are on the payload net ``in_data[480]`` to slice 2, where the check round's hold repair
 left an HB1xp67 delay cell (``wire13994``, 507.5 ps of slew into 25.9 fF) after its slew repair,

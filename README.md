@@ -46,8 +46,9 @@ routed databases of run 401 (1,398 signal pins, east edge 10.679 um west). Its s
 DRC and the RTL-level checks) passes slack, routing and gate-level simulation, and flat timing
 of its hierarchy passes in both modes at SS and FF. It stays open on three slew pins and one
 capacitance pin on a payload net, port skew 0.2 ps over at FF on three flush registers, and IR
-under the same 'tool:' row (5.96% / 4.24% by sign-off's check, 0.51% / 1.01% by our own); LVS
-is still running. DRC of revision two has not been run.
+under the same 'tool:' row (5.96% / 4.24% by sign-off's check, 0.51% / 1.01% by our own). LVS
+finds no short (run 401 had one), and the partitions' own runs pass. DRC of revision two has not
+been run.
 
 The RTL is frozen at commit 726a8c5. One change followed, with its reason from run 108's
 sign-off reports: the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
@@ -80,7 +81,7 @@ records say.
 | Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022 |
 | Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 302 |
 | Sign-off, top, revision one | SIGNOFF PASS | open: IR (**6.63% / 3.02%** by sign-off's check, a 'tool:' row; own check 0.49% / 1.62% passes), one slew pin 5.8 ps over, DRC (run 113: 1,755 markers on the fetch partition's black-box supply vias, a 'tool:' row; run 115's is running); slack, clocks, routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence and levels pass | run 115 |
-| Sign-off, top, revision two | SIGNOFF PASS | after its ECO: open on slew (3 pins) and capacitance (1 pin), port skew (47.07 ps at FF, 0.2 ps over) and IR (**5.96% / 4.24%** by sign-off's check, 'tool:' row; own check 0.51% / 1.01% passes); slack, routing, gate-level simulation and equivalence pass; LVS running; DRC not run | run 402 |
+| Sign-off, top, revision two | SIGNOFF PASS | after its ECO: open on slew (3 pins) and capacitance (1 pin), port skew (47.07 ps at FF, 0.2 ps over) and IR (**5.96% / 4.24%** by sign-off's check, 'tool:' row; own check 0.51% / 1.01% passes); slack, routing, LVS, gate-level simulation, equivalence and levels pass; DRC not run | run 402 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
 | Core clock, top (routed, extracted) | no negative slack | setup +9.5 ps at SS, +134.8 at TT, +190.0 at FF; hold +8.7 ps at FF, both modes (the partitions timed by their views); revision two after its ECO: setup and hold met (+0.7 / +12.3 ps in its ECO report) | runs 115, 402 |
 | Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup +9.5 ps at SS, +172.6 ps at FF; hold +16.7 / +6.7 ps; shift hold +43.4 / +8.7 ps (run 501 on run 113: setup -58.3 ps); revision two: setup +0.7 ps, hold +6.2 ps | runs 115, 402 |
