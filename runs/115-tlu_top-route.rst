@@ -82,7 +82,18 @@ coverage, gate-level simulation and mutants. Setup is +9.5 ps at SS, +134.8 ps a
 +190.0 ps at FF, and hold +8.7 ps at FF, in both modes. The whole run also started a DRC of its
 own on 4 threads beside the separate one; it was stopped after LVS to leave the cores to the
 separate DRC, so this run has no report.json, and levels and goals ran afterwards on their own.
-The IR rows are open under the 'tool:' row; the slew pin stays open. DRC_LINES
+The IR rows are open under the 'tool:' row; the slew pin stays open.
+
+DRC, on its own (7,434 s on 6 threads, beside the other runs)::
+
+   OPEN  drc          3 of 4 items passed
+                      fail rule/M4.W.3: 1755 of 'M4 vertical width may not be an even integer
+                      multiple of its minimum width' at (107.82, 465.70) ... [open: tool: ...]
+                      note: 135542 markers lie in 16 rules that stock blocks break too
+
+The same 1,755 markers as run 113 on the fetch partition's supply vias over its register files,
+and nothing else: the denser M8 and M9 and their vias add no marker of a rule that stock blocks
+keep.
 
 The project's own checks on this run:
 

@@ -33,8 +33,8 @@ current into the middle of each of its supply pins, which leaves 2.24% even with
 above M6. That row is a 'tool:' row, and the project's own analysis with the current spread
 along the pins stands in and passes (0.49% on VDD, 1.62% on VSS). The top's DRC reads the
 register files inside the fetch partition without their pins, and so flags the partition's
-supply vias onto them (a 'tool:' row; run 113 gave 1,755 such markers and nothing else, and
-the DRC of run 115 is running). Our own check that the top draws nothing
+supply vias onto them (a 'tool:' row; run 115 gives the same 1,755 such markers as run 113
+and nothing else). Our own check that the top draws nothing
 near those black boxes stands in and passes. The throughput goal (32.14 against 32 cycles a
 tile) is open as before, and skew on flat timing is 97.5 ps at SS but 102.9 ps at FF against 100.
 
@@ -80,7 +80,7 @@ records say.
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs 019, 022 |
 | Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022 |
 | Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 302 |
-| Sign-off, top, revision one | SIGNOFF PASS | open: IR (**6.63% / 3.02%** by sign-off's check, a 'tool:' row; own check 0.49% / 1.62% passes), one slew pin 5.8 ps over, DRC (run 113: 1,755 markers on the fetch partition's black-box supply vias, a 'tool:' row; run 115's is running); slack, clocks, routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence and levels pass | run 115 |
+| Sign-off, top, revision one | SIGNOFF PASS | open: IR (**6.63% / 3.02%** by sign-off's check, a 'tool:' row; own check 0.49% / 1.62% passes), one slew pin 5.8 ps over, DRC (1,755 markers on the fetch partition's black-box supply vias and nothing else, a 'tool:' row; own check passes); slack, clocks, routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence and levels pass | run 115 |
 | Sign-off, top, revision two | SIGNOFF PASS | after its ECO: open on slew (3 pins) and capacitance (1 pin), port skew (47.07 ps at FF, 0.2 ps over) and IR (**5.96% / 4.24%** by sign-off's check, 'tool:' row; own check 0.51% / 1.01% passes); slack, routing, LVS, gate-level simulation, equivalence and levels pass; DRC not run | run 402 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
 | Core clock, top (routed, extracted) | no negative slack | setup +9.5 ps at SS, +134.8 at TT, +190.0 at FF; hold +8.7 ps at FF, both modes (the partitions timed by their views); revision two after its ECO: setup and hold met (+0.7 / +12.3 ps in its ECO report) | runs 115, 402 |
@@ -97,7 +97,7 @@ records say.
 | Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 signal pins, east edge 10.679 um west, on the routed databases | runs 113, 401 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 18, survivors explained | run 201 |
 | Coverage, lines / branches | 90% / 90% | 100% (814 of 814) / 100% (342 of 342) | run 201 |
-| DRC and LVS | no marker beyond a stock block's | partitions pass; top: LVS passes, DRC of run 113: **1,755** M4.W.3 markers in 212 of 1,056 windows, all on the fetch partition's supply vias over its black-box register files ('tool:' row; `scripts/blackbox_clearance.py` stands in and passes); run 115's is running | runs 022, 302, 115 |
+| DRC and LVS | no marker beyond a stock block's | partitions pass; top: LVS passes, DRC **1,755** M4.W.3 markers in 212 of 1,056 windows and nothing else, all on the fetch partition's supply vias over its black-box register files ('tool:' row; `scripts/blackbox_clearance.py` stands in and passes); revision two's DRC not run | runs 022, 302, 115 |
 | Gate-level simulation | every run from random starts | slice, both fetch partitions and the top pass | runs 022, 302, 115 |
 
 Revision two's fetch partition keeps 1,136 of its 1,284 pins where revision one has them; the
