@@ -57,7 +57,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 401,tlu_top_r2,signoff (before any ECO; no DRC),-23.4,-33.7,n/a,n/a,n/a,n/a,12,n/a,96093.0,n/a,build/top/signoff_r2_s4: 3 setup endpoints; 3 slew pins; 8 clock pins over 60 ps; 1 LVS short; IR 13.78% / 10.97%; levels pass; the ECO stopped on DRT-0218
 114,tlu_top,IR probes on run 113 (own check; grid drawn again),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,build/ir_spread_s4f: own check with partition power spread along its pins 2.77% VDD / 2.93% VSS (FAIL); M8 0.8 um / 5.4 um and M9 1.6 um / 10.8 um drawn on the same database 0.48% at the fetch partition and 1.63% in the north strip; the engine's macro model 14.08% and 2.24% with every layer above M6 ideal
 115,tlu_top,6_final (before the ECO),-106.2,-239.2,n/a,n/a,3.2,181 (5_1_grt),4 (router),n/a,101168.1,n/a,build/flow/tlu_top: M8 every 5.4 um and M9 every 10.8 um; views' setup arcs derated 16% for repair; 34 min of detailed routing on 8 threads; the 4 shorts at u_fetch/scan_en of run 113; setup miss on the south strip's reset to the flush registers
-115,tlu_top,signoff (after the ECO; DRC on its own),9.5,0.0,n/a,n/a,8.7,n/a,0,n/a,101168.1,n/a,build/top/signoff_s5: routing and LVS clean; slack and clocks pass; 1 slew pin 5.8 ps over; IR 6.63% / 3.02% by sign-off's check ('tool:' row) and 0.49% / 1.62% by scripts/ir_spread.sh; levels pass (signoff_s5_levels)
+115,tlu_top,signoff (after the ECO; DRC on its own),9.5,0.0,n/a,n/a,8.7,n/a,0,n/a,101168.1,n/a,build/top/signoff_s5: routing and LVS clean; slack and clocks pass; 1 slew pin 5.8 ps over; IR 6.63% / 3.02% by sign-off's check ('tool:' row) and 0.49% / 1.62% by scripts/ir_spread.sh; levels pass (signoff_s5_levels); DRC: 1755 M4.W.3 markers on the fetch partition's black-box supply vias and nothing else (signoff_s5_drc)
 115,flat,flat timing (run 115 top; run 022 partitions),9.5,0.0,n/a,n/a,6.7,n/a,n/a,n/a,n/a,n/a,build/flat/levels_s5: setup and hold met in both modes at SS and FF; insertion 540.5 ps; skew 97.5 ps at SS and 102.9 ps at FF
 402,tlu_top_r2,6_final (before the ECO),-43.1,-92.0,n/a,n/a,2.4,1353 (5_1_grt),12 (router),n/a,96093.0,n/a,build/top_r2_s4: M8 every 5.4 um and M9 every 10.8 um; views' setup arcs derated 16% for repair; 72 min of detailed routing on 4 threads; the 12 shorts at east-edge scan pins of run 401
 402,tlu_top_r2,signoff (after the ECO; no DRC),0.7,0.0,n/a,n/a,12.3,n/a,0,n/a,96093.0,n/a,build/top/signoff_r2_s5: routing clean; slack passes; 3 slew pins and 1 capacitance pin (delay cell on in_data[480]); port skew 47.07 ps at FF; IR 5.96% / 4.24% by sign-off's check ('tool:' row) and 0.51% / 1.01% by scripts/ir_spread.sh
