@@ -95,7 +95,7 @@ The same 1,755 markers as run 113 on the fetch partition's supply vias over its 
 and nothing else: the denser M8 and M9 and their vias add no marker of a rule that stock blocks
 keep.
 
-The project's own checks on this run:
+The project's own checks on this run::
 
    flat_timing: func SS setup_wns_ps 9.5 setup_tns_ps 0.0 hold_wns_ps 16.7 hold_tns_ps 0.0
    flat_timing: func FF setup_wns_ps 172.6 setup_tns_ps 0.0 hold_wns_ps 6.7 hold_tns_ps 0.0
