@@ -69,7 +69,9 @@ macros_result = $(results)/2_2_floorplan_macro.odb
 tapcell_result = $(results)/2_3_floorplan_tapcell.odb
 pdn_result = $(results)/2_floorplan.odb
 place_result = $(results)/3_3_place_gp.odb
-report_result = $(reports)/place_summary.txt
+# A report stage passes its database on too, or a change that leaves the report as it was would
+# stop there and the later stages keep the old database (as at the top, flow/tlu_top/stages.mk).
+report_result = $(reports)/place_summary.txt $(results)/3_3_place_gp.odb
 legal_result = $(results)/3_place.odb
 cts_result = $(results)/4_cts.odb
 grt_result = $(results)/5_1_grt.odb

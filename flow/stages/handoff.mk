@@ -23,7 +23,7 @@ handoff_tlu_fetch_needs = $(BUILD)/tlu_fetch/views.done
 # Top, from its closing ECO; it has no LEF and Liberty views until a stage writes them
 ifdef TOP_ECO_RESULTS
 handoff_tlu_top = $(TOP_ECO_RESULTS) eco-tlu_top $(if $(top_views_result),views-tlu_top,-)
-handoff_tlu_top_needs = $(TOP_BUILD)/eco.done $(if $(top_views_result),$(TOP_BUILD)/views.done)
+handoff_tlu_top_needs = $(TOP_BUILD)/eco_final.done $(if $(top_views_result),$(TOP_BUILD)/views.done)
 else ifdef top_final_result
 handoff_tlu_top = $(TOP_RESULTS) final-tlu_top $(if $(top_views_result),views-tlu_top,-)
 handoff_tlu_top_needs = $(TOP_BUILD)/final.done $(if $(top_views_result),$(TOP_BUILD)/views.done)
