@@ -94,3 +94,18 @@ if {[llength $trims]} {
         }
     }
 }
+
+# The port budgets count from a register at the mean clock arrival, which the constraints pick
+# when they are read (at_mean_arrival), and the trimmed groups move it, so the constraints are
+# read again, and then the extraction, since loads set after it are timed wrongly until then.
+if {[llength $trims]} {
+    source $::env(TOP_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set_false_path -setup -from [get_ports {scan_en scan_mode}]
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(OBJECTS_DIR)/${round}_start.spef
+    }
+    puts "Fast trim: constraints and extraction read again"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
