@@ -663,6 +663,21 @@ buffer of the latest middle, which in run 113 is the flush output gate's group i
 strip. Trunk wires are estimated with the M7 values
 because they cross the partitions on M7.
 
+The groups are balanced at SS only. A chain of delay buffers shrinks more from SS to FF than
+the partitions' own trees and the trunk's wires do, so a group behind a long chain comes early
+at FF: on flat timing of run 115 the read data port's registers, behind a chain of seven, came
+at 237.9 ps at FF and slice 3's register files at 340.8 ps, 102.9 ps apart (97.5 ps at SS). The
+ECO's check round therefore trims the groups named in ``flow/LEVEL/fast_trim.txt`` at FF
+(``flow/tlu_top/eco_fast_trim.tcl``): the last delay buffer of such a group takes slower cells
+until its registers come no earlier than the latest sink less 100 ps and a few ps to spare, and
+the constraints are read again, since the port budgets count from a register at the mean
+arrival. Each step costs about three times as much at SS as it gains at FF. In revision two,
+slices 1 to 3 come 9 to 19 ps later at FF than in revision one (run 402: slice 3's register
+files at 359.9 ps, the read data port's registers at 237.8 ps), so about 1,000 of the top's
+registers would have to move, and the descriptor port's would then leave the port skew limit
+at SS. Meeting 100 ps there needs the tree balanced at both corners, with the same share of
+buffer and wire delay in every group's path; that is not done.
+
 Sign-off also holds every register on a port path close to the mean clock arrival at each
 corner. The top's port registers on all four edges are balanced to the same middle, budgeted
 at plus or minus 30 ps at SS and FF. The SRAM clock pin loads come from the typical-only
