@@ -200,10 +200,11 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.inputs
 	@sha256sum $(TOP_ECO_RESULTS)/6_1_fill.odb > $@
 
 # Check round: the fast-corner trim of the register groups named in flow/LEVEL/fast_trim.txt
-# (flow/tlu_top/eco_fast_trim.tcl), then slew, capacitance, setup and hold again on the first
-# round's routed extraction
+# (flow/tlu_top/eco_fast_trim.tcl), then setup, slew, capacitance and hold again on the first
+# round's routed extraction, and hold once more with that extraction read again
+# (flow/tlu_top/eco_hold_routed.tcl)
 TOP_FAST_TRIM = flow/$(TOP_NAME)/fast_trim.txt
-top_eco_check_inputs = flow/tlu_top/eco_fast_trim.tcl $(TOP_FAST_TRIM) flow/tlu_top/eco_check.tcl
+top_eco_check_inputs = flow/tlu_top/eco_fast_trim.tcl $(TOP_FAST_TRIM) flow/tlu_top/eco_check.tcl flow/tlu_top/eco_hold_routed.tcl
 $(TOP_BUILD)/eco_check.inputs: $(TOP_BUILD)/eco.done FORCE
 	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum $(top_eco_inputs) $(top_eco_check_inputs) $(TOP_BUILD)/eco.done; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -211,7 +212,7 @@ $(TOP_BUILD)/eco_check.inputs: $(TOP_BUILD)/eco.done FORCE
 $(TOP_BUILD)/eco_check.done: $(TOP_BUILD)/eco_check.inputs
 	@echo "$(TOP_NAME): eco_check (log in $(TOP_BUILD)/eco_check.log)"
 	@$(call top_orfs,eco) run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/eco.tcl RUN_LOG_NAME_STEM=eco_check ECO_ROUND=eco_check \
-		ECO_EDITS='$(CURDIR)/flow/tlu_top/eco_fast_trim.tcl $(CURDIR)/flow/tlu_top/eco_check.tcl $(CURDIR)/flow/tlu_slice/eco_hold.tcl' \
+		ECO_EDITS='$(CURDIR)/flow/tlu_top/eco_fast_trim.tcl $(CURDIR)/flow/tlu_top/eco_check.tcl $(CURDIR)/flow/tlu_slice/eco_hold.tcl $(CURDIR)/flow/tlu_top/eco_hold_routed.tcl' \
 		ECO_FAST_TRIM=$(CURDIR)/$(TOP_FAST_TRIM) ECO_HOLD_MARGIN=8 ECO_START=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_RESULT=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_check.odb \
 		> $(TOP_BUILD)/eco_check.log 2>&1 || { tail -30 $(TOP_BUILD)/eco_check.log; exit 1; }
 	@sha256sum $(TOP_ECO_RESULTS)/6_1_check.odb > $@
