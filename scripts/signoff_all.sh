@@ -26,10 +26,30 @@ check() {
     row $name "$([ $status -eq 0 ] && echo PASS || echo FAIL)" "${line:-no result line} (log in $out/$name)"
 }
 
-# Every level through GDS and views, ECO and revision two included where their stages exist
-make --no-print-directory -k handoff > $out/build.log 2>&1
+# Every level through GDS and views, ECO and revision two included where their stages exist.
+# The three partitions build side by side; their sign-off runs then start, one after another,
+# while the two tops build side by side (revision two waits for revision one's floorplan). The
+# tops' sign-off runs read the partitions' reports, so they start when both are done.
+# Threads: partitions 3 x 4, then tops 8 + 4 (6 in revision two's ECO) beside one sign-off run.
+make --no-print-directory -k -j 3 handoff-partitions > $out/build_partitions.log 2>&1
+partitions=$?
+
+# Sign-off of one configuration into its own folder, with its verdict in a file of its own
+run_config() {
+    name=$(basename $1 .toml)
+    signoff run $1 -j $jobs --out $out/$name > $out/$name.log 2>&1
+    grep -oE '^SIGNOFF [A-Z]+' $out/$name.log | tail -1 > $out/$name.verdict
+}
+configs=$(ls signoff/*.toml | grep -v '\.limits\.toml$' | sort)
+partition_configs=$(echo "$configs" | grep -v tlu_top)
+top_configs=$(echo "$configs" | grep tlu_top)
+( for config in $partition_configs; do run_config $config; done ) &
+partition_signoff=$!
+
+make --no-print-directory -k -j 2 handoff-entries > $out/build.log 2>&1
 status=$?
-row build "$([ $status -eq 0 ] && echo PASS || echo FAIL)" "make -k handoff (log in $out/build.log)"
+row build "$([ $partitions -eq 0 ] && [ $status -eq 0 ] && echo PASS || echo FAIL)" \
+    "make -k handoff-partitions, then handoff-entries (logs in $out/build_partitions.log, $out/build.log)"
 if [ -f build/handoff/manifest.txt ]; then
     absent=$(grep -c '^absent' build/handoff/manifest.txt)
     row handoff "$([ $absent -eq 0 ] && echo PASS || echo FAIL)" "$absent entries absent (build/handoff/manifest.txt)"
@@ -37,15 +57,17 @@ else
     row handoff FAIL "no build/handoff/manifest.txt"
 fi
 
-# Sign-off of every configuration: partitions first, since the tops judge their runs
-configs=$(ls signoff/*.toml | grep -v '\.limits\.toml$' | sort -t/ -k2 | awk '/tlu_top/ { top = top " " $0; next } { print } END { print top }')
+wait $partition_signoff
+for config in $top_configs; do
+    run_config $config &
+done
+wait
 for level in tlu_slice tlu_fetch tlu_top tlu_fetch_r2 tlu_top_r2; do
     [ -f signoff/$level.toml ] || row $level FAIL "no signoff/$level.toml"
 done
-for config in $configs; do
+for config in $partition_configs $top_configs; do
     name=$(basename $config .toml)
-    signoff run $config -j $jobs --out $out/$name > $out/$name.log 2>&1
-    verdict=$(grep -oE '^SIGNOFF [A-Z]+' $out/$name.log | tail -1)
+    verdict=$(cat $out/$name.verdict 2> /dev/null)
     row $name "$([ "$verdict" = "SIGNOFF PASS" ] && echo PASS || echo FAIL)" "${verdict:-no verdict} (log in $out/$name.log)"
 done
 

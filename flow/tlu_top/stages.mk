@@ -11,7 +11,10 @@ TOP_BUILD ?= build/flow/$(TOP_NAME)
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP_NAME)/base
 TOP_REPORTS := $(TOP_BUILD)/reports/asap7/$(TOP_NAME)/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/$(TOP_NAME)/base
-TOP_CORES ?= 4
+# Thread counts: a run repeats exactly only at the same count, so the defaults are those of the
+# recorded runs (revision one: runs 113 to 116 on 8 threads; revision two: runs 401 to 403 on 4,
+# its ECO on 6).
+TOP_CORES ?= $(if $(filter 2,$(TOP_REVISION)),4,8)
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Partition views: the partitions' own results unless named on make's command line
@@ -180,7 +183,7 @@ $(eval $(call top_stage,final,detail))
 # own extraction at each corner, and the GDS. The ECO writes a flow variant of its own, so the routed database stays
 # its start.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP_NAME)/eco
-TOP_ECO_CORES ?= 8
+TOP_ECO_CORES ?= $(if $(filter 2,$(TOP_REVISION)),6,8)
 top_eco_inputs = flow/tlu_top/eco.tcl flow/tlu_top/eco_setup.tcl flow/tlu_top/straight_guides.tcl flow/tlu_top/east_pin_guides.tcl \
 	flow/tlu_slice/eco_clock.tcl flow/tlu_slice/eco_hold.tcl
 top_eco_settings = $(subst NUM_CORES=$(TOP_CORES),NUM_CORES=$(TOP_ECO_CORES),$(top_repair_settings)) FLOW_VARIANT=eco \
@@ -272,6 +275,14 @@ TOP_R2_TARGETS := synth floorplan place clock route detail final eco picture
 .PHONY: $(addsuffix -tlu_top_r2,$(TOP_R2_TARGETS))
 $(addsuffix -tlu_top_r2,$(TOP_R2_TARGETS)): %-tlu_top_r2: FORCE
 	@$(MAKE) --no-print-directory $*-tlu_top TOP_REVISION=2
+
+# Revision two's floorplan reads revision one's pins, so under make -j its later targets wait for
+# revision one's floorplan, where this make builds revision one in its own folder.
+ifneq ($(TOP_REVISION),2)
+ifeq ($(TOP_R1_BUILD),$(TOP_BUILD))
+$(addsuffix -tlu_top_r2,$(filter-out synth,$(TOP_R2_TARGETS))): $(TOP_BUILD)/floorplan.done
+endif
+endif
 
 # Placement picture, cells coloured by module
 PYTHON_EXE ?= python3
