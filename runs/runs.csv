@@ -62,3 +62,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 402,tlu_top_r2,6_final (before the ECO),-43.1,-92.0,n/a,n/a,2.4,1353 (5_1_grt),12 (router),n/a,96093.0,n/a,build/top_r2_s4: M8 every 5.4 um and M9 every 10.8 um; views' setup arcs derated 16% for repair; 72 min of detailed routing on 4 threads; the 12 shorts at east-edge scan pins of run 401
 402,tlu_top_r2,signoff (after the ECO; no DRC),0.7,0.0,n/a,n/a,12.3,n/a,0,n/a,96093.0,n/a,build/top/signoff_r2_s5: routing clean; slack passes; 3 slew pins and 1 capacitance pin (delay cell on in_data[480]); port skew 47.07 ps at FF; IR 5.96% / 4.24% by sign-off's check ('tool:' row) and 0.51% / 1.01% by scripts/ir_spread.sh
 402,flat,flat timing (run 402 top; run 302 fetch; run 022 slice),0.7,0.0,n/a,n/a,6.2,n/a,n/a,n/a,n/a,n/a,build/flat/levels_r2_s5: setup and hold met in both modes at SS and FF
+116,tlu_top,eco_final (ECO check round rebuilt),10.0,0.0,n/a,n/a,8.8,n/a,0 (router),n/a,101168.1,n/a,build/flow/tlu_top: fast-corner trim of the read data port's registers; setup first with 15 ps margin; 34 min of detailed routing on 8 threads; no clock pin over 60 ps
+116,tlu_top,signoff (cut off in DRC by the machine's shutdown),10.0,0.0,n/a,n/a,8.8,n/a,not finished,n/a,101168.1,n/a,build/top/signoff_s6 (lost): every group that ended passed but IR 6.63% / 3.02% ('tool:' row); electrical 13 of 13; no report.json
+116,flat,flat timing (run 116 top; run 022 partitions),10.0,0.0,n/a,n/a,0.2,n/a,n/a,n/a,n/a,n/a,build/flat/levels_s6 (lost): setup and hold met in both modes at SS and FF; insertion 539.6 ps; skew 96.3 ps at SS and 97.8 ps at FF
+403,tlu_top_r2,eco_final (ECO check round rebuilt),17.6,0.0,n/a,n/a,12.3,n/a,0 (router),n/a,96093.0,n/a,build/top_r2_s4 (lost): fast-corner trim; hold on the routed extraction at core_reset_stage; sign-off cut off by the machine's shutdown

@@ -8,7 +8,7 @@ ping-pong tile memory that the flush unit reads through a 512-bit port. It is bu
 the 1,067 MHz core clock as three levels: one fetch partition (`tlu_fetch`), four instances of
 one decode slice (`tlu_slice`) and the top (`tlu_top`), with 32 SRAM macros.
 
-<img src="runs/115-tlu_top-layout.png" alt="Routed top level with the fetch partition and four slices under the M8 and M9 grid, run 115 after its ECO" width="220">
+<img src="runs/116-tlu_top-layout.png" alt="Routed top level with the fetch partition and four slices under the M8 and M9 grid, run 116 after its ECO" width="220">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -24,31 +24,45 @@ and that of revision two (`tlu_fetch_r2`); both partitions of revision one were 
 this repository on a new machine and passed again (run 022).
 
 The top of revision one was rebuilt from this repository with a denser grid above M7 and
-repair to flat timing (run 115). Setup and hold are met in both modes at every corner, both by
-the top's sign-off and by flat timing of the whole hierarchy, the router and LVS find no short, clocks
-and port skew are met, and bench, gate-level simulation, coverage, mutants and the partitions'
-own runs pass. Three items keep its sign-off open. One repeater input is 5.8 ps over the slew
-limit. Sign-off's IR check gives 6.63% on VDD against 2%, but it feeds each partition's whole
+repair to flat timing (run 115), and its ECO check round was rebuilt (run 116: a fast-corner
+trim of the read data port's clock, setup repair first, new nets timed on their estimate, and
+the HB delay cells kept out of slew repair). After run 116, setup (+10.0 ps at SS) and hold
+(+8.8 ps at FF) are met, the router finds no violation, and the slew pin that run 115 left is
+gone: every group of its sign-off that ended passed (electrical 13 of 13, slack, clocks,
+routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence) except IR. Flat
+timing of the hierarchy passes in both modes at SS and FF, and skew through it is 96.3 ps at SS
+and 97.8 ps at FF against 100 (run 115: 102.9 ps at FF). The machine that held run 116 was shut
+down while its DRC was still running, so that run has no report.json or verdict and its files
+are lost; its figures are those noted while it ran (runs/116-tlu_top-eco.rst). Open on revision
+one: sign-off's IR check gives 6.63% on VDD against 2%, but it feeds each partition's whole
 current into the middle of each of its supply pins, which leaves 2.24% even with an ideal grid
 above M6. That row is a 'tool:' row, and the project's own analysis with the current spread
 along the pins stands in and passes (0.49% on VDD, 1.62% on VSS). The top's DRC reads the
 register files inside the fetch partition without their pins, and so flags the partition's
-supply vias onto them (a 'tool:' row; run 115 gives the same 1,755 such markers as run 113
-and nothing else). Our own check that the top draws nothing
-near those black boxes stands in and passes. The throughput goal (32.14 against 32 cycles a
-tile) is open as before, and skew on flat timing is 97.5 ps at SS but 102.9 ps at FF against 100.
+supply vias onto them (a 'tool:' row; run 115 gives the same 1,755 such markers as run 113 and
+nothing else). Our own check that the top draws nothing near those black boxes stands in and
+passes. The throughput goal (32.14 against 32 cycles a tile) is open as before.
 
 The top of revision two was rebuilt the same way (run 402, `make eco-tlu_top_r2
-TOP_BUILD=build/top_r2_s4 TOP_CORES=4 TOP_ECO_CORES=6`). Its closing ECO, which had stopped on two
-scan-enable nets whose guides were cut (run 401), now routes with no violation, and meets setup
-(+0.7 ps) and hold (+12.3 ps) with no clock pin over 60 ps. Its pins match revision one's on the
-routed databases of run 401 (1,398 signal pins, east edge 10.679 um west). Its sign-off (without
-DRC and the RTL-level checks) passes slack, routing and gate-level simulation, and flat timing
-of its hierarchy passes in both modes at SS and FF. It stays open on three slew pins and one
-capacitance pin on a payload net, port skew 0.2 ps over at FF on three flush registers, and IR
-under the same 'tool:' row (5.96% / 4.24% by sign-off's check, 0.51% / 1.01% by our own). LVS
-finds no short (run 401 had one), and the partitions' own runs pass. DRC of revision two has not
-been run.
+TOP_BUILD=build/top_r2_s4 TOP_CORES=4 TOP_ECO_CORES=6`). Its closing ECO routes with no violation
+and meets setup (+0.7 ps) and hold (+12.3 ps) with no clock pin over 60 ps. Its pins match
+revision one's on the routed databases of run 401 (1,398 signal pins, east edge 10.679 um west).
+Its sign-off (without DRC and the RTL-level checks) passes slack, routing, LVS and gate-level
+simulation, and flat timing of its hierarchy passes in both modes at SS and FF. It stays open on
+three slew pins and one capacitance pin on a payload net, port skew 0.2 ps over at FF on three
+flush registers, skew on flat timing of 122.1 ps at FF (86.1 ps at SS; the tree is balanced at
+SS only, doc/plan.rst, Clock tree), and IR under the same 'tool:' row (5.96% / 4.24% by
+sign-off's check, 0.51% / 1.01% by our own). Run 403 rebuilt its check round as run 116 did
+(setup +17.6 ps, hold +12.3 ps, no router violation, no clock pin over 60 ps), but its sign-off
+was cut off by the same shutdown, so whether the slew, capacitance and port-skew rows are closed
+is not known (runs/403-tlu_top_r2-eco.rst). DRC of revision two has not been run to its end.
+
+The machine that now holds the project started on 2026-12-21 with an empty build folder.
+`make signoff` was started on it at 2b70c3a from that empty folder: the whole design, with the
+partitions built side by side, their sign-off runs while the two tops build, then both tops'
+sign-off runs and the project's own checks. It takes longer than the machine is sure to stay
+up, and it resumes from the last finished stage when run again; what it has reached is stated
+here.
 
 The RTL is frozen at commit 726a8c5. One change followed, with its reason from run 108's
 sign-off reports: the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
@@ -56,18 +70,15 @@ partition's constant bits (6d9407e). The outline that the utilization targets gi
 level's die area, is derived in the specification (Outline at RTL freeze): the die is
 213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
 
-CI passes (`make ci`, 17 checks, 24 minutes in a clean clone with an empty environment at
-0db0858, sharing the machine with two flow runs). Figures come from the run named in each row;
-the run records are in [runs/](runs/), and what is open stands in
-[signoff/pending](signoff/pending). Runs 115 and 402 were built from the flow as it stands at 9b6d911, the last
-commit that changes a flow script. Run 115 is what `make eco-tlu_top TOP_CORES=8` builds from
-this repository on the partitions' results (the thread count is part of each stage's settings,
-and the default of 4 builds the top again); its first ECO check round, without setup repair,
-was stopped and run again once that was added. The partitions' stages in the Makefile pass only
-the placement report's hash on from their report stage, so a change that leaves that report as
-it was would not rerun their later stages; the top's stages were corrected (run 115), and the
-partitions' are left until they are next rebuilt, since the correction reruns every partition
-stage. `make signoff` has not yet been run end to end; its parts were run one at a time as the
+CI passes (`make ci`, 17 checks, 25 minutes in a clean clone with an empty environment at
+b6888f1). Figures come from the run named in each row; the run records are in [runs/](runs/),
+and what is open stands in [signoff/pending](signoff/pending). Runs 116 and 403 were built from
+the flow as it stands at e69b1fe, and runs 115 and 402 from the flow at 9b6d911. Since 2b70c3a
+the top's thread counts default to those of the recorded runs (8 for revision one; 4, and 6 in
+the ECO, for revision two), so `make eco-tlu_top` and `make eco-tlu_top_r2` build what the
+records describe; the thread count is part of each stage's settings. The partitions' stages
+pass their placement database on from the report stage since 3543535, so a partition stage now
+reruns whenever an earlier stage's result changes. `make signoff` has not yet been run end to end; its parts were run one at a time as the
 records say.
 
 | Target | Limit | Measured | Source |
@@ -80,25 +91,25 @@ records say.
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs 019, 022 |
 | Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022 |
 | Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 302 |
-| Sign-off, top, revision one | SIGNOFF PASS | open: IR (**6.63% / 3.02%** by sign-off's check, a 'tool:' row; own check 0.49% / 1.62% passes), one slew pin 5.8 ps over, DRC (1,755 markers on the fetch partition's black-box supply vias and nothing else, a 'tool:' row; own check passes); slack, clocks, routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence and levels pass | run 115 |
-| Sign-off, top, revision two | SIGNOFF PASS | after its ECO: open on slew (3 pins) and capacitance (1 pin), port skew (47.07 ps at FF, 0.2 ps over) and IR (**5.96% / 4.24%** by sign-off's check, 'tool:' row; own check 0.51% / 1.01% passes); slack, routing, LVS, gate-level simulation, equivalence and levels pass; DRC not run | run 402 |
+| Sign-off, top, revision one | SIGNOFF PASS | open: IR (**6.63% / 3.02%** by sign-off's check, a 'tool:' row; own check 0.49% / 1.62% passes), DRC (run 115: 1,755 markers on the fetch partition's black-box supply vias and nothing else, a 'tool:' row; own check passes); run 116: electrical (13 of 13), slack, clocks, routing, LVS, bench, gate-level simulation, coverage, mutants and equivalence pass; its DRC was cut off by the machine's shutdown and it has no report | runs 115, 116 |
+| Sign-off, top, revision two | SIGNOFF PASS | after its ECO: open on slew (3 pins) and capacitance (1 pin), port skew (47.07 ps at FF, 0.2 ps over) and IR (**5.96% / 4.24%** by sign-off's check, 'tool:' row; own check 0.51% / 1.01% passes); slack, routing, LVS, gate-level simulation, equivalence and levels pass; DRC not run to its end; run 403's rebuilt check round has no sign-off result (cut off) | runs 402, 403 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
-| Core clock, top (routed, extracted) | no negative slack | setup +9.5 ps at SS, +134.8 at TT, +190.0 at FF; hold +8.7 ps at FF, both modes (the partitions timed by their views); revision two after its ECO: setup +0.7 ps at SS, hold +12.3 ps at FF | runs 115, 402 |
-| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup +9.5 ps at SS, +172.6 ps at FF; hold +16.7 / +6.7 ps; shift hold +43.4 / +8.7 ps (run 501 on run 113: setup -58.3 ps); revision two: setup +0.7 ps, hold +6.2 ps | runs 115, 402 |
-| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 540.5 ps at SS, 340.8 ps at FF, on flat timing | run 115 |
-| Clock skew | at most 100 ps | 97.5 ps at SS; **102.9 ps** at FF, on flat timing (the read data port's registers to slice 3's register files) | run 115 |
-| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 32.7 ps; top of revision two within 60 ps after its ECO | runs 022, 302, 115, 402 |
+| Core clock, top (routed, extracted) | no negative slack | setup +10.0 ps at SS, hold +8.8 ps at FF, both modes (the partitions timed by their views; run 115: +9.5 ps at SS, +134.8 at TT, +190.0 at FF, hold +8.7); revision two after its ECO: setup +0.7 ps at SS, hold +12.3 ps at FF (run 403's ECO report: +17.6 / +12.3, no sign-off) | runs 115, 116, 402, 403 |
+| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup +10.0 ps at SS, +177.4 ps at FF; hold +0.2 / +6.7 ps; shift hold +43.9 / +8.8 ps (run 501 on run 113: setup -58.3 ps); revision two: setup +0.7 ps, hold +6.2 ps | runs 116, 402 |
+| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 539.6 ps at SS, 341.6 ps at FF, on flat timing | run 116 |
+| Clock skew | at most 100 ps | 96.3 ps at SS, 97.8 ps at FF on flat timing (run 115: 102.9 ps at FF); revision two **122.1 ps** at FF, 86.1 ps at SS (the top's registers from 237.8 ps to slice 3's register files at 359.9 ps) | runs 116, 402 |
+| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 32.7 ps (run 115; run 116 passes the clocks group); top of revision two within 60 ps after its ECO | runs 022, 302, 115, 402 |
 | Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 35.0 ps; top of revision two **47.07 ps** at FF on 3 registers | runs 022, 302, 115, 402 |
 | Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.5% / 48.1% / 51.8% | runs 022, 302 |
 | SLVT share per level | at most 28% | slice 0.2%, fetch 0.4% on the final netlists | `scripts/slvt_share.py` |
-| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top 0.49% / 1.62% with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`); sign-off's check, which feeds it in at the middle of each pin, **6.63% / 3.02%** ('tool:' row); revision two 0.51% / 1.01% (sign-off's check **5.96% / 4.24%**) | runs 022, 302, 115, 402 |
+| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top 0.49% / 1.62% with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`); sign-off's check, which feeds it in at the middle of each pin, **6.63% / 3.02%** ('tool:' row, the same on run 116); revision two 0.51% / 1.01% (sign-off's check **5.96% / 4.24%**) | runs 022, 302, 115, 116, 402 |
 | Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel) | run 107 |
 | Top routing | no overflow, no violation | revision one: no router violation after the ECO, 181 of global overflow; revision two: no router violation after the ECO (12 shorts before it), 1,353 of global overflow | runs 115, 402 |
 | Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 signal pins, east edge 10.679 um west, on the routed databases | runs 113, 401 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 18, survivors explained | run 201 |
 | Coverage, lines / branches | 90% / 90% | 100% (814 of 814) / 100% (342 of 342) | run 201 |
 | DRC and LVS | no marker beyond a stock block's | partitions pass; top: LVS passes, DRC **1,755** M4.W.3 markers in 212 of 1,056 windows and nothing else, all on the fetch partition's supply vias over its black-box register files ('tool:' row; `scripts/blackbox_clearance.py` stands in and passes); revision two's DRC not run | runs 022, 302, 115 |
-| Gate-level simulation | every run from random starts | slice, both fetch partitions and the top pass | runs 022, 302, 115 |
+| Gate-level simulation | every run from random starts | slice, both fetch partitions and the top pass | runs 022, 302, 115, 116 |
 
 Revision two's fetch partition keeps 1,136 of its 1,284 pins where revision one has them; the
 other 148 are the north and south pins that fell in its new eastmost 5% (run 300).
