@@ -678,6 +678,15 @@ registers would have to move, and the descriptor port's would then leave the por
 at SS. Meeting 100 ps there needs the tree balanced at both corners, with the same share of
 buffer and wire delay in every group's path; that is not done.
 
+How far the cells alone could go is read from the platform's Liberty
+(``scripts/corner_ratio.py``: rise delay at 20 ps of input slew and 1 fF for each unit of
+drive). BUFx2's delay falls from SS to FF by a factor of 1.77 in RVT, 1.70 in LVT and 1.64 in
+SLVT, the HB delay cells' by 1.67 to 1.97, and the trunk's BUFx24 in LVT by 1.56. A group's chain
+of delay buffers in SLVT instead of RVT would therefore come about 7 ps later at FF for each
+150 ps it gives at SS, a third of the 22 ps that revision two misses by. The rest would have to
+come from the slices' side: less wire delay on their trunk branches, with buffer delay in its
+place. This is reckoned from the tables and has not been tried in a run.
+
 Sign-off also holds every register on a port path close to the mean clock arrival at each
 corner. The top's port registers on all four edges are balanced to the same middle, budgeted
 at plus or minus 30 ps at SS and FF. The SRAM clock pin loads come from the typical-only
