@@ -13,6 +13,19 @@ each: the slice in 1 h 10 min, the fetch partition in 1 h 19 min and revision tw
 The final reports repeat the earlier runs: the slice's base flow +32.00 ps (run 022: +32.0), the
 fetch partition +24.03 ps (run 021: +24.0).
 
+The slice's closing ECO (8 threads) repeated run 022's rounds: round one split its clock leaves
+and added 1,018 hold cells, and routed in 42 minutes; the check round found 24 hold endpoints on
+its routed extraction, added 24 cells, and routed to 0 violations::
+
+   [INFO RSZ-0032] Inserted 1018 hold buffers.
+   [INFO RSZ-0046] Found 24 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 24 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The partitions' clock arrival at SS, driven by the top's tap cell, is what the specification
+gives (flow/tlu_top/partition_latency.tcl): slice 215.0 to 288.3 ps, fetch partition 236.9 to
+301.9 ps.
+
 Sign-off of the fetch partitions
 --------------------------------
 
@@ -40,3 +53,27 @@ Cell area (without macros)  4,240.1 um2       4,240.1 um2       4,402.7 um2     
 The fetch partition's IR figure on VDD is 0.02 points lower than run 022's, with every other
 figure and the power (146.38 mW) the same; the cause was not looked into, since both are well
 inside the 1% limit.
+
+Sign-off of the slice
+---------------------
+
+``signoff run signoff/tlu_slice.toml -j 3 --out build/slice/signoff_s7``, beside the tops'
+builds::
+
+   SIGNOFF PASS tlu_slice: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+
+==========================  ================  ================
+Figure                      Slice, run 022    Slice, run 023
+==========================  ================  ================
+Setup slack at SS           +31.7 ps          +31.7 ps
+Hold slack at FF            +7.3 ps           +7.3 ps
+Port registers from mean    25.1 ps           25.1 ps
+Clock pin slew at TT        49.9 ps           49.9 ps
+Worst data slew at SS       0.284 ns          0.284 ns
+IR drop VDD / VSS           0.94% / 0.95%     0.94% / 0.95%
+Cell area (without macros)  5,652.6 um2       5,652.6 um2
+==========================  ================  ================
+
+With the same thread counts, all three partitions repeat the figures of their recorded runs (the
+slice run 022, the fetch partition runs 021 and 022, revision two's run 302), but for the fetch
+partition's IR figure on VDD noted above.
