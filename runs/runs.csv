@@ -66,6 +66,6 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 116,tlu_top,signoff (cut off in DRC by the machine's shutdown),10.0,0.0,n/a,n/a,8.8,n/a,not finished,n/a,101168.1,n/a,build/top/signoff_s6 (lost): every group that ended passed but IR 6.63% / 3.02% ('tool:' row); electrical 13 of 13; no report.json
 116,flat,flat timing (run 116 top; run 022 partitions),10.0,0.0,n/a,n/a,0.2,n/a,n/a,n/a,n/a,n/a,build/flat/levels_s6 (lost): setup and hold met in both modes at SS and FF; insertion 539.6 ps; skew 96.3 ps at SS and 97.8 ps at FF
 403,tlu_top_r2,eco_final (ECO check round rebuilt),17.6,0.0,n/a,n/a,12.3,n/a,0 (router),n/a,96093.0,n/a,build/top_r2_s4 (lost): fast-corner trim; hold on the routed extraction at core_reset_stage; sign-off cut off by the machine's shutdown
-023,tlu_fetch,signoff (rebuilt by make signoff),40.1,0.0,40.1,0.0,4.4,0,0,4240.1,17554.1,48.1,build/fetch/signoff_s7: rebuilt from an empty build folder at 2b70c3a; SIGNOFF PASS with run 022's figures (IR 0.60% / 0.57%)
-023,tlu_fetch_r2,signoff (rebuilt by make signoff),14.3,0.0,14.3,0.0,12.5,0,0,4402.7,16609.3,51.8,build/fetch/signoff_r2_s7: rebuilt from an empty build folder at 2b70c3a; SIGNOFF PASS with run 302's figures
-023,tlu_slice,signoff (rebuilt by make signoff),31.7,0.0,31.7,0.0,7.3,0,0,5652.6,15379.0,44.5,build/slice/signoff_s7: rebuilt from an empty build folder at 2b70c3a; ECO 1018 + 24 hold cells; SIGNOFF PASS with run 022's figures
+023,tlu_fetch,signoff (rebuilt by make signoff),40.1,0.0,40.1,0.0,4.4,0,0,4240.1,17554.1,n/a,build/fetch/signoff_s7: rebuilt from an empty build folder at 2b70c3a; SIGNOFF PASS with run 022's figures (IR 0.60% / 0.57%)
+023,tlu_fetch_r2,signoff (rebuilt by make signoff),14.3,0.0,14.3,0.0,12.5,0,0,4402.7,16609.3,n/a,build/fetch/signoff_r2_s7: rebuilt from an empty build folder at 2b70c3a; SIGNOFF PASS with run 302's figures
+023,tlu_slice,signoff (rebuilt by make signoff),31.7,0.0,31.7,0.0,7.3,0,0,5652.6,15379.0,n/a,build/slice/signoff_s7: rebuilt from an empty build folder at 2b70c3a; ECO 1018 + 24 hold cells; SIGNOFF PASS with run 022's figures
