@@ -20,8 +20,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**. All three partitions reach SIGNOFF PASS and are recorded in
 runs/signoff.csv: the slice (`tlu_slice`), the fetch partition of revision one (`tlu_fetch`)
-and that of revision two (`tlu_fetch_r2`); both partitions of revision one were rebuilt from
-this repository on a new machine and passed again (run 022).
+and that of revision two (`tlu_fetch_r2`). All three were rebuilt from this repository by
+`make signoff` from an empty build folder on a new machine and passed again with the figures of
+their recorded runs (run 023).
 
 The top of revision one was rebuilt from this repository with a denser grid above M7 and
 repair to flat timing (run 115), and its ECO check round was rebuilt (run 116: a fast-corner
@@ -61,8 +62,10 @@ The machine that now holds the project started on 2026-12-21 with an empty build
 `make signoff` was started on it at 2b70c3a from that empty folder: the whole design, with the
 partitions built side by side, their sign-off runs while the two tops build, then both tops'
 sign-off runs and the project's own checks. It takes longer than the machine is sure to stay
-up, and it resumes from the last finished stage when run again; what it has reached is stated
-here.
+up, and it resumes from the last finished stage when run again. At the time of writing it has
+built the three partitions (run 023, with their hand-off entries) and the tops of both revisions
+through detailed routing, with their ECOs to come; its sign-off runs of the tops and the
+project's own checks have not yet run, so `make signoff` has not been run end to end.
 
 The RTL is frozen at commit 726a8c5. One change followed, with its reason from run 108's
 sign-off reports: the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
@@ -70,16 +73,15 @@ partition's constant bits (6d9407e). The outline that the utilization targets gi
 level's die area, is derived in the specification (Outline at RTL freeze): the die is
 213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
 
-CI passes (`make ci`, 17 checks, 25 minutes in a clean clone with an empty environment at
-b6888f1). Figures come from the run named in each row; the run records are in [runs/](runs/),
+CI passes (`make ci`, 17 checks, 18 minutes in a clean clone with an empty environment at
+8abec1b, beside the partitions' build). Figures come from the run named in each row; the run records are in [runs/](runs/),
 and what is open stands in [signoff/pending](signoff/pending). Runs 116 and 403 were built from
 the flow as it stands at e69b1fe, and runs 115 and 402 from the flow at 9b6d911. Since 2b70c3a
 the top's thread counts default to those of the recorded runs (8 for revision one; 4, and 6 in
 the ECO, for revision two), so `make eco-tlu_top` and `make eco-tlu_top_r2` build what the
 records describe; the thread count is part of each stage's settings. The partitions' stages
 pass their placement database on from the report stage since 3543535, so a partition stage now
-reruns whenever an earlier stage's result changes. `make signoff` has not yet been run end to end; its parts were run one at a time as the
-records say.
+reruns whenever an earlier stage's result changes (run 023 was built so).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -88,9 +90,9 @@ records say.
 | Exactly 2:1 compression, `tile_cycles_2to1` | 33 (read-bound by the header line) | 33.02 | bench `test=ratio2to1` |
 | Full drain by the flush unit | 64 (flush-bound) | 64.00 | bench `test=drain` |
 | Read-bound pass of 96 tiles | one cycle a line read, plus 16 | 5,615 cycles for 5,614 lines | bench `test=readbound`, run 201 |
-| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs 019, 022 |
-| Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022 |
-| Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 302 |
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs 019, 022, 023 |
+| Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022, 023 |
+| Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 302, 023 |
 | Sign-off, top, revision one | SIGNOFF PASS | open: IR (**6.63% / 3.02%** by sign-off's check, a 'tool:' row; own check 0.49% / 1.62% passes), DRC (run 115: 1,755 markers on the fetch partition's black-box supply vias and nothing else, a 'tool:' row; own check passes); run 116: electrical (13 of 13), slack, clocks, routing, LVS, bench, gate-level simulation, coverage, mutants and equivalence pass; its DRC was cut off by the machine's shutdown and it has no report | runs 115, 116 |
 | Sign-off, top, revision two | SIGNOFF PASS | after its ECO: open on slew (3 pins) and capacitance (1 pin), port skew (47.07 ps at FF, 0.2 ps over) and IR (**5.96% / 4.24%** by sign-off's check, 'tool:' row; own check 0.51% / 1.01% passes); slack, routing, LVS, gate-level simulation, equivalence and levels pass; DRC not run to its end; run 403's rebuilt check round has no sign-off result (cut off) | runs 402, 403 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
