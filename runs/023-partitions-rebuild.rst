@@ -77,3 +77,15 @@ Cell area (without macros)  5,652.6 um2       5,652.6 um2
 With the same thread counts, all three partitions repeat the figures of their recorded runs (the
 slice run 022, the fetch partition runs 021 and 022, revision two's run 302), but for the fetch
 partition's IR figure on VDD noted above.
+
+``make signoff`` then signed off the three partitions again itself, one after another on 4
+threads while the tops built (``build/signoff/tlu_fetch``, ``tlu_fetch_r2``, ``tlu_slice``)::
+
+   SIGNOFF PASS tlu_fetch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS tlu_fetch_r2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS tlu_slice: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+
+The top of revision one that it then built repeats run 115 up to its ECO: the same final
+report (setup -106.2 ps and -239.2 ps of total slack at SS before the ECO, hold +3.2 ps at FF)
+and the same 4 router violations at ``u_fetch/scan_en``, in 33 minutes of detailed routing on 8
+threads.
