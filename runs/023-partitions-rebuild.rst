@@ -89,3 +89,6 @@ The top of revision one that it then built repeats run 115 up to its ECO: the sa
 report (setup -106.2 ps and -239.2 ps of total slack at SS before the ECO, hold +3.2 ps at FF)
 and the same 4 router violations at ``u_fetch/scan_en``, in 33 minutes of detailed routing on 8
 threads.
+The top of revision two, built beside it on 4 threads, repeats run 402 up to its ECO: setup
+-43.1 ps and -92.0 ps of total slack at SS before the ECO, hold +2.4 ps at FF, and the same 12
+router violations, in 67 minutes of detailed routing.

@@ -62,10 +62,12 @@ The machine that now holds the project started on 2026-12-21 with an empty build
 `make signoff` was started on it at 2b70c3a from that empty folder: the whole design, with the
 partitions built side by side, their sign-off runs while the two tops build, then both tops'
 sign-off runs and the project's own checks. It takes longer than the machine is sure to stay
-up, and it resumes from the last finished stage when run again. At the time of writing it has
-built the three partitions (run 023, with their hand-off entries) and the tops of both revisions
-through detailed routing, with their ECOs to come; its sign-off runs of the tops and the
-project's own checks have not yet run, so `make signoff` has not been run end to end.
+up, and it resumes from the last finished stage when run again. At the time of writing
+(2026-12-21, 18:05 UTC) it has built the three partitions and signed each off again with SIGNOFF PASS
+(run 023), and built both tops through their routed final stage, where they repeat runs 115 and
+402 (the same final reports and router violations before the ECO); revision one's ECO was in its
+check round and revision two's in its first round. The tops' sign-off runs and the project's own
+checks had not started, so `make signoff` has not been run end to end.
 
 The RTL is frozen at commit 726a8c5. One change followed, with its reason from run 108's
 sign-off reports: the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
