@@ -20,7 +20,7 @@ endif
 handoff_tlu_fetch = $(call results,tlu_fetch) final-tlu_fetch views-tlu_fetch
 handoff_tlu_fetch_needs = $(BUILD)/tlu_fetch/views.done
 
-# Top, from its closing ECO; it has no LEF and Liberty views until a stage writes them
+# Top, from its closing ECO, with the views that flow/tlu_top/stages.mk writes after it
 ifdef TOP_ECO_RESULTS
 handoff_tlu_top = $(TOP_ECO_RESULTS) eco-tlu_top $(if $(top_views_result),views-tlu_top,-)
 handoff_tlu_top_needs = $(TOP_BUILD)/eco_final.done $(if $(top_views_result),$(TOP_BUILD)/views.done)
@@ -40,8 +40,8 @@ handoff_tlu_fetch_r2_absent = flow/stages/revision2_fetch.mk is not in this chec
 endif
 
 ifneq ($(wildcard flow/tlu_top_r2/config.mk),)
-handoff_tlu_top_r2 = $(BUILD)/tlu_top_r2/results/asap7/tlu_top_r2/eco eco-tlu_top_r2 -
-handoff_tlu_top_r2_needs = eco-tlu_top_r2
+handoff_tlu_top_r2 = $(BUILD)/tlu_top_r2/results/asap7/tlu_top_r2/eco eco-tlu_top_r2 views-tlu_top_r2
+handoff_tlu_top_r2_needs = views-tlu_top_r2
 else
 handoff_tlu_top_r2_absent = flow/tlu_top_r2/config.mk is not in this checkout
 endif

@@ -234,6 +234,34 @@ $(TOP_BUILD)/eco_final.done: $(TOP_BUILD)/eco_final.inputs
 eco-tlu_top: $(TOP_BUILD)/eco_final.done
 	@grep -E "^(worst slack|Clock pins over)" $(TOP_BUILD)/logs/asap7/$(TOP_NAME)/eco/eco_report.log | tail -3
 
+# LEF abstract and Liberty views of the top after its closing ECO, one corner a session, for the
+# chip's integration (flow/common/views.tcl, as for the partitions), the partitions read as their
+# own views at the same corner. The constraints are the top's without their input driver, whose
+# delay write_timing_model would count into every arc: the chip drives the ports with its own cells.
+TOP_VIEW_SDC = $(TOP_BUILD)/tlu_top_view.sdc
+top_views_inputs = flow/common/views.tcl constraints/tlu_top.sdc
+top_views_settings = $(subst NUM_CORES=$(TOP_CORES),NUM_CORES=$(TOP_ECO_CORES),$(top_repair_settings)) FLOW_VARIANT=eco \
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_FETCH_VIEWS))/tlu_fetch_typical.lib $(abspath $(TOP_SLICE_VIEWS))/tlu_slice_typical.lib' \
+	LEVEL_SDC=$(abspath $(TOP_VIEW_SDC))
+top_views_result = $(addprefix $(TOP_ECO_RESULTS)/tlu_top,.lef _slow.lib _typical.lib _fast.lib)
+$(TOP_BUILD)/views.inputs: $(TOP_BUILD)/eco_final.done FORCE
+	@{ echo '$(subst ','\'',$(top_views_settings))'; sha256sum $(top_views_inputs) $(TOP_BUILD)/eco_final.done; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_BUILD)/views.done: $(TOP_BUILD)/views.inputs
+	@echo "$(TOP_NAME): views (log in $(TOP_BUILD)/views.log)"
+	@grep -v '^set_driving_cell ' constraints/tlu_top.sdc > $(TOP_VIEW_SDC)
+	@[ $$(grep -c '^set_driving_cell ' constraints/tlu_top.sdc) -eq 1 ] && ! grep -q 'set_driving_cell' $(TOP_VIEW_SDC) \
+		|| { echo "views: constraints/tlu_top.sdc should set the input driver in one line of its own"; exit 1; }
+	@( for corner in slow typical fast; do \
+		$(call top_orfs,views) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done ) > $(TOP_BUILD)/views.log 2>&1 || { tail -30 $(TOP_BUILD)/views.log; exit 1; }
+	@sha256sum $(top_views_result) > $@
+
+.PHONY: views-tlu_top
+views-tlu_top: $(TOP_BUILD)/views.done
+	@ls -l $(top_views_result)
+
 
 # Stage targets
 .PHONY: synth-tlu_top floorplan-tlu_top place-tlu_top clock-tlu_top route-tlu_top detail-tlu_top final-tlu_top picture-tlu_top
@@ -271,7 +299,7 @@ ifeq ($(TOP_REVISION),2)
 $(TOP_BUILD)/floorplan.inputs: $(TOP_R1_PINS)
 endif
 
-TOP_R2_TARGETS := synth floorplan place clock route detail final eco picture
+TOP_R2_TARGETS := synth floorplan place clock route detail final eco views picture
 .PHONY: $(addsuffix -tlu_top_r2,$(TOP_R2_TARGETS))
 $(addsuffix -tlu_top_r2,$(TOP_R2_TARGETS)): %-tlu_top_r2: FORCE
 	@$(MAKE) --no-print-directory $*-tlu_top TOP_REVISION=2
