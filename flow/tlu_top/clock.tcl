@@ -11,7 +11,26 @@ set site_width 0.054
 set trunk_cell BUFx24_ASAP7_75t_L
 set tap_cell BUFx12f_ASAP7_75t_L
 set branch_cell BUFx8_ASAP7_75t_R
-set delay_cell BUFx2_ASAP7_75t_R
+# The delay cell of the groups' chains, and the cells that may replace the last one in the trim.
+# The tree is balanced at SS, and a chain shrinks from SS to FF by its cells' ratio, while the
+# trunk's long M7 hops to the south (about 40 ps of wire delay at either corner) do not shrink, so
+# the groups behind long chains come early at FF (doc/plan.rst, Clock tree). Revision two's
+# chains are of BUFx4 in SLVT, whose delay falls from SS to FF by 1.49 at a chain's light load
+# against 1.74 for BUFx2 in RVT (scripts/corner_ratio.py 15 0.3), so for the same delay at SS
+# they come about 15% later at FF (TOP_CLOCK_DELAY_CELL, flow/tlu_top/stages.mk).
+set delay_cell [expr {[info exists ::env(TOP_CLOCK_DELAY_CELL)] ? $::env(TOP_CLOCK_DELAY_CELL) : "BUFx2_ASAP7_75t_R"}]
+# An SLVT chain's last cell may take any of its SLVT kin, whichever comes nearest, since how fast
+# each is depends on the load that it drives (a tap or branch buffer and its wire): in the first
+# try, with the two nearest as slower cells, slice 0's group stayed 9.5 ps early.
+if {[string match *_ASAP7_75t_SL $delay_cell]} {
+    set trim_slower {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL BUFx4_ASAP7_75t_L}
+    set trim_faster {BUFx2_ASAP7_75t_SL BUFx8_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
+    set trim_all 1
+} else {
+    set trim_all 0
+    set trim_slower {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+    set trim_faster {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+}
 
 proc um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -305,14 +324,14 @@ proc trim {} {
         set name [$inst getName]
         set best_cell [[$inst getMaster] getName]
         set best_range [dict get $ranges $group]
-        set cells [expr {$short > 0 ? {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R} : {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}}]
+        set cells [expr {$short > 0 ? $::trim_slower : $::trim_faster}]
         foreach cell $cells {
             replace_cell $name $cell
             set range [group_arrival $group]
             if {abs($target - [middle $range]) < abs($target - [middle $best_range])} {
                 set best_cell $cell
                 set best_range $range
-            } else {
+            } elseif {!$::trim_all} {
                 break
             }
         }

@@ -14,6 +14,12 @@
 # partitions' views: the register's clock comes at the same time as on flat timing (237.9 ps at
 # FF in run 115), since it does not pass through a partition.
 set trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+# Revision two's chains are of BUFx4 in SLVT (TOP_CLOCK_DELAY_CELL), and the clock stage's trim may
+# have given their last cell any of these. Such a cell takes whichever of them is the earliest at
+# SS that reaches the floor at FF, or else the latest at FF; their delay falls from SS to FF by
+# less than that of the RVT cells, so each picosecond gained at FF costs less at SS.
+set kin_cells {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
+    HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL BUFx4_ASAP7_75t_L}
 
 # Clock arrival at a register's clock pin at one corner, from the capture side of its hold check
 proc trim_clock_arrival {register corner} {
@@ -81,7 +87,36 @@ if {[llength $trims]} {
         set slow [trim_clock_arrival $register slow]
         puts [format "Fast trim: %s: %s at %.1f ps at FF, %.1f ps at SS, last delay buffer %s (%s)" \
             $group $register $fast $slow $name [[$last getMaster] getName]]
-        set step [lsearch -exact $trim_cells [[$last getMaster] getName]]
+        set master [[$last getMaster] getName]
+        set step [lsearch -exact $trim_cells $master]
+        if {$step < 0 && [lsearch -exact $kin_cells $master] >= 0 && $fast < $floor} {
+            set best ""
+            foreach cell $kin_cells {
+                replace_cell $name $cell
+                set cell_fast [trim_clock_arrival $register fast]
+                set cell_slow [trim_clock_arrival $register slow]
+                puts [format "Fast trim: %s: %s would give %.1f ps at FF, %.1f ps at SS" $group $cell $cell_fast $cell_slow]
+                set reaches [expr {$cell_fast >= $floor}]
+                if {$best eq ""} {
+                    set better 1
+                } elseif {$reaches != [lindex $best 1]} {
+                    set better $reaches
+                } elseif {$reaches} {
+                    set better [expr {$cell_slow < [lindex $best 3]}]
+                } else {
+                    set better [expr {$cell_fast > [lindex $best 2]}]
+                }
+                if {$better} {
+                    set best [list $cell $reaches $cell_fast $cell_slow]
+                }
+            }
+            replace_cell $name [lindex $best 0]
+            set fast [trim_clock_arrival $register fast]
+            set slow [trim_clock_arrival $register slow]
+            puts [format "Fast trim: %s: %s now at %.1f ps at FF, %.1f ps at SS" $group [lindex $best 0] $fast $slow]
+        } elseif {$step < 0 && $fast < $floor} {
+            error "fast trim: group $group ends on $master, which no trim list holds"
+        }
         while {$fast < $floor && $step >= 0 && $step + 1 < [llength $trim_cells]} {
             incr step
             replace_cell $name [lindex $trim_cells $step]

@@ -100,7 +100,10 @@ early-views-tlu_top: $(foreach level,$(TOP_EARLY_LEVELS),$(TOP_EARLY_VIEWS)/$(le
 # Clock arrival inside each partition at the slow corner, from its routed netlist and parasitics,
 # for the clock stage to balance against
 TOP_LATENCY = $(TOP_BUILD)/partition_latency.txt
-top_clock_settings = $(top_repair_settings) TOP_PARTITION_LATENCY=$(abspath $(TOP_LATENCY))
+# The cell of the clock groups' delay chains (flow/tlu_top/clock.tcl): revision two's in SLVT, whose
+# delay shrinks less from SS to FF, so that its groups stay within the skew limit at FF too
+TOP_CLOCK_DELAY_CELL ?= $(if $(filter 2,$(TOP_REVISION)),BUFx4_ASAP7_75t_SL,BUFx2_ASAP7_75t_R)
+top_clock_settings = $(top_repair_settings) TOP_PARTITION_LATENCY=$(abspath $(TOP_LATENCY)) TOP_CLOCK_DELAY_CELL=$(TOP_CLOCK_DELAY_CELL)
 top_latency_inputs = flow/tlu_top/partition_latency.tcl constraints/tlu_fetch.sdc constraints/tlu_slice.sdc \
 	$(wildcard $(foreach views,$(TOP_FETCH_VIEWS)/6_final $(TOP_FETCH_VIEWS)/tlu_fetch $(TOP_SLICE_VIEWS)/6_final $(TOP_SLICE_VIEWS)/tlu_slice,\
 		$(views).v $(views).spef $(views)_slow.spef))
