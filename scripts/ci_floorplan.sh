@@ -33,6 +33,9 @@ expect_failure() {
 }
 mkdir -p build/ci
 expect_failure floorplan_check_bad FAIL openroad -python -exit scripts/floorplan_check.py tlu_slice tests/cases/floorplan_bad.def tests/cases/floorplan_bad.mk
+# The same settings reached through an include, as revision two's configuration reaches revision one's
+expect_failure floorplan_include_bad "MAX_ROUTING_LAYER is M7" \
+    openroad -python -exit scripts/floorplan_check.py tlu_slice tests/cases/floorplan_bad.def tests/cases/floorplan_include_bad.mk
 # Two good chains through buffers, inverters and a functional fan-out, one open and one forked
 expect_failure scan_chains_bad "chains: FAIL: 2 chains of this level's flops, 4 wanted; 4 of 7 scan flops on chains" \
     openroad -python -exit scripts/floorplan_check.py tlu_slice tests/cases/scan_chains_bad.def flow/tlu_slice/config.mk

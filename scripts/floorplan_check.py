@@ -1,4 +1,5 @@
 # Floorplan and scan targets of a placed or routed level: openroad -python -exit scripts/floorplan_check.py LEVEL DB CONFIG
+import os
 import re
 import sys
 
@@ -25,13 +26,27 @@ def report(name, passed, text):
         failures.append(name)
 
 
-# Flow settings
+# Flow settings, with those of any file that the configuration includes (revision two's includes
+# revision one's) read where the include stands
 settings = {}
-with open(config) as file:
-    for line in file:
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+
+
+def read_settings(path):
+    with open(path) as file:
+        for line in file:
+            included = re.match(r"\s*-?include\s+(.*?)\s*$", line)
+            if included:
+                name = included.group(1).replace("$(dir $(DESIGN_CONFIG))", os.path.dirname(os.path.abspath(config)) + "/")
+                if "$" in name or not os.path.exists(name):
+                    sys.exit(f"floorplan_check: {level}: FAIL: cannot follow '{line.strip()}' in {path}")
+                read_settings(name)
+                continue
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+
+
+read_settings(config)
 
 db = read_layout(database)
 block = db.getChip().getBlock()
@@ -68,8 +83,13 @@ for first in range(len(macros)):
 report("macros", not bad, f"{len(macros)} macros" + ("; " + "; ".join(bad[:10]) if bad else ""))
 
 # Pins: sides by interface at the top, none in the eastmost 5% on the north and south edges
+# The keep-out holds from the start, that is on revision one's outline: revision two's north and
+# south pins keep revision one's coordinates (scripts/pin_compare.py), and its die ends where
+# revision one's keep-out began, so there they must only lie inside the die.
 misplaced = []
 limit = die.xMax() - EAST_KEEPOUT * die.dx()
+if level == "tlu_top_r2":
+    limit = die.xMax()
 for bterm in block.getBTerms():
     boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
     if bterm.getSigType() in ("POWER", "GROUND"):
