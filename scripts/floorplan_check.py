@@ -26,9 +26,28 @@ def report(name, passed, text):
         failures.append(name)
 
 
-# Flow settings, with those of any file that the configuration includes (revision two's includes
-# revision one's) read where the include stands
-settings = {}
+# Flow settings, with those of the files that the configuration includes (the partitions' shared
+# settings; revision two's configuration includes revision one's), read where each include
+# stands. Make's $(dir ...), $(abspath ...) and variables already set are expanded in an include.
+settings = {"DESIGN_CONFIG": os.path.abspath(config)}
+
+
+def expand(text, depth=0):
+    reference = re.compile(r"\$\(([^()$]*)\)")
+    while True:
+        found = reference.search(text)
+        if not found:
+            return text
+        inner = found.group(1).strip()
+        if inner.startswith("dir "):
+            value = os.path.dirname(inner[4:].strip()) + "/"
+        elif inner.startswith("abspath "):
+            value = os.path.abspath(inner[8:].strip())
+        elif inner in settings and depth < 20:
+            value = expand(settings[inner], depth + 1)
+        else:
+            raise KeyError(inner)
+        text = text[:found.start()] + value + text[found.end():]
 
 
 def read_settings(path):
@@ -36,9 +55,12 @@ def read_settings(path):
         for line in file:
             included = re.match(r"\s*-?include\s+(.*?)\s*$", line)
             if included:
-                name = included.group(1).replace("$(dir $(DESIGN_CONFIG))", os.path.dirname(os.path.abspath(config)) + "/")
-                if "$" in name or not os.path.exists(name):
-                    sys.exit(f"floorplan_check: {level}: FAIL: cannot follow '{line.strip()}' in {path}")
+                try:
+                    name = expand(included.group(1))
+                except KeyError as unknown:
+                    sys.exit(f"floorplan_check: {level}: FAIL: cannot follow '{line.strip()}' in {path}: {unknown} is not set")
+                if not os.path.exists(name):
+                    sys.exit(f"floorplan_check: {level}: FAIL: cannot follow '{line.strip()}' in {path}: no {name}")
                 read_settings(name)
                 continue
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
