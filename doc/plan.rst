@@ -663,29 +663,39 @@ buffer of the latest middle, which in run 113 is the flush output gate's group i
 strip. Trunk wires are estimated with the M7 values
 because they cross the partitions on M7.
 
-The groups are balanced at SS only. A chain of delay buffers shrinks more from SS to FF than
-the partitions' own trees and the trunk's wires do, so a group behind a long chain comes early
-at FF: on flat timing of run 115 the read data port's registers, behind a chain of seven, came
-at 237.9 ps at FF and slice 3's register files at 340.8 ps, 102.9 ps apart (97.5 ps at SS). The
-ECO's check round therefore trims the groups named in ``flow/LEVEL/fast_trim.txt`` at FF
-(``flow/tlu_top/eco_fast_trim.tcl``): the last delay buffer of such a group takes slower cells
-until its registers come no earlier than the latest sink less 100 ps and a few ps to spare, and
-the constraints are read again, since the port budgets count from a register at the mean
-arrival. Each step costs about three times as much at SS as it gains at FF. In revision two,
-slices 1 to 3 come 9 to 19 ps later at FF than in revision one (run 402: slice 3's register
-files at 359.9 ps, the read data port's registers at 237.8 ps), so about 1,000 of the top's
-registers would have to move, and the descriptor port's would then leave the port skew limit
-at SS. Meeting 100 ps there needs the tree balanced at both corners, with the same share of
-buffer and wire delay in every group's path; that is not done.
+The groups are balanced at SS only, and a path shrinks from SS to FF by the ratio of what it is
+made of: cells by 1.5 to 2, wire hardly at all. The trunk reaches the south in long M7 hops (180 um
+from the distribution strip to channel 2, about 40 ps of wire delay at SS and at FF alike in run
+402), while the groups near the ``clk`` pin reach the same delay at SS through chains of delay
+buffers, so such a group comes early at FF: on flat timing of run 115 the read data port's
+registers, behind a chain of seven BUFx2 in RVT, came at 237.9 ps at FF and slice 3's register
+files at 340.8 ps, 102.9 ps apart (97.5 ps at SS); in revision two (run 402) at 237.8 and
+359.9 ps, 122.1 ps apart (86.1 ps at SS).
 
-How far the cells alone could go is read from the platform's Liberty
-(``scripts/corner_ratio.py``: rise delay at 20 ps of input slew and 1 fF for each unit of
-drive). BUFx2's delay falls from SS to FF by a factor of 1.77 in RVT, 1.70 in LVT and 1.64 in
-SLVT, the HB delay cells' by 1.67 to 1.97, and the trunk's BUFx24 in LVT by 1.56. A group's chain
-of delay buffers in SLVT instead of RVT would therefore come about 7 ps later at FF for each
-150 ps it gives at SS, a third of the 22 ps that revision two misses by. The rest would have to
-come from the slices' side: less wire delay on their trunk branches, with buffer delay in its
-place. This is reckoned from the tables and has not been tried in a run.
+Two measures answer this. The ECO's check round trims the groups named in
+``flow/LEVEL/fast_trim.txt`` at FF (``flow/tlu_top/eco_fast_trim.tcl``): the last delay buffer of
+such a group takes slower cells until its registers come no earlier than the latest sink less
+100 ps and a few ps to spare, and the constraints are read again, since the port budgets count
+from a register at the mean arrival. With RVT cells each step costs about three times as much at
+SS as it gains at FF; it brought revision one to 97.8 ps (run 116). In revision two slices 1 to 3
+came 9 to 19 ps later at FF than in revision one, so about 1,000 of the top's registers would have
+had to move, and the descriptor port's would then have left the port skew limit at SS. Revision
+two's chains are therefore of BUFx4 in SLVT (``TOP_CLOCK_DELAY_CELL`` in
+``flow/tlu_top/stages.mk``), whose delay falls from SS to FF by 1.49 at a chain's light load
+against 1.74 for BUFx2 in RVT (``scripts/corner_ratio.py 15 0.3``): for the same delay at SS a
+chain comes about 15% later at FF, 20 to 35 ps for the top's long chains, and the partitions' taps
+get the same cells. The clock stage's trim tries every SLVT kin of such a chain's last cell and
+keeps the nearest, and the fast trim takes the kin that reaches its floor earliest at SS. On flat
+timing of run 405's routed database before its ECO the skew was 83.3 ps at SS and 84.9 ps at FF,
+with nothing left for the fast trim to do (runs/405-tlu_top_r2-clock.rst). Revision one keeps
+its RVT chains, with which run 116 (and its rebuild, run 117) passes.
+
+How far the cells alone go is read from the platform's Liberty (``scripts/corner_ratio.py``: rise
+delay at 20 ps of input slew and 1 fF for each unit of drive; at a chain's light load, 15 ps and
+0.3 fF). BUFx2's delay falls from SS to FF by a factor of 1.77 in RVT, 1.70 in LVT and 1.64 in
+SLVT, BUFx4's by 1.74, 1.63 and 1.55 (1.72, 1.59 and 1.49 at light load), the HB delay cells' by
+1.67 to 1.97, and the trunk's BUFx24 in LVT by 1.56. The trunk stays in LVT: a lower ratio there
+would make the south, which passes more trunk repeaters, later at FF still.
 
 Sign-off also holds every register on a port path close to the mean clock arrival at each
 corner. The top's port registers on all four edges are balanced to the same middle, budgeted

@@ -69,3 +69,11 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 023,tlu_fetch,signoff (rebuilt by make signoff),40.1,0.0,40.1,0.0,4.4,0,0,4240.1,17554.1,n/a,build/fetch/signoff_s7: rebuilt from an empty build folder at 2b70c3a; SIGNOFF PASS with run 022's figures (IR 0.60% / 0.57%)
 023,tlu_fetch_r2,signoff (rebuilt by make signoff),14.3,0.0,14.3,0.0,12.5,0,0,4402.7,16609.3,n/a,build/fetch/signoff_r2_s7: rebuilt from an empty build folder at 2b70c3a; SIGNOFF PASS with run 302's figures
 023,tlu_slice,signoff (rebuilt by make signoff),31.7,0.0,31.7,0.0,7.3,0,0,5652.6,15379.0,n/a,build/slice/signoff_s7: rebuilt from an empty build folder at 2b70c3a; ECO 1018 + 24 hold cells; SIGNOFF PASS with run 022's figures
+117,tlu_top,signoff (rebuilt by make signoff),10.0,0.0,10.0,0.0,8.8,n/a,1755 (M4.W.3 at the black boxes),2008.0,101168.1,81.7,build/signoff/tlu_top: run 116 rebuilt at f94500c; SIGNOFF OPEN (26 passed; open: ir and drc 'tool:' rows; goals; record); port skew 34.7 ps; clock slew 31.9 ps; utilization by scripts/floorplan_check.py with the partitions by their outline
+117,flat,flat timing (run 117 top; run 023 partitions),10.0,0.0,n/a,n/a,0.2,n/a,n/a,n/a,n/a,n/a,build/signoff/flat_timing_r1: setup and hold met in both modes at SS and FF; insertion 539.6 ps; skew 96.3 ps at SS and 97.8 ps at FF; scan shift; reset; IR spread 0.49% / 1.62%: PASS
+404,tlu_top_r2,signoff (rebuilt by make signoff),18.7,0.0,18.7,0.0,12.3,n/a,1496 (M4.W.3 at the black boxes),1998.7,96093.0,85.0,build/signoff/tlu_top_r2: run 403 rebuilt at f94500c; SIGNOFF FAIL: electrical and clocks only on their stale pending rows (port skew 45.98 ps; clock slew 35.7 ps); DRC without a pending row; open ir ('tool:'); goals; record
+404,flat,flat timing (run 404 top; run 023 partitions),22.9,0.0,n/a,n/a,6.1,n/a,n/a,n/a,n/a,n/a,build/signoff/flat_timing_r2: setup and hold met in both modes at SS and FF; insertion 542.9 ps; skew 86.1 ps at SS and 115.3 ps at FF (FAIL); scan shift; reset; IR spread: PASS
+405,tlu_top_r2,5_1_grt (clock chains of BUFx4 in SLVT),11.2,0.0,n/a,n/a,-16.9,705,n/a,n/a,96093.0,n/a,built in a separate checkout of 4920e8c: the flow's own global-route report; skew 106.2 ps at SS on the global route (run 402: 128.4); 5 slew pins
+405,tlu_top_r2,6_final (before the ECO),-23.4,-67.6,n/a,n/a,-11.6,n/a,2 (router),n/a,96093.0,n/a,57 min of detailed routing on 4 threads; flat timing before the ECO: skew 83.3 ps at SS and 84.9 ps at FF (run 402: 86.1 / 121.9)
+405,tlu_top_r2,signoff (after the ECO; DRC on its own; no mutants),22.1,0.0,22.1,0.0,9.4,n/a,1496 (M4.W.3 at the black boxes),2014.5,96093.0,85.1,build/top_r2_s8/signoff405: 25 passed; open ir ('tool:') and goals; port skew 29.4 ps; clock slew 36.2 ps; SLVT 2.1%
+405,flat,flat timing (run 405 top; run 023 partitions),22.1,0.0,n/a,n/a,6.5,n/a,n/a,n/a,n/a,n/a,build/top_r2_s8/own: setup and hold met in both modes at SS and FF; insertion 537.1 ps; skew 90.0 ps at SS and 76.3 ps at FF; scan shift; reset; IR spread 0.51% / 1.06%; floorplan; channels; black-box clearance; pin comparison: PASS
