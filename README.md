@@ -20,54 +20,56 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**. All three partitions reach SIGNOFF PASS and are recorded in
 runs/signoff.csv: the slice (`tlu_slice`), the fetch partition of revision one (`tlu_fetch`)
-and that of revision two (`tlu_fetch_r2`). All three were rebuilt from this repository by
-`make signoff` from an empty build folder on a new machine and passed again with the figures of
-their recorded runs (run 023).
+and that of revision two (`tlu_fetch_r2`). They were rebuilt from this repository by
+`make signoff` from an empty build folder and passed again with the figures of their recorded
+runs (run 023), and passed once more in the `make signoff` run below.
 
-The top of revision one was rebuilt from this repository with a denser grid above M7 and
-repair to flat timing (run 115), and its ECO check round was rebuilt (run 116: a fast-corner
-trim of the read data port's clock, setup repair first, new nets timed on their estimate, and
-the HB delay cells kept out of slew repair). After run 116, setup (+10.0 ps at SS) and hold
-(+8.8 ps at FF) are met, the router finds no violation, and the slew pin that run 115 left is
-gone: every group of its sign-off that ended passed (electrical 13 of 13, slack, clocks,
-routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence) except IR. Flat
-timing of the hierarchy passes in both modes at SS and FF, and skew through it is 96.3 ps at SS
-and 97.8 ps at FF against 100 (run 115: 102.9 ps at FF). The machine that held run 116 was shut
-down while its DRC was still running, so that run has no report.json or verdict and its files
-are lost; its figures are those noted while it ran (runs/116-tlu_top-eco.rst). Open on revision
-one: sign-off's IR check gives 6.63% on VDD against 2%, but it feeds each partition's whole
-current into the middle of each of its supply pins, which leaves 2.24% even with an ideal grid
-above M6. That row is a 'tool:' row, and the project's own analysis with the current spread
-along the pins stands in and passes (0.49% on VDD, 1.62% on VSS). The top's DRC reads the
-register files inside the fetch partition without their pins, and so flags the partition's
-supply vias onto them (a 'tool:' row; run 115 gives the same 1,755 such markers as run 113 and
-nothing else). Our own check that the top draws nothing near those black boxes stands in and
-passes. The throughput goal (32.14 against 32 cycles a tile) is open as before.
+`make signoff` has now run to its end once (started at f94500c on 2026-12-21 at 18:44 UTC on the
+build folder that the previous session's run had left, ended at 23:13 UTC; its table is in
+build/signoff/summary.tsv). It failed 5 of its 32 rows: `handoff` (8 entries absent: the tops'
+LEF and Liberty views, for which that commit had no stage), `tlu_top` (SIGNOFF OPEN, below),
+`tlu_top_r2` (SIGNOFF FAIL, below), `clock_insertion_r2` (skew 115.3 ps at FF) and
+`floorplan_check_tlu_top_r2` (two faults of that check itself). The other 27 rows passed: the
+build, the three partitions' sign-off runs, scan shift, reset, flat timing and IR spread of both
+revisions, clock insertion of revision one, the floorplan check of the other four levels, SLVT
+share of all five, channel widths, black-box clearance and the pin comparison. What followed from it:
 
-The top of revision two was rebuilt the same way (run 402, `make eco-tlu_top_r2
-TOP_BUILD=build/top_r2_s4 TOP_CORES=4 TOP_ECO_CORES=6`). Its closing ECO routes with no violation
-and meets setup (+0.7 ps) and hold (+12.3 ps) with no clock pin over 60 ps. Its pins match
-revision one's on the routed databases of run 401 (1,398 signal pins, east edge 10.679 um west).
-Its sign-off (without DRC and the RTL-level checks) passes slack, routing, LVS and gate-level
-simulation, and flat timing of its hierarchy passes in both modes at SS and FF. It stays open on
-three slew pins and one capacitance pin on a payload net, port skew 0.2 ps over at FF on three
-flush registers, skew on flat timing of 122.1 ps at FF (86.1 ps at SS; the tree is balanced at
-SS only, doc/plan.rst, Clock tree), and IR under the same 'tool:' row (5.96% / 4.24% by
-sign-off's check, 0.51% / 1.01% by our own). Run 403 rebuilt its check round as run 116 did
-(setup +17.6 ps, hold +12.3 ps, no router violation, no clock pin over 60 ps), but its sign-off
-was cut off by the same shutdown, so whether the slew, capacitance and port-skew rows are closed
-is not known (runs/403-tlu_top_r2-eco.rst). DRC of revision two has not been run to its end.
+- The tops' views: `make views-tlu_top` and `make views-tlu_top_r2` now write each top's LEF and
+  Liberty views at three corners after its ECO (c386b26). Run directly on both tops' results,
+  `scripts/handoff.py` lists 10 files and nothing absent for each; `make handoff` itself has not
+  been run since.
+- `scripts/floorplan_check.py` now follows the includes of every level's configuration
+  (revision two's includes revision one's), and holds revision two's north and south pins to
+  revision one's keep-out, as the specification asks (4c4bf28, 80982e8); it passes on the routed
+  databases of all five levels (runs 023, 117 and 405).
+- The top of revision one (run 117, a rebuild of run 116) gives run 116's figures again with a
+  whole report: 26 groups pass (electrical, slack, clocks, routing, LVS, bench, gate-level
+  simulation, coverage, mutants, equivalence among them); open are IR and DRC under their
+  'tool:' rows, the throughput goal and the record row. Flat timing passes in both modes, and
+  skew through the hierarchy is 96.3 ps at SS and 97.8 ps at FF.
+- The top of revision two (run 404, a rebuild of run 403) failed electrical and clocks only on
+  their stale pending rows, which are removed: run 403's check round had closed the slew,
+  capacitance and port-skew misses. Its DRC gives 1,496 M4.W.3 markers, every one at the fetch
+  partition's black-box register files like revision one's 1,755 (`scripts/blackbox_markers.py`),
+  so revision two has the same 'tool:' row now. Its skew on flat timing was still 115.3 ps at FF.
+- Run 405 rebuilt revision two's top with its clock chains of BUFx4 in SLVT instead of BUFx2 in
+  RVT, whose delay shrinks less from SS to FF, since the trunk's long M7 hops to the south do
+  not shrink at all (runs/405-tlu_top_r2-clock.rst, doc/plan.rst, Clock tree). Skew through the
+  hierarchy is now 90.0 ps at SS and 76.3 ps at FF; setup +22.1 ps, hold +9.4 ps, port registers
+  at most 29.4 ps from the mean; every sign-off group that ran passes but IR and DRC (the
+  'tool:' rows: 1,496 M4.W.3 markers at the black boxes, as in run 404) and the goal. Run 405
+  is revision two's record, built from 4920e8c; `make eco-tlu_top_r2` builds it from this
+  repository. `make signoff` has not been run with it.
 
-The machine that now holds the project started on 2026-12-21 with an empty build folder.
-`make signoff` was started on it at 2b70c3a from that empty folder: the whole design, with the
-partitions built side by side, their sign-off runs while the two tops build, then both tops'
-sign-off runs and the project's own checks. It takes longer than the machine is sure to stay
-up, and it resumes from the last finished stage when run again. At the time of writing
-(2026-12-21, 18:05 UTC) it has built the three partitions and signed each off again with SIGNOFF PASS
-(run 023), and built both tops through their routed final stage, where they repeat runs 115 and
-402 (the same final reports and router violations before the ECO); revision one's ECO was in its
-check round and revision two's in its first round. The tops' sign-off runs and the project's own
-checks had not started, so `make signoff` has not been run end to end.
+Open on both tops: sign-off's IR check gives 6.63% / 3.02% (revision one) and 5.96% / 4.24%
+(revision two) against 2%, but it feeds each partition's whole current into the middle of each
+of its supply pins, which leaves 2.24% even with an ideal grid above M6; that is a 'tool:' row,
+and the project's own analysis with the current spread along the pins stands in and passes
+(0.49% / 1.62% and 0.51% / 1.06%). The top's DRC reads the register files inside the fetch
+partition without their pins, and so flags the partition's supply vias onto them (a 'tool:' row);
+the project's own check that the top draws nothing near those black boxes stands in and passes. The
+throughput goal (32.14 against 32 cycles a tile) is open as before, and the record rows wait for
+a clean run of each top.
 
 The RTL is frozen at commit 726a8c5. One change followed, with its reason from run 108's
 sign-off reports: the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
@@ -75,15 +77,14 @@ partition's constant bits (6d9407e). The outline that the utilization targets gi
 level's die area, is derived in the specification (Outline at RTL freeze): the die is
 213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
 
-CI passes (`make ci`, 17 checks, 18 minutes in a clean clone with an empty environment at
-8abec1b, beside the partitions' build). Figures come from the run named in each row; the run records are in [runs/](runs/),
-and what is open stands in [signoff/pending](signoff/pending). Runs 116 and 403 were built from
-the flow as it stands at e69b1fe, and runs 115 and 402 from the flow at 9b6d911. Since 2b70c3a
-the top's thread counts default to those of the recorded runs (8 for revision one; 4, and 6 in
-the ECO, for revision two), so `make eco-tlu_top` and `make eco-tlu_top_r2` build what the
-records describe; the thread count is part of each stage's settings. The partitions' stages
-pass their placement database on from the report stage since 3543535, so a partition stage now
-reruns whenever an earlier stage's result changes (run 023 was built so).
+CI passes (`make ci`, 18 checks, 17 minutes in a clean clone with an empty environment at
+80982e8; at 0474202 it had failed the slice's floorplan check, which 80982e8 mended). Figures come from the run named in each row; the run
+records are in [runs/](runs/), and what is open stands in [signoff/pending](signoff/pending).
+Run 117 was built from the flow as it stands at f94500c, run 405 from 4920e8c. The top's thread
+counts default to those of the recorded runs (8 for revision one; 4, and 6 in the ECO, for
+revision two), and the thread count is part of each stage's settings. The clock stage's script
+changed for revision two's chains at 4920e8c, so `make` runs revision one's top again from its
+clock stage, with its cells as before.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -95,25 +96,25 @@ reruns whenever an earlier stage's result changes (run 023 was built so).
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs 019, 022, 023 |
 | Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022, 023 |
 | Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 302, 023 |
-| Sign-off, top, revision one | SIGNOFF PASS | open: IR (**6.63% / 3.02%** by sign-off's check, a 'tool:' row; own check 0.49% / 1.62% passes), DRC (run 115: 1,755 markers on the fetch partition's black-box supply vias and nothing else, a 'tool:' row; own check passes); run 116: electrical (13 of 13), slack, clocks, routing, LVS, bench, gate-level simulation, coverage, mutants and equivalence pass; its DRC was cut off by the machine's shutdown and it has no report | runs 115, 116 |
-| Sign-off, top, revision two | SIGNOFF PASS | after its ECO: open on slew (3 pins) and capacitance (1 pin), port skew (47.07 ps at FF, 0.2 ps over) and IR (**5.96% / 4.24%** by sign-off's check, 'tool:' row; own check 0.51% / 1.01% passes); slack, routing, LVS, gate-level simulation, equivalence and levels pass; DRC not run to its end; run 403's rebuilt check round has no sign-off result (cut off) | runs 402, 403 |
+| Sign-off, top, revision one | SIGNOFF PASS | SIGNOFF OPEN, 26 groups pass (electrical 13 of 13, slack, clocks, routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence among them); open: IR (**6.63% / 3.02%** by sign-off's check, a 'tool:' row; own check 0.49% / 1.62% passes), DRC (**1,755** M4.W.3 markers, all at the fetch partition's black-box register files, a 'tool:' row; own check passes), the throughput goal and the record row | runs 115, 116, 117 |
+| Sign-off, top, revision two | SIGNOFF PASS | run 405: every group run passes (electrical 13 of 13, slack, clocks 16 of 16, routing, LVS, equivalence, rtl, gate-level simulation, levels) but IR (**5.96% / 4.24%**, 'tool:' row; own check 0.51% / 1.06% passes) DRC (**1,496** M4.W.3 markers, all at the black boxes, 'tool:' row) and the goal; mutants not run (run 404's pass on the same RTL) | runs 404, 405 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
-| Core clock, top (routed, extracted) | no negative slack | setup +10.0 ps at SS, hold +8.8 ps at FF, both modes (the partitions timed by their views; run 115: +9.5 ps at SS, +134.8 at TT, +190.0 at FF, hold +8.7); revision two after its ECO: setup +0.7 ps at SS, hold +12.3 ps at FF (run 403's ECO report: +17.6 / +12.3, no sign-off) | runs 115, 116, 402, 403 |
-| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup +10.0 ps at SS, +177.4 ps at FF; hold +0.2 / +6.7 ps; shift hold +43.9 / +8.8 ps (run 501 on run 113: setup -58.3 ps); revision two: setup +0.7 ps, hold +6.2 ps | runs 116, 402 |
-| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 539.6 ps at SS, 341.6 ps at FF, on flat timing | run 116 |
-| Clock skew | at most 100 ps | 96.3 ps at SS, 97.8 ps at FF on flat timing (run 115: 102.9 ps at FF); revision two **122.1 ps** at FF, 86.1 ps at SS (the top's registers from 237.8 ps to slice 3's register files at 359.9 ps) | runs 116, 402 |
-| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 32.7 ps (run 115; run 116 passes the clocks group); top of revision two within 60 ps after its ECO | runs 022, 302, 115, 402 |
-| Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 35.0 ps; top of revision two **47.07 ps** at FF on 3 registers | runs 022, 302, 115, 402 |
+| Core clock, top (routed, extracted) | no negative slack | setup +10.0 ps at SS, hold +8.8 ps at FF, both modes (the partitions timed by their views); revision two: setup +22.1 ps at SS, hold +9.4 ps at FF (run 404: +18.7 / +12.3) | runs 117, 404, 405 |
+| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup +10.0 ps at SS, +177.4 ps at FF; hold +0.2 / +6.7 ps; shift hold +43.9 / +8.8 ps; revision two: func setup +22.1 / +187.8 ps, hold +14.3 / +6.5 ps, shift hold +47.7 / +15.3 ps | runs 117, 405 |
+| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 539.6 ps at SS, 341.6 ps at FF, on flat timing; revision two 537.1 / 342.1 ps | runs 117, 405 |
+| Clock skew | at most 100 ps | 96.3 ps at SS, 97.8 ps at FF on flat timing; revision two 90.0 ps at SS, 76.3 ps at FF with its chains in SLVT (run 404 with RVT chains: 86.1 / **115.3** ps) | runs 117, 404, 405 |
+| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 31.9 ps, top of revision two 36.2 ps | runs 022, 302, 117, 405 |
+| Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 34.7 ps, top of revision two 29.4 ps (run 404: 45.98 ps) | runs 022, 302, 117, 404, 405 |
 | Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.5% / 48.1% / 51.8% | runs 022, 302 |
-| SLVT share per level | at most 28% | slice 0.2%, fetch 0.4% on the final netlists | `scripts/slvt_share.py` |
-| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top 0.49% / 1.62% with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`); sign-off's check, which feeds it in at the middle of each pin, **6.63% / 3.02%** ('tool:' row, the same on run 116); revision two 0.51% / 1.01% (sign-off's check **5.96% / 4.24%**) | runs 022, 302, 115, 116, 402 |
-| Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel) | run 107 |
-| Top routing | no overflow, no violation | revision one: no router violation after the ECO, 181 of global overflow; revision two: no router violation after the ECO (12 shorts before it), 1,353 of global overflow | runs 115, 402 |
-| Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 signal pins, east edge 10.679 um west, on the routed databases | runs 113, 401 |
+| SLVT share per level | at most 28% | slice 0.2%, fetch 0.4%, fetch revision two 0.4%, top 1.0%, top of revision two 2.1% (run 404: 1.0%) on the final netlists | `scripts/slvt_share.py`, runs 117, 404, 405 |
+| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top 0.49% / 1.62% with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`); sign-off's check, which feeds it in at the middle of each pin, **6.63% / 3.02%** ('tool:' row); revision two 0.51% / 1.06% (sign-off's check **5.96% / 4.24%**) | runs 022, 302, 117, 405 |
+| Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel, run 107); 13 plain channels, none over 10 um, in runs 117, 404 and 405 | `scripts/channel_width.py` |
+| Top routing | no overflow, no violation | no router violation after the ECO in either revision; global overflow 181 (revision one) and 705 (revision two, run 405; run 402: 1,353) | runs 115, 117, 405 |
+| Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 signal pins, east edge 10.679 um west, on the routed databases; 0 moved or reordered in runs 404 and 405 against run 117 | runs 113, 401, 117, 404, 405 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 18, survivors explained | run 201 |
 | Coverage, lines / branches | 90% / 90% | 100% (814 of 814) / 100% (342 of 342) | run 201 |
-| DRC and LVS | no marker beyond a stock block's | partitions pass; top: LVS passes, DRC **1,755** M4.W.3 markers in 212 of 1,056 windows and nothing else, all on the fetch partition's supply vias over its black-box register files ('tool:' row; `scripts/blackbox_clearance.py` stands in and passes); revision two's DRC not run | runs 022, 302, 115 |
-| Gate-level simulation | every run from random starts | slice, both fetch partitions and the top pass | runs 022, 302, 115, 116 |
+| DRC and LVS | no marker beyond a stock block's | partitions pass; top: LVS passes, DRC **1,755** M4.W.3 markers in 212 of 1,056 windows and nothing else, all within 0.2 um of the fetch partition's black-box register files (`scripts/blackbox_markers.py`; 'tool:' row; `scripts/blackbox_clearance.py` stands in and passes); revision two LVS passes, DRC **1,496** such markers in 202 of 1,008 windows (runs 404 and 405), the same 'tool:' row | runs 022, 302, 117, 404, 405 |
+| Gate-level simulation | every run from random starts | slice, both fetch partitions and both tops pass | runs 022, 302, 117, 405 |
 
 Revision two's fetch partition keeps 1,136 of its 1,284 pins where revision one has them; the
 other 148 are the north and south pins that fell in its new eastmost 5% (run 300).
@@ -129,7 +130,7 @@ revisions, insertion delay and skew on flat timing, scan shift through all 24 ch
 four-state reset simulation, and two that stand in where the command can't serve this
 hierarchy: the top's IR drop with each partition's current spread along its pins
 (`scripts/ir_spread.sh`), and the top's clearance from the register files inside the partitions,
-which the top's DRC reads without their pins (`scripts/blackbox_clearance.py`).
+which the top's DRC reads without their pins (`scripts/blackbox_clearance.py`, with `scripts/blackbox_markers.py` to show that every marker of that DRC lies at those black boxes).
 
 ## Use
 
@@ -142,6 +143,7 @@ which the top's DRC reads without their pins (`scripts/blackbox_clearance.py`).
 | `make views-tlu_fetch`, `make views-tlu_fetch_r2` | A fetch partition of either revision routed, with GDS, LEF and Liberty at three corners |
 | `make eco-tlu_slice` | The slice's closing ECO on its routed database, with GDS and views |
 | `make place-tlu_top`, `make clock-tlu_top`, `make route-tlu_top`, `make final-tlu_top`, `make eco-tlu_top` | The top's stages on the partitions' views (see `flow/tlu_top/stages.mk`), the last its closing ECO on the routed top; the same targets ending in `-tlu_top_r2` build revision two |
+| `make views-tlu_top`, `make views-tlu_top_r2` | The top's LEF and Liberty views at three corners after its closing ECO, for the chip's integration |
 | `make early-views-tlu_top` | Views of the partitions from their global-routed databases, so that the top can start before they are routed |
 | `scripts/flat_timing.sh LEVELS`, `scripts/clock_insertion.sh LEVELS` | Flat timing of the hierarchy and clock insertion through it, on a folder holding each level's sign-off run (run 500) |
 | `scripts/ir_spread.sh TOP_SIGNOFF FETCH_REPORT SLICE_REPORT LIMITS` | The top's static IR drop with each partition's power spread along its supply pins (run 114) |
