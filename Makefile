@@ -160,9 +160,10 @@ bench:
 # configuration and the project's own checks, each into its own folder under build/signoff, then a
 # table of verdicts. It fails unless every row passes, and takes hours.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_RECORD ?=
 .PHONY: signoff
 signoff:
-	scripts/signoff_all.sh $(SIGNOFF_JOBS)
+	SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh $(SIGNOFF_JOBS)
 
 # CI: source checks, bench, coverage and mutants on the top, the slice through placement with its
 # own checks, and the early checks of the fetch and the top on their synthesised netlists. The

@@ -1,8 +1,11 @@
 #!/bin/bash
-# Sign-off of the whole design: make signoff [SIGNOFF_JOBS=N]
+# Sign-off of the whole design: make signoff [SIGNOFF_JOBS=N] [SIGNOFF_RECORD=1]
+# With SIGNOFF_RECORD=1 every sign-off run renews its level's figures in runs/signoff.csv (--record),
+# to be read and committed after the run.
 set -u
 cd "$(dirname "$0")/.."
 jobs=${1:-4}
+record=${SIGNOFF_RECORD:+--record}
 out=build/signoff
 mkdir -p $out
 summary=$out/summary.tsv
@@ -37,7 +40,7 @@ partitions=$?
 # Sign-off of one configuration into its own folder, with its verdict in a file of its own
 run_config() {
     name=$(basename $1 .toml)
-    signoff run $1 -j $jobs --out $out/$name > $out/$name.log 2>&1
+    signoff run $1 -j $jobs $record --out $out/$name > $out/$name.log 2>&1
     grep -oE '^SIGNOFF [A-Z]+' $out/$name.log | tail -1 > $out/$name.verdict
 }
 configs=$(ls signoff/*.toml | grep -v '\.limits\.toml$' | sort)
