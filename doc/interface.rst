@@ -83,9 +83,11 @@ Outputs                                                     Value
 ``cfg_ack``                                                 0
 =========================================================== ==================================
 
-``m_axi_araddr`` and ``m_axi_arid`` are not specified while ``m_axi_arvalid`` is low,
-``flush_rd_data`` while ``flush_rd_data_valid`` is low, and ``cfg_rdata`` outside the
-``cfg_ack`` cycle of a read. ``scan_out`` is not specified in mode ``func``.
+``m_axi_araddr`` and ``m_axi_arid`` are not specified during a reset and in the first 8
+cycles after it. From then on they hold their value while ``m_axi_arvalid`` is low, so the idle
+address lines do not toggle, and change only with a new request. ``flush_rd_data`` is not
+specified while ``flush_rd_data_valid`` is low, nor ``cfg_rdata`` outside the ``cfg_ack`` cycle
+of a read. ``scan_out`` is not specified in mode ``func``.
 
 AXI read port
 =============

@@ -720,10 +720,14 @@ each 128x64 macro draws 3 mW and each 64x64 macro 2 mW, which is 40 mW in the fe
 ``test=workload`` run.
 
 Sign-off's IR check gives each partition its power at the middle of each of its supply pins,
-about 12 mA at one point of a 0.288 um M6 row in the fetch partition. The drop along that row to
-the nearest via of the top alone is 2.2%, whatever the grid above it, so the top's share is
-judged by our own analysis (``scripts/ir_spread.sh``), which spreads each partition's current
-along its pins, one share for each via of the top that lands on them.
+about 12 mA at one point of a 0.288 um M6 row in the fetch partition. With the top's vias where
+this grid puts them, 1.5 and 2.9 um from that point, the drop along the row alone is 2.2%.
+Straps brought within 0.2 um of the middles still leave 4.45%; only a stack of vias right on
+each of the 77 middles of each net, with M8 and M9 of its net above, brings that model under
+2% (run 119, a probe of the model on run 117's database). The grid is not built to those
+points, where the partitions draw no more current than anywhere else along their rows, so the
+top's share is judged by our own analysis (``scripts/ir_spread.sh``), which spreads each
+partition's current along its pins, one share for each via of the top that lands on them.
 
 Measured: see runs/.
 

@@ -144,6 +144,8 @@ module tlu_tb;
         .m_axi_arlen         (m_axi_arlen),
         .m_axi_arsize        (m_axi_arsize),
         .m_axi_arburst       (m_axi_arburst),
+        .m_axi_araddr        (m_axi_araddr),
+        .m_axi_arid          (m_axi_arid),
         .cfg_req             (cfg_req),
         .cfg_ack             (cfg_ack)
     );

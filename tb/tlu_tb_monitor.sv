@@ -15,6 +15,8 @@ module tlu_tb_monitor (
     input logic [7:0]  m_axi_arlen,
     input logic [2:0]  m_axi_arsize,
     input logic [1:0]  m_axi_arburst,
+    input logic [39:0] m_axi_araddr,
+    input logic [6:0]  m_axi_arid,
     input logic        cfg_req,
     input logic        cfg_ack
 );
@@ -36,6 +38,9 @@ module tlu_tb_monitor (
     bit core_was_reset = 0;
     int cfg_low = 0;
     bit cfg_was_reset = 0;
+    logic [39:0] last_araddr;
+    logic [6:0]  last_arid;
+    bit          address_held = 0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -69,6 +74,18 @@ module tlu_tb_monitor (
         end
         if (core_was_reset && (m_axi_arlen != 8'd0 || m_axi_arsize != 3'd6 || m_axi_arburst != 2'd1))
             fail("ARLEN, ARSIZE or ARBURST not 0, 6 and 1");
+
+        // The address and ID hold while ARVALID is low, from the first sample at which the port
+        // is open after a reset: the output register loads only with a request
+        if (core_was_reset && core_high >= READY_OPEN) begin
+            if (address_held && !m_axi_arvalid && (m_axi_araddr !== last_araddr || m_axi_arid !== last_arid))
+                fail("m_axi_araddr or m_axi_arid changed while m_axi_arvalid is low");
+            address_held = 1'b1;
+        end else begin
+            address_held = 1'b0;
+        end
+        last_araddr = m_axi_araddr;
+        last_arid = m_axi_arid;
 
         // Read data and flush requests are taken whenever the core is out of reset
         if (core_was_reset && core_high >= READY_OPEN) begin
