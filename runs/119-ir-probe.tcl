@@ -7,7 +7,7 @@
 #   ODB      a top's final database (a sign-off folder's layout/final.odb)
 #   POWER    that run's power/instances.tsv (the top's own cells)
 #   PARTITION_MW  "master mW ...", each partition's power from its own sign-off run
-#   SETRC    the platform's setRC.tcl (resistances by scripts/grid_resistance.tcl, as for
+#   SETRC    the platform's setRC.tcl (resistances by scripts/grid_analysis.tcl, as for
 #            scripts/ir_spread.tcl)
 #   NET      VDD or VSS;  OUT  the voltage file to write
 #   VARIANT  base:  the grid as drawn
@@ -206,42 +206,11 @@ if {$variant eq "tower"} {
     }
 }
 
-# Resistances as scripts/ir_spread.tcl sets them
-source [file join [file dirname [info script]] .. scripts grid_resistance.tcl]
+# Resistances and supplies as scripts/ir_spread.tcl sets them; each partition at its own run's
+# power, as an instance power, and the top's cells at the top's
+source [file join [file dirname [info script]] .. scripts grid_analysis.tcl]
 grid_resistance $::env(SETRC)
-
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "POWER"} {
-        set_pdnsim_net_voltage -net [$net getName] -voltage 0.7
-    }
-    if {[$net getSigType] eq "GROUND"} {
-        set_pdnsim_net_voltage -net [$net getName] -voltage 0
-    }
-}
-
-# Each partition at its own run's power, as an instance power; the top's cells at the top's
-set masters $::env(PARTITION_MW)
-set powers {}
-set file [open $::env(POWER)]
-gets $file
-while {[gets $file line] >= 0} {
-    set fields [split $line \t]
-    dict set powers [lindex $fields 0] [lindex $fields end]
-}
-close $file
-set total 0
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $masters $master]} {
-        set watts [expr {[dict get $masters $master] * 1e-3}]
-    } elseif {[dict exists $powers $name]} {
-        set watts [dict get $powers $name]
-    } else {
-        continue
-    }
-    psm::set_inst_power $inst [sta::cmd_scene] $watts
-    set total [expr {$total + $watts}]
-}
+grid_supplies 0.7
+set total [grid_load [list $::env(POWER)] $::env(PARTITION_MW)]
 puts [format "probe: %s %s carries %.1f mW" $variant $net_name [expr {$total * 1e3}]]
 analyze_power_grid -net $net_name -voltage_file $::env(OUT)

@@ -2,13 +2,13 @@ Run 202: the bench holds the read address while ARVALID is low
 ==============================================================
 
 Survivor 99 of run 201 (numbered 101 in its first run) was the read request port's output
-register loading whenever it is open (``fetch_fire`` stuck at 1 in ``skid_valid |
-fetch_fire``), so that ``m_axi_araddr`` and ``m_axi_arid`` follow the fetch partition's next
-line while ``m_axi_arvalid`` is low. Run 201 called it power only, since the interface left the
-address unspecified while ARVALID is low. Sign-off's mutant check counts an output in every
-cycle, valid or not, and the design does hold the address: its output register loads only with
-a request. So the interface now says so (``doc/interface.rst``, Ports, the values after a reset: from the
-9th cycle after a reset the address and ID hold while ARVALID is low), and the bench's monitor
+register loading whenever it is open (``fetch_fire`` stuck at 1 in ``skid_valid | fetch_fire``),
+so that ``m_axi_araddr`` and ``m_axi_arid`` follow the fetch partition's next line while
+``m_axi_arvalid`` is low. Run 201 called it power only, since the interface left the address
+unspecified while ARVALID is low. Sign-off's mutant check counts an output in every cycle, valid
+or not, and the design does hold the address: its output register loads only with a request. So
+the interface now says so (``doc/interface.rst``, Ports, the values after a reset: from the 9th
+cycle after a reset the address and ID hold while ARVALID is low), and the bench's monitor
 (``tb/tlu_tb_monitor.sv``) fails a run in which either changes while ARVALID is low.
 
 Seen to fail: with that mutant written into ``rtl/top/tlu_read_request_port.sv`` by hand

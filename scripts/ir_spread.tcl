@@ -119,37 +119,12 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Resistance of each layer and via from the platform's figures
-source [file join [file dirname [info script]] grid_resistance.tcl]
+# Resistances from the platform's figures, the supplies, and the power of the top's cells from
+# sign-off's power check and of the pieces
+source [file join [file dirname [info script]] grid_analysis.tcl]
 grid_resistance $::env(SETRC)
-
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "POWER"} {
-        set_pdnsim_net_voltage -net [$net getName] -voltage $::env(VOLTS)
-    }
-    if {[$net getSigType] eq "GROUND"} {
-        set_pdnsim_net_voltage -net [$net getName] -voltage 0
-    }
-}
-
-# Power of the top's cells from sign-off's power check, and of the pieces
-set powers {}
-foreach name [list $::env(POWER) $work/$net_name.pieces] {
-    set file [open $name]
-    while {[gets $file line] >= 0} {
-        set fields [split $line \t]
-        dict set powers [lindex $fields 0] [lindex $fields end]
-    }
-    close $file
-}
-set total 0
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[dict exists $powers $name] && [string is double -strict [dict get $powers $name]]} {
-        psm::set_inst_power $inst [sta::cmd_scene] [dict get $powers $name]
-        set total [expr {$total + [dict get $powers $name]}]
-    }
-}
+grid_supplies $::env(VOLTS)
+set total [grid_load [list $::env(POWER) $work/$net_name.pieces]]
 puts [format "ir_spread: %s carries %.2f mW" $net_name [expr {$total * 1e3}]]
 
 analyze_power_grid -net $net_name -voltage_file $work/$net_name.voltage.csv
