@@ -119,55 +119,12 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Resistance per square from the platform's per-micron figures at each layer's width; M8 and M9
-# have none there and take M7's
-set file [open $::env(SETRC)]
-set text [read $file]
-close $file
-foreach {- name ohms} [regexp -all -inline -- {-layer (M\d) -resistance (\S+)} $text] {
-    set layer [$tech findLayer $name]
-    set square($name) [expr {$ohms * 1e3 * [$layer getWidth] / double($dbu)}]
-    $layer setResistance $square($name)
-}
-foreach name {M8 M9} {
-    [$tech findLayer $name] setResistance $square(M7)
-}
-foreach {- name ohms} [regexp -all -inline -- {-via (V\d) -resistance (\S+)} $text] {
-    [$tech findLayer $name] setResistance [expr {$ohms * 1e3}]
-}
-foreach name {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
-    if {[[$tech findLayer $name] getResistance] <= 0} {
-        error "no resistance for $name in $::env(SETRC)"
-    }
-}
-
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "POWER"} {
-        set_pdnsim_net_voltage -net [$net getName] -voltage $::env(VOLTS)
-    }
-    if {[$net getSigType] eq "GROUND"} {
-        set_pdnsim_net_voltage -net [$net getName] -voltage 0
-    }
-}
-
-# Power of the top's cells from sign-off's power check, and of the pieces
-set powers {}
-foreach name [list $::env(POWER) $work/$net_name.pieces] {
-    set file [open $name]
-    while {[gets $file line] >= 0} {
-        set fields [split $line \t]
-        dict set powers [lindex $fields 0] [lindex $fields end]
-    }
-    close $file
-}
-set total 0
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[dict exists $powers $name] && [string is double -strict [dict get $powers $name]]} {
-        psm::set_inst_power $inst [sta::cmd_scene] [dict get $powers $name]
-        set total [expr {$total + [dict get $powers $name]}]
-    }
-}
+# Resistances from the platform's figures, the supplies, and the power of the top's cells from
+# sign-off's power check and of the pieces
+source [file join [file dirname [info script]] grid_analysis.tcl]
+grid_resistance $::env(SETRC)
+grid_supplies $::env(VOLTS)
+set total [grid_load [list $::env(POWER) $work/$net_name.pieces]]
 puts [format "ir_spread: %s carries %.2f mW" $net_name [expr {$total * 1e3}]]
 
 analyze_power_grid -net $net_name -voltage_file $work/$net_name.voltage.csv
