@@ -42,3 +42,16 @@ the check's proof did not settle them either.
 
 The bench is shared by every level's sign-off; the partitions' and the tops' runs before this one
 used the bench without this check.
+
+Gate-level runs of the new bench: ``signoff run signoff/NAME.toml -j 3 --only
+design,bench,gatesim`` for each of the five levels, on the final netlists of runs 023, 118 and
+405 (the netlists that ``make signoff`` at f1d5a69 signed off), after the merge of this change::
+
+   tlu_slice     PASS  gatesim      24 of 24 items passed, 287 s
+   tlu_fetch     PASS  gatesim      24 of 24 items passed, 216 s
+   tlu_fetch_r2  PASS  gatesim      24 of 24 items passed, 218 s
+   tlu_top       PASS  gatesim      24 of 24 items passed, 162 s
+   tlu_top_r2    PASS  gatesim      24 of 24 items passed, 161 s
+
+The bench itself passed in each of those runs. The levels' whole sign-off runs have not been
+repeated with this bench.

@@ -77,3 +77,9 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 405,tlu_top_r2,6_final (before the ECO),-23.4,-67.6,n/a,n/a,-11.6,n/a,2 (router),n/a,96093.0,n/a,57 min of detailed routing on 4 threads; flat timing before the ECO: skew 83.3 ps at SS and 84.9 ps at FF (run 402: 86.1 / 121.9)
 405,tlu_top_r2,signoff (after the ECO; DRC on its own; no mutants),22.1,0.0,22.1,0.0,9.4,n/a,1496 (M4.W.3 at the black boxes),2014.5,96093.0,85.1,build/top_r2_s8/signoff405: 25 passed; open ir ('tool:') and goals; port skew 29.4 ps; clock slew 36.2 ps; SLVT 2.1%
 405,flat,flat timing (run 405 top; run 023 partitions),22.1,0.0,n/a,n/a,6.5,n/a,n/a,n/a,n/a,n/a,build/top_r2_s8/own: setup and hold met in both modes at SS and FF; insertion 537.1 ps; skew 90.0 ps at SS and 76.3 ps at FF; scan shift; reset; IR spread 0.51% / 1.06%; floorplan; channels; black-box clearance; pin comparison: PASS
+118,tlu_top,signoff (make signoff at f1d5a69; run 117's database rebuilt),10.0,0.0,10.0,0.0,8.8,n/a,1755 (M4.W.3 at the black boxes),2008.0,101168.1,81.7,build/signoff/tlu_top: clock stage and ECO check round run again with run 117's checksums; SIGNOFF FAIL only on the stale record row (figures written to runs/signoff.csv; row removed); open ir and drc 'tool:' rows and goals; port skew 34.7 ps; clock slew 31.9 ps
+118,flat,flat timing (run 118 top; run 023 partitions),10.0,0.0,n/a,n/a,0.2,n/a,n/a,n/a,n/a,n/a,build/signoff/flat_timing_r1: setup and hold met in both modes at SS and FF; insertion 539.6 ps; skew 96.3 ps at SS and 97.8 ps at FF; scan shift; reset; IR spread 0.49% / 1.62%: PASS
+405,tlu_top_r2,signoff (make signoff at f1d5a69; whole run with DRC and mutants),22.1,0.0,22.1,0.0,9.4,n/a,1496 (M4.W.3 at the black boxes),2014.5,96093.0,85.1,build/signoff/tlu_top_r2: SIGNOFF FAIL only on the stale record row (figures written; row removed); open ir and drc 'tool:' rows and goals; port skew 29.4 ps; clock slew 36.2 ps
+405,flat,flat timing (make signoff at f1d5a69),22.1,0.0,n/a,n/a,6.5,n/a,n/a,n/a,n/a,n/a,build/signoff/flat_timing_r2: setup and hold met in both modes at SS and FF; insertion 537.1 ps; skew 90.0 ps at SS and 76.3 ps at FF; scan shift; reset; IR spread 0.51% / 1.06%; floorplan; channels; black-box clearance; pin comparison: PASS
+119,tlu_top,IR probe of the check's model on run 117 (grid shapes at the pin middles),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,runs/119-ir-probe.tcl: as drawn 6.63% / 3.02% (the check's figures); straps 0.2 um from the middles and M9 pairs 4.45% / 1.86%; a via stack on each middle for one net at a time 0.94% / 1.62%; not a legal layout
+202,bench,mutants with the ARADDR hold check (frozen RTL),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,signoff --only design bench coverage mutants: 28 of 30 all and 19 of 20 control caught (run 201: 18 of 20); coverage 100% / 100%; the hand-made mutant fails all 12 bench runs

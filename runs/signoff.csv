@@ -53,15 +53,61 @@ tlu_slice,bench_tile_cycles_2to1_from_first,33.32
 tlu_slice,bench_tile_cycles_from_first,32.45
 tlu_slice,bench_unequal_tile_cycles,32
 tlu_slice,bench_unequal_tile_cycles_from_first,32.38
-tlu_slice,cell_area_um2,5691.75
+tlu_slice,cell_area_um2,5652.58
 tlu_slice,core_area_um2,15379
 tlu_slice,die_area_um2,15672.7
 tlu_slice,excepted_endpoints,0
 tlu_slice,exceptions,2
-tlu_slice,hold_slack_ns,0.0067
+tlu_slice,hold_slack_ns,0.00728
 tlu_slice,period_ns,0.937
-tlu_slice,power_mw,47.1135
-tlu_slice,setup_slack_ns,0.034877
+tlu_slice,power_mw,47.0655
+tlu_slice,setup_slack_ns,0.031658
 tlu_slice,synth_cells,34033
 tlu_slice,timed_endpoints,32719
-tlu_slice,wire_length_um,221579
+tlu_slice,wire_length_um,221143
+tlu_top,bench_drain_tile_cycles,64
+tlu_top,bench_drain_tile_cycles_from_first,63.77
+tlu_top,bench_readbound_tile_cycles,60.95
+tlu_top,bench_readbound_tile_cycles_from_first,61.38
+tlu_top,bench_tile_cycles,32.14
+tlu_top,bench_tile_cycles_2to1,33.02
+tlu_top,bench_tile_cycles_2to1_from_first,33.32
+tlu_top,bench_tile_cycles_from_first,32.45
+tlu_top,bench_unequal_tile_cycles,32
+tlu_top,bench_unequal_tile_cycles_from_first,32.38
+tlu_top,cell_area_um2,2007.99
+tlu_top,core_area_um2,101168
+tlu_top,die_area_um2,101495
+tlu_top,excepted_endpoints,304
+tlu_top,exceptions,11
+tlu_top,hold_slack_ns,0.008763
+tlu_top,max_delays_ns,15.937
+tlu_top,period_ns,0.937
+tlu_top,power_mw,343.494
+tlu_top,setup_slack_ns,0.010011
+tlu_top,synth_cells,6554
+tlu_top,timed_endpoints,17238
+tlu_top,wire_length_um,315193
+tlu_top_r2,bench_drain_tile_cycles,64
+tlu_top_r2,bench_drain_tile_cycles_from_first,63.77
+tlu_top_r2,bench_readbound_tile_cycles,60.95
+tlu_top_r2,bench_readbound_tile_cycles_from_first,61.38
+tlu_top_r2,bench_tile_cycles,32.14
+tlu_top_r2,bench_tile_cycles_2to1,33.02
+tlu_top_r2,bench_tile_cycles_2to1_from_first,33.32
+tlu_top_r2,bench_tile_cycles_from_first,32.45
+tlu_top_r2,bench_unequal_tile_cycles,32
+tlu_top_r2,bench_unequal_tile_cycles_from_first,32.38
+tlu_top_r2,cell_area_um2,2014.46
+tlu_top_r2,core_area_um2,96093
+tlu_top_r2,die_area_um2,96420.5
+tlu_top_r2,excepted_endpoints,304
+tlu_top_r2,exceptions,11
+tlu_top_r2,hold_slack_ns,0.00938
+tlu_top_r2,max_delays_ns,15.937
+tlu_top_r2,period_ns,0.937
+tlu_top_r2,power_mw,344.099
+tlu_top_r2,setup_slack_ns,0.022107
+tlu_top_r2,synth_cells,6554
+tlu_top_r2,timed_endpoints,17238
+tlu_top_r2,wire_length_um,313634

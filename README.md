@@ -18,58 +18,51 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. All three partitions reach SIGNOFF PASS and are recorded in
-runs/signoff.csv: the slice (`tlu_slice`), the fetch partition of revision one (`tlu_fetch`)
-and that of revision two (`tlu_fetch_r2`). They were rebuilt from this repository by
-`make signoff` from an empty build folder and passed again with the figures of their recorded
-runs (run 023), and passed once more in the `make signoff` run below.
+The design is **not signed off**. All three partitions reach SIGNOFF PASS: the slice
+(`tlu_slice`), the fetch partition of revision one (`tlu_fetch`) and that of revision two
+(`tlu_fetch_r2`). Both tops are SIGNOFF OPEN under the pending list: IR and DRC stand under
+'tool:' rows, and the throughput goal is missed after three attempts. Every level's figures
+are now recorded in runs/signoff.csv.
 
-`make signoff` has now run to its end once (started at f94500c on 2026-12-21 at 18:44 UTC on the
-build folder that the previous session's run had left, ended at 23:13 UTC; its table is in
-build/signoff/summary.tsv). It failed 5 of its 32 rows: `handoff` (8 entries absent: the tops'
-LEF and Liberty views, for which that commit had no stage), `tlu_top` (SIGNOFF OPEN, below),
-`tlu_top_r2` (SIGNOFF FAIL, below), `clock_insertion_r2` (skew 115.3 ps at FF) and
-`floorplan_check_tlu_top_r2` (two faults of that check itself). The other 27 rows passed: the
-build, the three partitions' sign-off runs, scan shift, reset, flat timing and IR spread of both
-revisions, clock insertion of revision one, the floorplan check of the other four levels, SLVT
-share of all five, channel widths, black-box clearance and the pin comparison. What followed from it:
+`make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=1` ran to its end at f1d5a69 (2026-12-22, 00:27 to
+04:08 UTC, on the previous session's build folder; table in build/signoff/summary.tsv;
+runs/118-tlu_top-signoff.rst). Of its 32 rows, 30 pass: the build, the hand-off (60 files, none
+absent), the three partitions' sign-off runs, and all of the project's own checks for both
+revisions. Those checks are scan shift, reset, flat timing, clock insertion and skew, IR spread,
+the floorplan check of all five levels, SLVT share, channel widths, black-box clearance and the
+pin comparison. The two tops' rows failed only on their record check. It wrote their first
+figures to runs/signoff.csv and then failed on the pending row that had been waiting for them.
+That row is now removed. With the pending list as committed, a run of the record check with
+design, bench, slack and size passes on both tops (15 of 15 figures within 2%; not a whole
+run). Revision one's top was rebuilt from its clock stage with the same database checksums as
+run 117 (run 118). Revision two's is run 405.
 
-- The tops' views: `make views-tlu_top` and `make views-tlu_top_r2` now write each top's LEF and
-  Liberty views at three corners after its ECO (c386b26). Run directly on both tops' results,
-  `scripts/handoff.py` lists 10 files and nothing absent for each; `make handoff` itself has not
-  been run since.
-- `scripts/floorplan_check.py` now follows the includes of every level's configuration
-  (revision two's includes revision one's), and holds revision two's north and south pins to
-  revision one's keep-out, as the specification asks (4c4bf28, 80982e8); it passes on the routed
-  databases of all five levels (runs 023, 117 and 405).
-- The top of revision one (run 117, a rebuild of run 116) gives run 116's figures again with a
-  whole report: 26 groups pass (electrical, slack, clocks, routing, LVS, bench, gate-level
-  simulation, coverage, mutants, equivalence among them); open are IR and DRC under their
-  'tool:' rows, the throughput goal and the record row. Flat timing passes in both modes, and
-  skew through the hierarchy is 96.3 ps at SS and 97.8 ps at FF.
-- The top of revision two (run 404, a rebuild of run 403) failed electrical and clocks only on
-  their stale pending rows, which are removed: run 403's check round had closed the slew,
-  capacitance and port-skew misses. Its DRC gives 1,496 M4.W.3 markers, every one at the fetch
-  partition's black-box register files like revision one's 1,755 (`scripts/blackbox_markers.py`),
-  so revision two has the same 'tool:' row now. Its skew on flat timing was still 115.3 ps at FF.
-- Run 405 rebuilt revision two's top with its clock chains of BUFx4 in SLVT instead of BUFx2 in
-  RVT, whose delay shrinks less from SS to FF, since the trunk's long M7 hops to the south do
-  not shrink at all (runs/405-tlu_top_r2-clock.rst, doc/plan.rst, Clock tree). Skew through the
-  hierarchy is now 90.0 ps at SS and 76.3 ps at FF; setup +22.1 ps, hold +9.4 ps, port registers
-  at most 29.4 ps from the mean; every sign-off group that ran passes but IR and DRC (the
-  'tool:' rows: 1,496 M4.W.3 markers at the black boxes, as in run 404) and the goal. Run 405
-  is revision two's record, built from 4920e8c; `make eco-tlu_top_r2` builds it from this
-  repository. `make signoff` has not been run with it.
+Since that run:
 
-Open on both tops: sign-off's IR check gives 6.63% / 3.02% (revision one) and 5.96% / 4.24%
-(revision two) against 2%, but it feeds each partition's whole current into the middle of each
-of its supply pins, which leaves 2.24% even with an ideal grid above M6; that is a 'tool:' row,
-and the project's own analysis with the current spread along the pins stands in and passes
-(0.49% / 1.62% and 0.51% / 1.06%). The top's DRC reads the register files inside the fetch
-partition without their pins, and so flags the partition's supply vias onto them (a 'tool:' row);
-the project's own check that the top draws nothing near those black boxes stands in and passes. The
-throughput goal (32.14 against 32 cycles a tile) is open as before, and the record rows wait for
-a clean run of each top.
+- The bench now checks that `m_axi_araddr` and `m_axi_arid` hold while `m_axi_arvalid` is low.
+  The design does this, and the interface now says so. The new check catches control mutant
+  99, which had survived (run 202: 28 of 30 mutants and 19 of 20 control mutants caught). The
+  new bench passes at gate level on all five levels' final netlists. The whole sign-off runs
+  ran with the bench before it.
+- The IR rows were tried again (run 119, a probe of the check's own model). The rows used to
+  say that no grid at the top could meet 2% in that model, and that was wrong. With the grid
+  as drawn, the model gives 6.63%. Straps brought within 0.2 um of each partition pin's middle
+  still leave 4.45%. Only a stack of vias right on each of the 77 pin middles of each net brings
+  it under 2% (0.94%, drawn for one net at a time). That would be a grid built to the model's
+  feed points rather than to the current that flows, so the rows stay 'tool:' rows with
+  corrected reasons.
+
+Open on both tops:
+
+- IR: sign-off's check gives 6.63% / 3.02% (revision one) and 5.96% / 4.24% (revision two)
+  against 2%, because it feeds each partition's whole current into the middle of each supply
+  pin ('tool:' row). The project's own analysis, with the current spread along the pins,
+  stands in and passes (0.49% / 1.62% and 0.51% / 1.06%).
+- DRC: the top's DRC reads the register files inside the fetch partition without their pins,
+  and so flags the partition's supply vias onto them: 1,755 and 1,496 M4.W.3 markers, all at
+  those black boxes ('tool:' row). The project's own check that the top draws nothing near them
+  stands in and passes.
+- The throughput goal: 32.14 against 32 cycles a tile, pending after three attempts.
 
 The RTL is frozen at commit 726a8c5. One change followed, with its reason from run 108's
 sign-off reports: the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
@@ -77,14 +70,13 @@ partition's constant bits (6d9407e). The outline that the utilization targets gi
 level's die area, is derived in the specification (Outline at RTL freeze): the die is
 213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
 
-CI passes (`make ci`, 18 checks, 17 minutes in a clean clone with an empty environment at
-80982e8; at 0474202 it had failed the slice's floorplan check, which 80982e8 mended). Figures come from the run named in each row; the run
-records are in [runs/](runs/), and what is open stands in [signoff/pending](signoff/pending).
-Run 117 was built from the flow as it stands at f94500c, run 405 from 4920e8c. The top's thread
-counts default to those of the recorded runs (8 for revision one; 4, and 6 in the ECO, for
-revision two), and the thread count is part of each stage's settings. The clock stage's script
-changed for revision two's chains at 4920e8c, so `make` runs revision one's top again from its
-clock stage, with its cells as before.
+CI passes (`make ci`, 18 checks, in a clean clone with an empty environment; last run at
+CI_COMMIT in CI_MINUTES minutes). Figures come from the run named in each row; the run records are in
+[runs/](runs/), and what is open stands in [signoff/pending](signoff/pending). Runs 117 and 118
+were built from the flow at f94500c and f1d5a69 (the same database), run 405 from 4920e8c in
+a separate checkout; `make` finds all three up to date at this commit. The top's thread counts
+default to those of the recorded runs (8 for revision one; 4, and 6 in the ECO, for revision
+two), and the thread count is part of each stage's settings.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -96,8 +88,8 @@ clock stage, with its cells as before.
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs 019, 022, 023 |
 | Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022, 023 |
 | Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 302, 023 |
-| Sign-off, top, revision one | SIGNOFF PASS | SIGNOFF OPEN, 26 groups pass (electrical 13 of 13, slack, clocks, routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence among them); open: IR (**6.63% / 3.02%** by sign-off's check, a 'tool:' row; own check 0.49% / 1.62% passes), DRC (**1,755** M4.W.3 markers, all at the fetch partition's black-box register files, a 'tool:' row; own check passes), the throughput goal and the record row | runs 115, 116, 117 |
-| Sign-off, top, revision two | SIGNOFF PASS | run 405: every group run passes (electrical 13 of 13, slack, clocks 16 of 16, routing, LVS, equivalence, rtl, gate-level simulation, levels) but IR (**5.96% / 4.24%**, 'tool:' row; own check 0.51% / 1.06% passes) DRC (**1,496** M4.W.3 markers, all at the black boxes, 'tool:' row) and the goal; mutants not run (run 404's pass on the same RTL) | runs 404, 405 |
+| Sign-off, top, revision one | SIGNOFF PASS | SIGNOFF OPEN under the pending list (run 118 failed only the record row that was waiting for its first figures, since removed): 26 groups pass (electrical 13 of 13, slack 30 of 30, clocks 16 of 16, routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence among them); open: IR (**6.63% / 3.02%** by sign-off's check, a 'tool:' row; own check 0.49% / 1.62% passes), DRC (**1,755** M4.W.3 markers, all at the fetch partition's black-box register files, a 'tool:' row; own check passes), the throughput goal | runs 117, 118 |
+| Sign-off, top, revision two | SIGNOFF PASS | SIGNOFF OPEN under the pending list (run 405's whole run in make signoff at f1d5a69 failed only the record row, since removed): 26 groups pass, as for revision one; open: IR (**5.96% / 4.24%**, 'tool:' row; own check 0.51% / 1.06% passes), DRC (**1,496** M4.W.3 markers, all at the black boxes, 'tool:' row), the throughput goal | runs 404, 405 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
 | Core clock, top (routed, extracted) | no negative slack | setup +10.0 ps at SS, hold +8.8 ps at FF, both modes (the partitions timed by their views); revision two: setup +22.1 ps at SS, hold +9.4 ps at FF (run 404: +18.7 / +12.3) | runs 117, 404, 405 |
 | Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup +10.0 ps at SS, +177.4 ps at FF; hold +0.2 / +6.7 ps; shift hold +43.9 / +8.8 ps; revision two: func setup +22.1 / +187.8 ps, hold +14.3 / +6.5 ps, shift hold +47.7 / +15.3 ps | runs 117, 405 |
@@ -107,14 +99,14 @@ clock stage, with its cells as before.
 | Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 34.7 ps, top of revision two 29.4 ps (run 404: 45.98 ps) | runs 022, 302, 117, 404, 405 |
 | Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.5% / 48.1% / 51.8% | runs 022, 302 |
 | SLVT share per level | at most 28% | slice 0.2%, fetch 0.4%, fetch revision two 0.4%, top 1.0%, top of revision two 2.1% (run 404: 1.0%) on the final netlists | `scripts/slvt_share.py`, runs 117, 404, 405 |
-| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top 0.49% / 1.62% with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`); sign-off's check, which feeds it in at the middle of each pin, **6.63% / 3.02%** ('tool:' row); revision two 0.51% / 1.06% (sign-off's check **5.96% / 4.24%**) | runs 022, 302, 117, 405 |
+| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top 0.49% / 1.62% with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`); sign-off's check, which feeds it in at the middle of each pin, **6.63% / 3.02%** ('tool:' row; run 119: only a via stack on each partition pin's middle meets 2% in that model); revision two 0.51% / 1.06% (sign-off's check **5.96% / 4.24%**) | runs 022, 302, 117, 405 |
 | Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel, run 107); 13 plain channels, none over 10 um, in runs 117, 404 and 405 | `scripts/channel_width.py` |
 | Top routing | no overflow, no violation | no router violation after the ECO in either revision; global overflow 181 (revision one) and 705 (revision two, run 405; run 402: 1,353) | runs 115, 117, 405 |
 | Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 signal pins, east edge 10.679 um west, on the routed databases; 0 moved or reordered in runs 404 and 405 against run 117 | runs 113, 401, 117, 404, 405 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 18, survivors explained | run 201 |
-| Coverage, lines / branches | 90% / 90% | 100% (814 of 814) / 100% (342 of 342) | run 201 |
-| DRC and LVS | no marker beyond a stock block's | partitions pass; top: LVS passes, DRC **1,755** M4.W.3 markers in 212 of 1,056 windows and nothing else, all within 0.2 um of the fetch partition's black-box register files (`scripts/blackbox_markers.py`; 'tool:' row; `scripts/blackbox_clearance.py` stands in and passes); revision two LVS passes, DRC **1,496** such markers in 202 of 1,008 windows (runs 404 and 405), the same 'tool:' row | runs 022, 302, 117, 404, 405 |
-| Gate-level simulation | every run from random starts | slice, both fetch partitions and both tops pass | runs 022, 302, 117, 405 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 19 with the bench's address-hold check (run 201: 28 / 18); the 3 survivors change no pin within the interface's rules | runs 201, 202 |
+| Coverage, lines / branches | 90% / 90% | 100% (814 of 814) / 100% (342 of 342) | runs 201, 202 |
+| DRC and LVS | no marker beyond a stock block's | partitions pass; top: LVS passes, DRC **1,755** M4.W.3 markers in 212 of 1,056 windows and nothing else, all within 0.2 um of the fetch partition's black-box register files (`scripts/blackbox_markers.py`; 'tool:' row; `scripts/blackbox_clearance.py` stands in and passes); revision two LVS passes, DRC **1,496** such markers in 202 of 1,008 windows (runs 404 and 405), the same 'tool:' row | runs 022, 302, 117, 118, 404, 405 |
+| Gate-level simulation | every run from random starts | slice, both fetch partitions and both tops pass, with the bench of run 202 too | runs 022, 302, 118, 405, 202 |
 
 Revision two's fetch partition keeps 1,136 of its 1,284 pins where revision one has them; the
 other 148 are the north and south pins that fell in its new eastmost 5% (run 300).
