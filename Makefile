@@ -45,7 +45,7 @@ legal_inputs = flow/common/supplies.tcl
 cts_inputs = flow/common/cts.mk flow/common/clock_pre.tcl flow/common/clock_post.tcl flow/common/clock_report.tcl
 grt_inputs = flow/common/route.mk
 route_inputs = flow/common/route.mk
-final_inputs =
+final_inputs = $(if $(filter $(1),$(BLACKBOX_PIN_LEVELS)),scripts/blackbox_pins.py)
 views_inputs = flow/common/views.tcl
 
 # ORFS steps of each stage, and the result it leaves
@@ -105,6 +105,16 @@ $(foreach level,$(LEVELS),$(eval $(call stage,$(level),grt,cts)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),route,grt)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),final,route)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),views,final)))
+
+# The fetch partitions' grid lands M4-M5 vias on their register files' M4 supply pins. The
+# register files are black boxes, empty in the GDS, so their GDS gets M4 over those pins as extra
+# shapes (scripts/blackbox_pins.py), and the vias' pads no longer stand alone where the GDS is
+# read without the pins, as at the top. The slice's vias there are single cuts, which the deck passes.
+BLACKBOX_PIN_LEVELS := tlu_fetch tlu_fetch_r2
+BLACKBOX_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_64x64.lef fakeregfile_128x64.lef)
+final_recipe = ( $(call orfs,$(1),final) $(final_steps) \
+	$(if $(filter $(1),$(BLACKBOX_PIN_LEVELS)),&& $(PYTHON_EXE) scripts/blackbox_pins.py $(results)/6_1_merged.gds \
+		$(results)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(BLACKBOX_LEFS)) )
 
 # Timing views, one corner a session, from the level's constraints without the input driver
 views_recipe = for corner in slow typical fast; do \

@@ -2,32 +2,22 @@
 
 usage: $PYTHON_EXE scripts/blackbox_clearance.py TOP_GDS LAYER_TECH BLACK_BOX_LEF...
 
-The register files are black boxes: their cells are empty in every GDS. A partition's own DRC
-run draws their LEF pins in, but the top's reads the partition's GDS without them, so the
-partition's vias onto those pins break M4.W.3 there (run 113). The partition's own run has judged
-everything near a black box, and that holds at the top as long as the top draws nothing within
-0.2 um of one on the layers of its LEF or on the vias just above and below them (the technology's
-spacings are 0.018 to 0.124 um), which this checks.
+The register files are black boxes: their cells are empty in every GDS. The fetch partitions'
+GDS carries M4 over their supply pins (scripts/blackbox_pins.py), so that the partition's vias
+onto those pins no longer break M4.W.3 where the GDS is read without the pins, as at the top
+(runs 113 to 118, 401 to 405); their signal pins and obstructions stay undrawn. The partition's
+own run has judged everything near a black box, and that holds at the top as long as the top
+draws nothing within 0.2 um of one on the layers of its LEF or on the vias just above and below
+them (the technology's spacings are 0.018 to 0.124 um), which this checks.
 """
 import re
 import sys
 
 import klayout.db as db
 
+from klayout_tech import layer_map
+
 CLEARANCE_UM = 0.2
-
-
-def layer_map(tech_file):
-    text = open(tech_file).read()
-    found = re.search(r"<layer-map>layer_map\(([^)]+)\)</layer-map>", text)
-    if not found:
-        sys.exit(f"blackbox_clearance: FAIL: no layer map in {tech_file}")
-    entries = {}
-    for entry in re.findall(r"'([^']+)'", found.group(1)):
-        name, numbers = (part.strip() for part in entry.split(":"))
-        layer, datatype = numbers.split("/")
-        entries[name] = (int(layer), int(datatype))
-    return entries
 
 
 def lef_size(lef_file):
@@ -49,7 +39,7 @@ def main():
     if len(sys.argv) < 4:
         sys.exit("blackbox_clearance: FAIL: usage: blackbox_clearance.py TOP_GDS LAYER_TECH BLACK_BOX_LEF...")
     gds, tech = sys.argv[1], sys.argv[2]
-    numbers = layer_map(tech)
+    numbers = layer_map(tech, "blackbox_clearance")
     sizes = dict(lef_size(name) for name in sys.argv[3:])
     layers = sorted({layer for name in sys.argv[3:] for layer in lef_layers(name)})
 

@@ -131,7 +131,9 @@ for entry in r1/tlu_top r2/tlu_top_r2; do
     fi
     check channel_width_$level openroad -python -exit scripts/channel_width.py $results/6_final.odb
 
-    # Stands in for the top's DRC at the register files, which it reads without their pins
+    # The top's DRC reads the register files as empty cells, with only the M4 that the fetch
+    # partitions' GDS draws over their supply pins (scripts/blackbox_pins.py): the top itself
+    # must keep clear of them
     platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
     check blackbox_clearance_$level ${PYTHON_EXE:-python3} scripts/blackbox_clearance.py $results/6_final.gds \
         $platform/KLayout/asap7.lyt $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef

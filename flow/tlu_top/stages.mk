@@ -223,8 +223,10 @@ $(TOP_BUILD)/eco_check.done: $(TOP_BUILD)/eco_check.inputs
 		> $(TOP_BUILD)/eco_check.log 2>&1 || { tail -30 $(TOP_BUILD)/eco_check.log; exit 1; }
 	@sha256sum $(TOP_ECO_RESULTS)/6_1_check.odb > $@
 
+# The GDS merges the partitions' own, so it is made again when one of theirs changes.
 $(TOP_BUILD)/eco_final.inputs: $(TOP_BUILD)/eco_check.done FORCE
-	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum flow/tlu_top/eco_report.tcl $(TOP_BUILD)/eco_check.done; } > $@.new
+	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum flow/tlu_top/eco_report.tcl $(TOP_BUILD)/eco_check.done \
+		$(wildcard $(TOP_FETCH_VIEWS)/6_final.gds $(TOP_SLICE_VIEWS)/6_final.gds); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_BUILD)/eco_final.done: $(TOP_BUILD)/eco_final.inputs
