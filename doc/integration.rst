@@ -11,7 +11,7 @@ Clocks
 ======
 
 ``clk`` is the core clock at 1,067 MHz, the GPU fabric clock. Its pin is on the north edge
-at x = 89 um. The insertion delay from that pin to every flop and SRAM clock pin, through
+at x = 106.812 um, the middle of the die (the pin order in the hand-off gives every pin). The insertion delay from that pin to every flop and SRAM clock pin, through
 the partitions, is at most 590 ps, so that the block balances with the shader core's flush
 and shading units. The block's timing views give the latency to use for that balance.
 
@@ -94,17 +94,23 @@ SPEF                     Parasitics at each corner.
 GDS                      Layout of the block.
 ======================== ================================================================
 
+The 32 register files are the kit's black boxes, empty cells in the GDS. In the fetch
+partition's layout, each M4 supply pin of its 16 register files carries an M4 shape of the
+pin's own width, 0.144 um short of each end, on which the partition's M4-M5 vias land; a
+register file's own layout, merged by the chip, has its pin metal in the same place. Their
+signal pins are not drawn, and the slices draw nothing over theirs.
+
 Figures on paths through the SRAMs rest on the macros' typical-only model and are
 estimates.
 
 Revision two
 ============
 
-Revision two gives up an east strip of 8.9 um (5% of the top's width) to the texture unit,
-and the die becomes 169.1 x 357 um. North, south and west pins keep their exact
-coordinates. East pins move 8.9 um west with the edge, in the same order and at the same
-heights. No north or south pin lies in the eastmost 8.9 um of revision one, so the cut
-moves none of them. The netlist and the slice database are frozen, the fetch partition and
+Revision two gives up an east strip of 10.679 um (5% of the top's width) to the texture
+unit, and the die becomes 202.905 x 475.2 um (revision one: 213.584 x 475.2 um). North,
+south and west pins keep their exact coordinates. East pins move 10.679 um west with the
+edge, in the same order and at the same heights. No north or south pin lies in the eastmost
+10.679 um of revision one, so the cut moves none of them. The netlist and the slice database are frozen, the fetch partition and
 the top are placed and routed again, and every target, insertion delay included, is the
 same as in revision one. A script compares the pin coordinates of the two revisions and
 reports every moved pin on the north, south and west edges.

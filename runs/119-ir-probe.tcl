@@ -13,6 +13,8 @@
 #   VARIANT  base:  the grid as drawn
 #            m9:    the M9 strap of each net within 2.1 um of a pin middle removed, and a VDD
 #                   strap (1.6 um) 0.9 um west and a VSS strap 0.9 um east of each middle, as pins
+#                   (void: each net has one pin with a box on every M9 strap, and this destroys
+#                   it whole, so only the new straps feed the net; see the run's correction)
 #            m7:    a VDD M7 strap (0.16 um) 0.2 um west and a VSS one 0.2 um east of each middle,
 #                   over the whole height, with V6 to every partition pin row it crosses and V7 to
 #                   every M8 strap of its net

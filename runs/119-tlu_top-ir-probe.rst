@@ -59,3 +59,16 @@ What it shows:
   their M5 straps (the project's own check with the current spread along the pins gives 0.49% /
   1.62%, run 117); a grid built to the model would need the stacks above at 77 points of each
   net.
+
+Correction (run 121)
+--------------------
+
+The m9 and m9m7 lines above are void. Each supply net of the top has one pin, a single
+terminal with a box on each of its 19 or 20 M9 straps, and the m9 variant destroyed that pin
+when it took away the straps near the middles. In those two lines each net was therefore fed
+only at the new straps added as pins at the two middles, not at its other straps, and their
+figures (6.85% / 2.96% and 4.45% / 1.86%) say nothing about straps near the middles. The
+statement drawn from them, that straps within 0.2 um of the middles still leave 4.45%, is
+withdrawn from the pending rows, the specification and the README. The base, m7 and tower
+lines kept the pin and stand. Run 121 found the fault while probing a grid that keeps each
+net's pin whole (``runs/121-ir-probe.tcl``).
