@@ -721,13 +721,21 @@ each 128x64 macro draws 3 mW and each 64x64 macro 2 mW, which is 40 mW in the fe
 
 Sign-off's IR check gives each partition its power at the middle of each of its supply pins,
 about 12 mA at one point of a 0.288 um M6 row in the fetch partition. With the top's vias where
-this grid puts them, 1.5 and 2.9 um from that point, the drop along the row alone is 2.2%.
-Straps brought within 0.2 um of the middles still leave 4.45%; only a stack of vias right on
-each of the 77 middles of each net, with M8 and M9 of its net above, brings that model under
-2% (run 119, a probe of the model on run 117's database). The grid is not built to those
-points, where the partitions draw no more current than anywhere else along their rows, so the
-top's share is judged by our own analysis (``scripts/ir_spread.sh``), which spreads each
-partition's current along its pins, one share for each via of the top that lands on them.
+the straps above put them, 1.5 and 2.9 um from that point, the drop along the row alone is
+2.2% (run 114). The top's closing ECO therefore takes its grid down to those points
+(``flow/tlu_top/eco_grid.tcl``, run 121). At each x of pin middles (revision one: 109.512 um
+for the fetch partition and 104.112 um for the slices; revision two: 104.112 um for all) a VDD
+and a VSS M9 strap, 0.48 um wide and 0.12 um apart, run astride the middle over the height of
+those partitions, as parts of the nets' pins. On each of the 154 pin rows a stack lands on the
+pin's middle: up to three M7 pieces of the technology's widths, clear of every other M7 shape
+and of the signal wires, V6 arrays from the pin, V7 arrays into an M8 piece 0.48 um high on the
+row's side away from its pair, and a V8 array where that piece meets the M9 strap of its net.
+The grid's own 0.8 um M8 straps stop 0.5 um short of the pieces and its 1.6 um M9 straps 1 um
+short of the new pair, as the technology's spacing for wide metal asks. No cell moves and no
+signal wire changes: the top routes signals on M2 to M7, and the pieces keep 80 nm from them.
+
+The project's own analysis (``scripts/ir_spread.sh``), which spreads each partition's current
+along its pins, one share for each via of the top that lands on them, is kept beside the check.
 
 Measured: see runs/.
 

@@ -83,3 +83,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 405,flat,flat timing (make signoff at f1d5a69),22.1,0.0,n/a,n/a,6.5,n/a,n/a,n/a,n/a,n/a,build/signoff/flat_timing_r2: setup and hold met in both modes at SS and FF; insertion 537.1 ps; skew 90.0 ps at SS and 76.3 ps at FF; scan shift; reset; IR spread 0.51% / 1.06%; floorplan; channels; black-box clearance; pin comparison: PASS
 119,tlu_top,IR probe of the check's model on run 117 (grid shapes at the pin middles),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,runs/119-ir-probe.tcl: as drawn 6.63% / 3.02% (the check's figures); straps 0.2 um from the middles and M9 pairs 4.45% / 1.86%; a via stack on each middle for one net at a time 0.94% / 1.62%; not a legal layout
 202,bench,mutants with the ARADDR hold check (frozen RTL),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,signoff --only design bench coverage mutants: 28 of 30 all and 19 of 20 control caught (run 201: 18 of 20); coverage 100% / 100%; the hand-made mutant fails all 12 bench runs
+120,partitions,signoff (make signoff at 8887464; fetch GDS with M4 on the register files' supply pins),n/a,n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,build/signoff (lost with the machine): tlu_slice tlu_fetch tlu_fetch_r2 SIGNOFF PASS (fetch DRC 3 of 3 on 38 windows); the tops' runs were stopped at 06:31 UTC by a mistaken pkill (no verdict); 29 of 32 rows
+121,tlu_top,IR probe of the check's model: flow/tlu_top/eco_grid.tcl on runs 118 and 405,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,runs/121-ir-probe.tcl: grid to each partition pin's middle 1.35% / 1.67% (revision one) and 1.75% / 1.44% (revision two) against 6.63% / 3.02% and 5.96% / 4.23% as drawn; kit deck on 8 clips of 8 um per revision: no marker beyond the stock ones

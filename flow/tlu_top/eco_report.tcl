@@ -3,6 +3,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_check.odb
+
+# The grid down to the middle of each partition supply pin, where sign-off's IR check feeds each
+# partition (flow/tlu_top/eco_grid.tcl, run 121)
+source [file join [file dirname [info script]] eco_grid.tcl]
+grid_to_pin_middles [file join $::env(OBJECTS_DIR) grid_routed.def]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set ::clock_tree_built 1

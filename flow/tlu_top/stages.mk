@@ -182,7 +182,8 @@ $(eval $(call top_stage,final,detail))
 # TT and data slew mended (the slice's edits, flow/tlu_slice/eco_clock.tcl), setup repaired by
 # sizing, hold repaired with 15 ps to spare, then the top routed again (flow/tlu_top/eco.tcl). One
 # round, a check round on its routed extraction (flow/tlu_top/eco_check.tcl: slew, capacitance and
-# hold with 8 ps to spare), then the report (flow/tlu_top/eco_report.tcl) times the result on its
+# hold with 8 ps to spare), then the report (flow/tlu_top/eco_report.tcl) takes the grid down to
+# the middle of each partition supply pin (flow/tlu_top/eco_grid.tcl), times the result on its
 # own extraction at each corner, and the GDS. The ECO writes a flow variant of its own, so the routed database stays
 # its start.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP_NAME)/eco
@@ -225,7 +226,7 @@ $(TOP_BUILD)/eco_check.done: $(TOP_BUILD)/eco_check.inputs
 
 # The GDS merges the partitions' own, so it is made again when one of theirs changes.
 $(TOP_BUILD)/eco_final.inputs: $(TOP_BUILD)/eco_check.done FORCE
-	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum flow/tlu_top/eco_report.tcl $(TOP_BUILD)/eco_check.done \
+	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum flow/tlu_top/eco_report.tcl flow/tlu_top/eco_grid.tcl $(TOP_BUILD)/eco_check.done \
 		$(wildcard $(TOP_FETCH_VIEWS)/6_final.gds $(TOP_SLICE_VIEWS)/6_final.gds); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
