@@ -52,8 +52,9 @@ stopped them: revision one's after 13 groups had passed (lock, size, structure, 
 electrical, slack, corners, design, grid, equiv, crossings, placement, rtl), revision two's
 after 15 (the same with routing and macros). Their rows read 'no
 verdict', and ``make signoff`` goes on to the project's own checks with what those runs had
-written. The tops were signed off instead by runs 122 and 407, on databases that also carry
-run 121's grid.
+written. Runs 122 and 407 then ran both tops' sign-off again, on databases that also carry
+run 121's grid; the machine was shut down during their DRC, so they too ended with no verdict
+(runs/122-tlu_top-grid-signoff.rst).
 
 The run ended at 07:27 UTC with ``signoff: FAIL (3 of 32 rows)``: the two tops' rows, and
 ``ir_spread_r2``, which found no ``power/instances.tsv`` in revision two's stopped run. The
@@ -61,5 +62,5 @@ other 29 rows pass: the build, the hand-off (60 files, none absent), the three p
 the project's own checks on the tops' databases of runs 118 and 405 with the new GDS (scan
 shift, reset, flat timing, clock insertion and skew for both revisions; IR spread for revision
 one; floorplan and SLVT share of all five levels; channel widths; black-box clearance; pin
-comparison). Those checks are not repeated here: runs 122 and 407 ran them again on the tops
-with run 121's grid.
+comparison). Those checks are not repeated here. Runs 122 and 407 ran them again on the tops
+with run 121's grid, and were cut off before all had ended.

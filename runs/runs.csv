@@ -85,3 +85,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 202,bench,mutants with the ARADDR hold check (frozen RTL),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,signoff --only design bench coverage mutants: 28 of 30 all and 19 of 20 control caught (run 201: 18 of 20); coverage 100% / 100%; the hand-made mutant fails all 12 bench runs
 120,partitions,signoff (make signoff at 8887464; fetch GDS with M4 on the register files' supply pins),n/a,n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,build/signoff (lost with the machine): tlu_slice tlu_fetch tlu_fetch_r2 SIGNOFF PASS (fetch DRC 3 of 3 on 38 windows); the tops' runs were stopped at 06:31 UTC by a mistaken pkill (no verdict); 29 of 32 rows
 121,tlu_top,IR probe of the check's model: flow/tlu_top/eco_grid.tcl on runs 118 and 405,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,runs/121-ir-probe.tcl: grid to each partition pin's middle 1.35% / 1.67% (revision one) and 1.75% / 1.44% (revision two) against 6.63% / 3.02% and 5.96% / 4.23% as drawn; kit deck on 8 clips of 8 um per revision: no marker beyond the stock ones
+122,tlu_top,signoff (run 118's database with run 121's grid; cut off in DRC by the machine's shutdown),10.0,0.0,n/a,n/a,8.7,n/a,not finished (140 of 212 windows),n/a,n/a,n/a,lost with the machine: eco_report setup +10.0 hold +8.7 ps; every group but DRC passed; IR 1.35% / 1.67%; no verdict and no report.json
+407,tlu_top_r2,signoff (run 405's database with run 121's grid; cut off in DRC by the machine's shutdown),24.5,0.0,n/a,n/a,9.2,n/a,not finished (138 of 202 windows),n/a,n/a,n/a,lost with the machine: eco_report setup +24.5 hold +9.2 ps; every group but DRC passed; IR 1.75% / 1.44%; no verdict and no report.json

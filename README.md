@@ -20,48 +20,35 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**. All three partitions reach SIGNOFF PASS: the slice
 (`tlu_slice`), the fetch partition of revision one (`tlu_fetch`) and that of revision two
-(`tlu_fetch_r2`). Both tops are SIGNOFF OPEN under the pending list: IR and DRC stand under
-'tool:' rows, and the throughput goal is missed after three attempts. Every level's figures
-are now recorded in runs/signoff.csv.
+(`tlu_fetch_r2`), last in `make signoff` at 8887464 (run 120). The two tops have no whole
+sign-off run at this commit. Their last whole runs, runs 118 and 405 at f1d5a69, ended SIGNOFF
+OPEN on IR and DRC, which then stood under 'tool:' rows, and on the throughput goal. Two changes
+since then address IR and DRC, and the pending list now holds only the goal:
 
-`make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=1` ran to its end at f1d5a69 (2026-12-22, 00:27 to
-04:08 UTC, on the previous session's build folder; table in build/signoff/summary.tsv;
-runs/118-tlu_top-signoff.rst). Of its 32 rows, 30 pass: the build, the hand-off (60 files, none
-absent), the three partitions' sign-off runs, and all of the project's own checks for both
-revisions. Those checks are scan shift, reset, flat timing, clock insertion and skew, IR spread,
-the floorplan check of all five levels, SLVT share, channel widths, black-box clearance and the
-pin comparison. The two tops' rows failed only on their record check. It wrote their first
-figures to runs/signoff.csv and then failed on the pending row that had been waiting for them.
-That row is now removed. With the pending list as committed, a run of the record check with
-design, bench, slack and size passes on both tops (15 of 15 figures within 2%; not a whole
-run). Revision one's top was rebuilt from its clock stage with the same database checksums as
-run 117 (run 118). Revision two's is run 405.
+- DRC (8887464): the fetch partitions' GDS draws M4 over their register files' supply pins
+  (`scripts/blackbox_pins.py`). The top's DRC reads those register files as empty cells, so
+  every pad of the partition's M4-M5 vias onto them stood alone, and the deck flagged each under
+  M4.W.3 (1,755 markers in revision one and 1,496 in revision two, all at the register files).
+  With the M4 drawn, the kit's deck found no M4.W.3 marker on clips of the fetch partition, and
+  the fetch partition's own DRC passes (run 120). The top's DRC on the new GDS has not ended in
+  any run yet.
+- IR (54dd09e): sign-off's IR check feeds each partition's current in at the middle of each of
+  its M6 supply pins. The top's closing ECO now takes its grid down to those middles
+  (`flow/tlu_top/eco_grid.tcl`): a VDD and a VSS M9 strap astride each x of pin middles, and a
+  stack of M7 pieces, an M8 piece and via arrays onto each pin row's middle, clear of every
+  signal wire. Run 121, a probe of the check's model, gives 1.35% / 1.67% (revision one) and
+  1.75% / 1.44% (revision two) against the 2% limit, where the grid as drawn before gave 6.63% /
+  3.02% and 5.96% / 4.23%.
 
-Since that run:
-
-- The bench now checks that `m_axi_araddr` and `m_axi_arid` hold while `m_axi_arvalid` is low.
-  The design does this, and the interface now says so. The new check catches control mutant
-  99, which had survived (run 202: 28 of 30 mutants and 19 of 20 control mutants caught). The
-  new bench passes at gate level on all five levels' final netlists. The whole sign-off runs
-  ran with the bench before it.
-- The IR rows were tried again (run 119, a probe of the check's own model). The rows used to
-  say that no grid at the top could meet 2% in that model, and that was wrong. With the grid
-  as drawn, the model gives 6.63%. Straps brought within 0.2 um of each partition pin's middle
-  still leave 4.45%. Only a stack of vias right on each of the 77 pin middles of each net brings
-  it under 2% (0.94%, drawn for one net at a time). That would be a grid built to the model's
-  feed points rather than to the current that flows, so the rows stay 'tool:' rows with
-  corrected reasons.
+Runs 122 and 407 signed both tops off with these changes, in a second checkout on 2026-12-22.
+Every group but DRC passed in both, IR with run 121's figures, but the machine was shut down
+during their DRC: there is no verdict, and their build folders and reports were lost
+(runs/122-tlu_top-grid-signoff.rst). `make signoff` is being run again on a new machine from an
+empty build folder.
 
 Open on both tops:
 
-- IR: sign-off's check gives 6.63% / 3.02% (revision one) and 5.96% / 4.24% (revision two)
-  against 2%, because it feeds each partition's whole current into the middle of each supply
-  pin ('tool:' row). The project's own analysis, with the current spread along the pins,
-  stands in and passes (0.49% / 1.62% and 0.51% / 1.06%).
-- DRC: the top's DRC reads the register files inside the fetch partition without their pins,
-  and so flags the partition's supply vias onto them: 1,755 and 1,496 M4.W.3 markers, all at
-  those black boxes ('tool:' row). The project's own check that the top draws nothing near them
-  stands in and passes.
+- DRC: not yet judged on the GDS of 8887464 and 54dd09e (above).
 - The throughput goal: 32.14 against 32 cycles a tile, pending after three attempts.
 
 The RTL is frozen at commit 726a8c5. One change followed, with its reason from run 108's
@@ -74,7 +61,9 @@ CI passes (`make ci`, 18 checks, in a clean clone with an empty environment; las
 cc1a5a3 in 19 minutes). Figures come from the run named in each row; the run records are in
 [runs/](runs/), and what is open stands in [signoff/pending](signoff/pending). Runs 117 and 118
 were built from the flow at f94500c and f1d5a69 (the same database), run 405 from 4920e8c in
-a separate checkout; `make` finds all three up to date at this commit. The top's thread counts
+a separate checkout. At 54dd09e the tops' ECO report stage draws the grid of run 121, so from
+there on the tops' final databases differ from those runs; their figures in the table are
+those of runs 118 and 405 until a whole run at this flow ends. The top's thread counts
 default to those of the recorded runs (8 for revision one; 4, and 6 in the ECO, for revision
 two), and the thread count is part of each stage's settings.
 
@@ -88,8 +77,8 @@ two), and the thread count is part of each stage's settings.
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs 019, 022, 023 |
 | Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022, 023 |
 | Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 302, 023 |
-| Sign-off, top, revision one | SIGNOFF PASS | SIGNOFF OPEN under the pending list (run 118 failed only the record row that was waiting for its first figures, since removed): 26 groups pass (electrical 13 of 13, slack 30 of 30, clocks 16 of 16, routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence among them); open: IR (**6.63% / 3.02%** by sign-off's check, a 'tool:' row; own check 0.49% / 1.62% passes), DRC (**1,755** M4.W.3 markers, all at the fetch partition's black-box register files, a 'tool:' row; own check passes), the throughput goal | runs 117, 118 |
-| Sign-off, top, revision two | SIGNOFF PASS | SIGNOFF OPEN under the pending list (run 405's whole run in make signoff at f1d5a69 failed only the record row, since removed): 26 groups pass, as for revision one; open: IR (**5.96% / 4.24%**, 'tool:' row; own check 0.51% / 1.06% passes), DRC (**1,496** M4.W.3 markers, all at the black boxes, 'tool:' row), the throughput goal | runs 404, 405 |
+| Sign-off, top, revision one | SIGNOFF PASS | **no verdict at this flow**: run 122 (with run 121's grid) passed every group but DRC, IR at 1.35% / 1.67%, and was cut off in DRC by the machine's shutdown. Before the grid and the fetch GDS's M4 (run 118 at f1d5a69): SIGNOFF OPEN, 26 groups pass (electrical 13 of 13, slack 30 of 30, clocks 16 of 16, routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence among them); open: IR 6.63% / 3.02%, DRC 1,755 M4.W.3 markers at the fetch partition's black-box register files (both then 'tool:' rows), the throughput goal | runs 118, 122 |
+| Sign-off, top, revision two | SIGNOFF PASS | **no verdict at this flow**: run 407 (with run 121's grid) passed every group but DRC, IR at 1.75% / 1.44%, and was cut off in DRC. Before (run 405 at f1d5a69): SIGNOFF OPEN, 26 groups pass; open: IR 5.96% / 4.24%, DRC 1,496 M4.W.3 markers at the black boxes (then 'tool:' rows), the throughput goal | runs 405, 407 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
 | Core clock, top (routed, extracted) | no negative slack | setup +10.0 ps at SS, hold +8.8 ps at FF, both modes (the partitions timed by their views); revision two: setup +22.1 ps at SS, hold +9.4 ps at FF (run 404: +18.7 / +12.3) | runs 117, 404, 405 |
 | Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup +10.0 ps at SS, +177.4 ps at FF; hold +0.2 / +6.7 ps; shift hold +43.9 / +8.8 ps; revision two: func setup +22.1 / +187.8 ps, hold +14.3 / +6.5 ps, shift hold +47.7 / +15.3 ps | runs 117, 405 |
@@ -99,13 +88,13 @@ two), and the thread count is part of each stage's settings.
 | Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 34.7 ps, top of revision two 29.4 ps (run 404: 45.98 ps) | runs 022, 302, 117, 404, 405 |
 | Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.5% / 48.1% / 51.8% | runs 022, 302 |
 | SLVT share per level | at most 28% | slice 0.2%, fetch 0.4%, fetch revision two 0.4%, top 1.0%, top of revision two 2.1% (run 404: 1.0%) on the final netlists | `scripts/slvt_share.py`, runs 117, 404, 405 |
-| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top 0.49% / 1.62% with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`); sign-off's check, which feeds it in at the middle of each pin, **6.63% / 3.02%** ('tool:' row; run 119: only a via stack on each partition pin's middle meets 2% in that model); revision two 0.51% / 1.06% (sign-off's check **5.96% / 4.24%**) | runs 022, 302, 117, 405 |
+| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top, sign-off's check, which feeds each partition in at the middle of each supply pin: 1.35% / 1.67% with the grid taken down to those middles (run 122, no verdict; run 121's probe the same), 6.63% / 3.02% before it (run 118); revision two 1.75% / 1.44% (run 407), 5.96% / 4.24% before (run 405); own check with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`), before the grid: 0.49% / 1.62%, revision two 0.51% / 1.06% | runs 022, 302, 118, 121, 122, 405, 407 |
 | Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel, run 107); 13 plain channels, none over 10 um, in runs 117, 404 and 405 | `scripts/channel_width.py` |
 | Top routing | no overflow, no violation | no router violation after the ECO in either revision; global overflow 181 (revision one) and 705 (revision two, run 405; run 402: 1,353) | runs 115, 117, 405 |
 | Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 signal pins, east edge 10.679 um west, on the routed databases; 0 moved or reordered in runs 404 and 405 against run 117 | runs 113, 401, 117, 404, 405 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 19 with the bench's address-hold check (run 201: 28 / 18); the 3 survivors change no pin within the interface's rules | runs 201, 202 |
 | Coverage, lines / branches | 90% / 90% | 100% (814 of 814) / 100% (342 of 342) | runs 201, 202 |
-| DRC and LVS | no marker beyond a stock block's | partitions pass; top: LVS passes, DRC **1,755** M4.W.3 markers in 212 of 1,056 windows and nothing else, all within 0.2 um of the fetch partition's black-box register files (`scripts/blackbox_markers.py`; 'tool:' row; `scripts/blackbox_clearance.py` stands in and passes); revision two LVS passes, DRC **1,496** such markers in 202 of 1,008 windows (runs 404 and 405), the same 'tool:' row | runs 022, 302, 117, 118, 404, 405 |
+| DRC and LVS | no marker beyond a stock block's | partitions pass (the fetch partitions' DRC on their GDS with M4 over the register files' supply pins, run 120); top: LVS passes; DRC **not judged** on the GDS of 8887464 (runs 122 and 407 were cut off in it). Before that change: 1,755 M4.W.3 markers in 212 of 1,056 windows and nothing else, all within 0.2 um of the fetch partition's black-box register files (`scripts/blackbox_markers.py`), revision two 1,496 in 202 of 1,008 windows | runs 022, 302, 118, 120, 405 |
 | Gate-level simulation | every run from random starts | slice, both fetch partitions and both tops pass, with the bench of run 202 too | runs 022, 302, 118, 405, 202 |
 
 Revision two's fetch partition keeps 1,136 of its 1,284 pins where revision one has them; the
@@ -119,10 +108,12 @@ sign-off command `signoff`, which judges every level. Only SIGNOFF PASS counts a
 The project's own scripts cover what `signoff` doesn't measure: utilization, pin sides and
 keep-outs (`scripts/floorplan_check.py`), channel widths, SLVT share, pin comparison between
 revisions, insertion delay and skew on flat timing, scan shift through all 24 chains, a
-four-state reset simulation, and two that stand in where the command can't serve this
-hierarchy: the top's IR drop with each partition's current spread along its pins
-(`scripts/ir_spread.sh`), and the top's clearance from the register files inside the partitions,
-which the top's DRC reads without their pins (`scripts/blackbox_clearance.py`, with `scripts/blackbox_markers.py` to show that every marker of that DRC lies at those black boxes).
+four-state reset simulation, and two beside sign-off's own checks at the top, which stood in
+while those checks were under 'tool:' rows: the top's IR drop with each partition's current
+spread along its pins (`scripts/ir_spread.sh`), and the top's clearance from the register files
+inside the partitions, which the top's DRC reads as empty cells (`scripts/blackbox_clearance.py`;
+`scripts/blackbox_markers.py` tells whether every marker of that DRC lies at those cells). Since
+8887464 and 54dd09e no 'tool:' row is left: sign-off's IR and DRC judge the tops.
 
 ## Use
 
