@@ -87,3 +87,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 121,tlu_top,IR probe of the check's model: flow/tlu_top/eco_grid.tcl on runs 118 and 405,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,runs/121-ir-probe.tcl: grid to each partition pin's middle 1.35% / 1.67% (revision one) and 1.75% / 1.44% (revision two) against 6.63% / 3.02% and 5.96% / 4.23% as drawn; kit deck on 8 clips of 8 um per revision: no marker beyond the stock ones
 122,tlu_top,signoff (run 118's database with run 121's grid; cut off in DRC by the machine's shutdown),10.0,0.0,n/a,n/a,8.7,n/a,not finished (140 of 212 windows),n/a,n/a,n/a,lost with the machine: eco_report setup +10.0 hold +8.7 ps; every group but DRC passed; IR 1.35% / 1.67%; no verdict and no report.json
 407,tlu_top_r2,signoff (run 405's database with run 121's grid; cut off in DRC by the machine's shutdown),24.5,0.0,n/a,n/a,9.2,n/a,not finished (138 of 202 windows),n/a,n/a,n/a,lost with the machine: eco_report setup +24.5 hold +9.2 ps; every group but DRC passed; IR 1.75% / 1.44%; no verdict and no report.json
+123,partitions,signoff (make signoff at 6c34fbe from an empty build folder on a new machine),n/a,n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,build/signoff: tlu_slice tlu_fetch tlu_fetch_r2 SIGNOFF PASS with the figures of runs 023 and 120 (runs/signoff.csv unchanged); tops at global route as runs 115 and 405 (overflow 181 and 705); tops' ECO and sign-off stopped by the session's end

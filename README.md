@@ -20,7 +20,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**. All three partitions reach SIGNOFF PASS: the slice
 (`tlu_slice`), the fetch partition of revision one (`tlu_fetch`) and that of revision two
-(`tlu_fetch_r2`), last in `make signoff` at 8887464 (run 120). The two tops have no whole
+(`tlu_fetch_r2`), last rebuilt from an empty build folder on a new machine and signed off in
+`make signoff` at 6c34fbe (run 123; runs/signoff.csv unchanged). The two tops have no whole
 sign-off run at this commit. Their last whole runs, runs 118 and 405 at f1d5a69, ended SIGNOFF
 OPEN on IR and DRC, which then stood under 'tool:' rows, and on the throughput goal. Two changes
 since then address IR and DRC, and the pending list now holds only the goal:
@@ -43,8 +44,10 @@ since then address IR and DRC, and the pending list now holds only the goal:
 Runs 122 and 407 signed both tops off with these changes, in a second checkout on 2026-12-22.
 Every group but DRC passed in both, IR with run 121's figures, but the machine was shut down
 during their DRC: there is no verdict, and their build folders and reports were lost
-(runs/122-tlu_top-grid-signoff.rst). `make signoff` is being run again on a new machine from an
-empty build folder.
+(runs/122-tlu_top-grid-signoff.rst). In run 123 (`make signoff` at 6c34fbe on a new machine)
+the tops repeated their global routes of runs 115 and 405, and were in their final stage
+(revision one) and detailed routing (revision two) when this was written. The session's end
+stops the run before their closing ECOs with the grid and their sign-off runs.
 
 Open on both tops:
 
@@ -74,9 +77,9 @@ two), and the thread count is part of each stage's settings.
 | Exactly 2:1 compression, `tile_cycles_2to1` | 33 (read-bound by the header line) | 33.02 | bench `test=ratio2to1` |
 | Full drain by the flush unit | 64 (flush-bound) | 64.00 | bench `test=drain` |
 | Read-bound pass of 96 tiles | one cycle a line read, plus 16 | 5,615 cycles for 5,614 lines | bench `test=readbound`, run 201 |
-| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs 019, 022, 023 |
-| Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022, 023 |
-| Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 302, 023 |
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs 019, 022, 023, 123 |
+| Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 021, 022, 023, 120, 123 |
+| Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 302, 023, 120, 123 |
 | Sign-off, top, revision one | SIGNOFF PASS | **no verdict at this flow**: run 122 (with run 121's grid) passed every group but DRC, IR at 1.35% / 1.67%, and was cut off in DRC by the machine's shutdown. Before the grid and the fetch GDS's M4 (run 118 at f1d5a69): SIGNOFF OPEN, 26 groups pass (electrical 13 of 13, slack 30 of 30, clocks 16 of 16, routing, LVS, bench, gate-level simulation, coverage, mutants, equivalence among them); open: IR 6.63% / 3.02%, DRC 1,755 M4.W.3 markers at the fetch partition's black-box register files (both then 'tool:' rows), the throughput goal | runs 118, 122 |
 | Sign-off, top, revision two | SIGNOFF PASS | **no verdict at this flow**: run 407 (with run 121's grid) passed every group but DRC, IR at 1.75% / 1.44%, and was cut off in DRC. Before (run 405 at f1d5a69): SIGNOFF OPEN, 26 groups pass; open: IR 5.96% / 4.24%, DRC 1,496 M4.W.3 markers at the black boxes (then 'tool:' rows), the throughput goal | runs 405, 407 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
