@@ -5,6 +5,7 @@
 set -u
 cd "$(dirname "$0")/.."
 jobs=${1:-4}
+top_jobs=${TOP_JOBS:-7}
 record=${SIGNOFF_RECORD:+--record}
 out=build/signoff
 mkdir -p $out
@@ -31,25 +32,62 @@ check() {
 
 # Every level through GDS and views, ECO and revision two included where their stages exist.
 # The three partitions build side by side; their sign-off runs then start, one after another,
-# while the two tops build side by side (revision two waits for revision one's floorplan). The
-# tops' sign-off runs read the partitions' reports, so they start when both are done.
-# Threads: partitions 3 x 4, then tops 8 + 4 (6 in revision two's ECO) beside one sign-off run.
+# while the two tops build side by side (revision two waits for revision one's floorplan). A
+# top's sign-off run reads the partitions' reports, so it starts when they are written and its
+# own hand-off entry is, without waiting for the other top: revision one's then runs beside
+# revision two's ECO, which is about an hour behind.
+# Threads: partitions 3 x 4, then tops 8 + 4 (6 in revision two's ECO) beside one partition
+# sign-off run, then each top's sign-off run on TOP_JOBS, 7 by default, so that both fit on 15 cores.
 make --no-print-directory -k -j 3 handoff-partitions > $out/build_partitions.log 2>&1
 partitions=$?
 
 # Sign-off of one configuration into its own folder, with its verdict in a file of its own
 run_config() {
     name=$(basename $1 .toml)
-    signoff run $1 -j $jobs $record --out $out/$name > $out/$name.log 2>&1
+    signoff run $1 -j ${2:-$jobs} $record --out $out/$name > $out/$name.log 2>&1
     grep -oE '^SIGNOFF [A-Z]+' $out/$name.log | tail -1 > $out/$name.verdict
 }
 configs=$(ls signoff/*.toml | grep -v '\.limits\.toml$' | sort)
 partition_configs=$(echo "$configs" | grep -v tlu_top)
 top_configs=$(echo "$configs" | grep tlu_top)
-( for config in $partition_configs; do run_config $config; done ) &
+rm -f $out/partitions.signed
+( for config in $partition_configs; do run_config $config; done; touch $out/partitions.signed ) &
 partition_signoff=$!
 
-make --no-print-directory -k -j 2 handoff-entries > $out/build.log 2>&1
+# A top's hand-off entry is written last of its stages, and written anew by every make, so an
+# entry left by an earlier make signoff is removed first
+top_entry() {
+    case $1 in
+        tlu_top) echo build/handoff/r1/tlu_top/manifest.txt ;;
+        tlu_top_r2) echo build/handoff/r2/tlu_top_r2/manifest.txt ;;
+    esac
+}
+for config in $top_configs; do
+    rm -f "$(top_entry $(basename $config .toml))"
+done
+make --no-print-directory -k -j 2 handoff-entries > $out/build.log 2>&1 &
+build=$!
+
+# Each top's sign-off starts when its entry and the partitions' sign-off runs are done; it
+# doesn't start if the make ends without its entry
+top_signoff() {
+    name=$(basename $1 .toml)
+    entry=$(top_entry $name)
+    while [ ! -f "$entry" ] && kill -0 $build 2> /dev/null; do
+        sleep 60
+    done
+    [ -f "$entry" ] || return
+    while [ ! -f $out/partitions.signed ] && kill -0 $partition_signoff 2> /dev/null; do
+        sleep 60
+    done
+    run_config $1 $top_jobs
+}
+top_signoffs=
+for config in $top_configs; do
+    top_signoff $config &
+    top_signoffs="$top_signoffs $!"
+done
+wait $build
 status=$?
 row build "$([ $partitions -eq 0 ] && [ $status -eq 0 ] && echo PASS || echo FAIL)" \
     "make -k handoff-partitions, then handoff-entries (logs in $out/build_partitions.log, $out/build.log)"
@@ -60,11 +98,7 @@ else
     row handoff FAIL "no build/handoff/manifest.txt"
 fi
 
-wait $partition_signoff
-for config in $top_configs; do
-    run_config $config &
-done
-wait
+wait $partition_signoff $top_signoffs
 for level in tlu_slice tlu_fetch tlu_top tlu_fetch_r2 tlu_top_r2; do
     [ -f signoff/$level.toml ] || row $level FAIL "no signoff/$level.toml"
 done
