@@ -61,7 +61,7 @@ level's die area, is derived in the specification (Outline at RTL freeze): the d
 213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
 
 CI passes (`make ci`, 18 checks, in a clean clone with an empty environment; last run at
-266313b in 22 minutes, beside the partitions' build). Figures come from the run named in each row; the run records are in
+af8213c in 18 minutes). Figures come from the run named in each row; the run records are in
 [runs/](runs/), and what is open stands in [signoff/pending](signoff/pending). Runs 117 and 118
 were built from the flow at f94500c and f1d5a69 (the same database), run 405 from 4920e8c in
 a separate checkout. At 54dd09e the tops' ECO report stage draws the grid of run 121, so from
