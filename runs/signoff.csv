@@ -80,10 +80,10 @@ tlu_top,core_area_um2,101168
 tlu_top,die_area_um2,101495
 tlu_top,excepted_endpoints,304
 tlu_top,exceptions,11
-tlu_top,hold_slack_ns,0.008763
+tlu_top,hold_slack_ns,0.008738
 tlu_top,max_delays_ns,15.937
 tlu_top,period_ns,0.937
-tlu_top,power_mw,343.494
+tlu_top,power_mw,343.495
 tlu_top,setup_slack_ns,0.010011
 tlu_top,synth_cells,6554
 tlu_top,timed_endpoints,17238
@@ -103,11 +103,11 @@ tlu_top_r2,core_area_um2,96093
 tlu_top_r2,die_area_um2,96420.5
 tlu_top_r2,excepted_endpoints,304
 tlu_top_r2,exceptions,11
-tlu_top_r2,hold_slack_ns,0.00938
+tlu_top_r2,hold_slack_ns,0.009247
 tlu_top_r2,max_delays_ns,15.937
 tlu_top_r2,period_ns,0.937
-tlu_top_r2,power_mw,344.099
-tlu_top_r2,setup_slack_ns,0.022107
+tlu_top_r2,power_mw,344.101
+tlu_top_r2,setup_slack_ns,0.024526
 tlu_top_r2,synth_cells,6554
 tlu_top_r2,timed_endpoints,17238
 tlu_top_r2,wire_length_um,313634
