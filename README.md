@@ -44,7 +44,7 @@ level's die area, is derived in the specification (Outline at RTL freeze): the d
 213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
 
 CI passes (`make ci`, 18 checks, in a clean clone with an empty environment; last run at
-9d4c705 in 10 minutes). Figures come from the run named in each row; the run records are in
+6e416a3 in 10 minutes). Figures come from the run named in each row; the run records are in
 [runs/](runs/), and what is open stands in [signoff/pending](signoff/pending). The figures of
 the tops come from runs 124 and 408 (`make signoff` at e86d617) where the row names them, and
 otherwise from runs 117, 118 and 405, built from the flow at f94500c, f1d5a69 and 4920e8c,
