@@ -78,6 +78,10 @@ set_input_delay {*}$core_clock -max [expr {$clk_period / 2.0}] $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max [expr {$clk_period / 2.0}] $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+# scan_en also feeds the scan flops of chain 3 on cfg_clk: the same budget counted on cfg_clk times
+# its tree to them with setup and hold, where the clk to cfg_clk bound below would drop hold.
+set_input_delay {*}$cfg_clock -max [expr {$cfg_clk_period / 2.0}] -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg_clock -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$cfg_clock -max [expr {$cfg_clk_period / 2.0}] [get_ports {scan_in[3]}]
 set_input_delay {*}$cfg_clock -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$cfg_clock -max [expr {$cfg_clk_period / 2.0}] [get_ports {scan_out[3]}]

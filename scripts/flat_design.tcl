@@ -4,6 +4,12 @@
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 
 # Kit cells at this corner; the register files have only their typical view
+# The kit's clock gates (ICG*) give their CLK to GCLK arc the condition 'ENA + !ENA * SE', which
+# OpenSTA leaves false once SE is held at 1, as it is in shift through scan_mode: every register
+# behind a clock gate would go untimed in that mode. The sequential cells are read from a copy
+# without that condition; the arc's tables are unchanged.
+set liberty_work [expr {[info exists ::env(NETLISTS)] ? [file dirname $::env(NETLISTS)] : "/tmp"}]/liberty
+file mkdir $liberty_work
 foreach threshold {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
         set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${threshold}_${corner}_nldm_*.lib*]
@@ -11,6 +17,18 @@ foreach threshold {RVT LVT SLVT} {
             error "no $group $threshold Liberty at $corner"
         }
         foreach lib $found {
+            if {$group eq "SEQ"} {
+                set copy $liberty_work/[regsub {\.gz$} [file tail $lib] {}]
+                set text [exec {*}[expr {[file extension $lib] eq ".gz" ? "zcat" : "cat"}] $lib]
+                set conditions [regsub -all {\n *when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+                if {$conditions == 0} {
+                    error "no clock gate condition found in $lib"
+                }
+                set channel [open $copy w]
+                puts -nonewline $channel $text
+                close $channel
+                set lib $copy
+            }
             read_liberty $lib
         }
     }

@@ -26,6 +26,17 @@ for mode in func shift; do
         if [ "${4:-}" != setup_wns_ps ] || awk -v setup="$5" -v hold="$9" 'BEGIN { exit !(setup < 0 || hold < 0) }'; then
             failed=1
         fi
+        # scan_en's tree in shift: one line for the top and each of the five partition instances
+        if [ $mode = shift ]; then
+            grep '^scan_enable:' $log
+            levels_seen=$(grep -c '^scan_enable:' $log)
+            if [ "$levels_seen" -ne 6 ]; then
+                echo "scan_enable: $corner gave $levels_seen of 6 levels (log in $log)"
+                failed=1
+            elif grep '^scan_enable:' $log | awk '{ if ($7 < 0 || $9 < 0) bad = 1 } END { exit !bad }'; then
+                failed=1
+            fi
+        fi
     done
 done
 echo "flat_timing: $([ $failed = 0 ] && echo PASS || echo FAIL) (logs in $work)"

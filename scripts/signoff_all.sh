@@ -139,7 +139,7 @@ for revision in r1 r2; do
     # The top's drop with each partition's power spread along its pins, where sign-off's IR check
     # puts it at the middle of each pin
     check ir_spread_$revision scripts/ir_spread.sh $out/$top $out/$fetch/report.json $out/tlu_slice/report.json \
-        signoff/tlu_top.limits.toml $out/ir_spread_$revision/work
+        signoff/$top.limits.toml $out/ir_spread_$revision/work
 done
 
 # Floorplan, scan chains and SLVT share of each level's final database and netlist

@@ -31,3 +31,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze, 201.744 x 88.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 17866.5

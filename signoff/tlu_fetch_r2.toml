@@ -1,5 +1,5 @@
 # Fetch partition, revision two: the same module, limits and constraints in the narrower outline
-include = "signoff/tlu_fetch.limits.toml"
+include = "signoff/tlu_fetch_r2.limits.toml"
 design = "designs/tlu_fetch.json"
 
 # The database judged; CI names the placed one with -D odb=...

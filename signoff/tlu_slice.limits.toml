@@ -30,3 +30,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze, 190.944 x 82.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 15672.7

@@ -68,7 +68,12 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# throughput: one tile per 32 cycles at 2:1
+# throughput: one tile per 32 cycles when payload compresses 2:1 or better
 [[goal]]
 figure = "bench_tile_cycles"
 max = 32.0
+
+# outline at RTL freeze, 213.584 x 475.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 101495.2

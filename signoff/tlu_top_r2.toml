@@ -1,6 +1,6 @@
 # Top level, revision two: the same design and limits in the narrower outline, with the fetch
 # partition of revision two
-include = "signoff/tlu_top.limits.toml"
+include = "signoff/tlu_top_r2.limits.toml"
 design = "design.json"
 patience = 3
 
