@@ -36,10 +36,10 @@ synth_inputs = $(RTL_$(1)) constraints/$(1).sdc flow/$(1)/config.mk flow/common/
 floorplan_inputs = flow/$(1)/floorplan.mk flow/common/floorplan.mk flow/$(1)/layout.tcl flow/$(1)/pins.tcl \
 	flow/common/pins.tcl flow/common/scan_replace.tcl
 macros_inputs = flow/$(1)/macros.tcl
-tapcell_inputs = flow/common/tapcell.tcl
+tapcell_inputs = flow/common/tapcell.tcl flow/common/floorplan.mk
 pdn_inputs = flow/common/pdn.tcl
 place_inputs = flow/common/place.mk flow/common/global_place_done.tcl flow/common/scan_stitch.tcl \
-	flow/common/scan_enable_tree.tcl
+	flow/common/scan_chain.tcl flow/common/scan_enable_tree.tcl
 report_inputs = flow/common/report_place.tcl
 legal_inputs = flow/common/supplies.tcl
 cts_inputs = flow/common/cts.mk flow/common/clock_pre.tcl flow/common/clock_post.tcl flow/common/clock_report.tcl

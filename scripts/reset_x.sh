@@ -3,33 +3,8 @@
 # usage: scripts/reset_x.sh [TOP FETCH SLICE [WORK]]   netlists, by default sign-off's final ones
 set -u
 cd "$(dirname "$0")/.."
-top=${1:-build/signoff/tlu_top/layout/final.v}
-fetch=${2:-build/signoff/tlu_fetch/layout/final.v}
-slice=${3:-build/signoff/tlu_slice/layout/final.v}
-work=${4:-build/reset_x}
-mkdir -p $work
-
-for netlist in $top $fetch $slice; do
-    if [ ! -s $netlist ]; then
-        echo "reset_x: FAIL: no netlist $netlist"
-        exit 1
-    fi
-done
-if ! scripts/cell_models.sh $work/cells.v; then
-    echo "reset_x: FAIL: no cell models"
-    exit 1
-fi
-
-# Physical cells without a model
-: > $work/physical.v
-for cell in $(cat $top $fetch $slice | grep -oE '^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ ' | sort -u); do
-    if ! grep -q "^module $cell(" $work/cells.v && ! grep -q "TLU_ICG_MODEL($cell)" tb/icg_models.v; then
-        case $cell in
-        TAPCELL* | FILLER* | DECAP*) echo "module $cell(); endmodule" >> $work/physical.v ;;
-        *) echo "reset_x: FAIL: no model for $cell"; exit 1 ;;
-        esac
-    fi
-done
+check=reset_x
+source scripts/netlist_models.sh
 
 # The RTL of the fetch partition does not build in Icarus (unpacked array parameters), so the
 # netlists are simulated.

@@ -3,34 +3,8 @@
 # usage: scripts/scan_shift.sh [TOP FETCH SLICE [WORK]]   netlists, by default sign-off's final ones
 set -u
 cd "$(dirname "$0")/.."
-top=${1:-build/signoff/tlu_top/layout/final.v}
-fetch=${2:-build/signoff/tlu_fetch/layout/final.v}
-slice=${3:-build/signoff/tlu_slice/layout/final.v}
-work=${4:-build/scan_shift}
-mkdir -p $work
-
-for netlist in $top $fetch $slice; do
-    if [ ! -s $netlist ]; then
-        echo "scan_shift: FAIL: no netlist $netlist"
-        exit 1
-    fi
-done
-if ! scripts/cell_models.sh $work/cells.v; then
-    echo "scan_shift: FAIL: no cell models"
-    exit 1
-fi
-
-# Physical cells without a model
-used=$(cat $top $fetch $slice | grep -oE '^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ ' | sort -u)
-: > $work/physical.v
-for cell in $used; do
-    if ! grep -q "^module $cell(" $work/cells.v && ! grep -q "TLU_ICG_MODEL($cell)" tb/icg_models.v; then
-        case $cell in
-        TAPCELL* | FILLER* | DECAP*) echo "module $cell(); endmodule" >> $work/physical.v ;;
-        *) echo "scan_shift: FAIL: no model for $cell"; exit 1 ;;
-        esac
-    fi
-done
+check=scan_shift
+source scripts/netlist_models.sh
 
 # Scan flops in the whole design: the top's own, the fetch partition's and four slices'
 count() { grep -cE '^ *SDF[HL]x[0-9]_ASAP7_75t_[A-Z]+ ' $1; }

@@ -1,6 +1,7 @@
 # Scan chains stitched by location after global placement
 # Chain k runs through the k-th quarter of the scan flops counted from the south, in a snake that
 # starts and ends at the east edge, where scan_in[k] and scan_out[k] are.
+source [file join [file dirname [info script]] scan_chain.tcl]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set chain_count 4
@@ -64,37 +65,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set order [lmap entry $order { lindex $entry 0 }]
 
-  # A chain must not end on a synchroniser's first stage, whose output would then reach scan_out.
-  if {[string match *stage1* [[lindex $order end] getName]]} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-  }
-
   # Stitch
-  set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
-  set scan_in [$scan_in_port getNet]
-  if {$scan_in eq "NULL"} {
-    set scan_in [odb::dbNet_create $block "scan_in_$chain"]
-    $scan_in_port connect $scan_in
-  }
+  set scan_in [scan_in_net $block $chain]
   set scan_out [[$block findBTerm "scan_out\[$chain\]"] getNet]
   drop_constant_driver $scan_out
-  set previous $scan_in
-  foreach inst $order {
-    [$inst findITerm SI] connect $previous
-    set output [$inst findITerm QN]
-    if {[$output getNet] eq "NULL"} {
-      $output connect [odb::dbNet_create $block "[$inst getName]_scan_out"]
-    }
-    set previous [$output getNet]
-  }
-
-  # The last flop also drives logic, so the port gets a buffer of its own.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $scan_out
-  $buffer setLocation {*}[[lindex $order end] getLocation]
-  $buffer setPlacementStatus PLACED
-  puts "Scan chain $chain: [llength $order] flops"
+  stitch_scan_chain $block $chain $order $scan_in $scan_out
 }
 
 # Supplies of the cells added since the grid: port buffers, placement repair and the scan_out buffers

@@ -5,7 +5,7 @@
 # its own, so the final stage's database stays its start.
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
 eco_inputs = flow/tlu_slice/eco.tcl flow/tlu_slice/eco_clock.tcl flow/tlu_slice/eco_hold.tcl \
-	flow/tlu_slice/eco_report.tcl
+	flow/tlu_slice/eco_report.tcl flow/common/eco_results.tcl
 # Each round routes the whole slice again, so it may take more threads than the other stages
 ECO_CORES := 8
 eco_settings = NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(REPAIR_DONT_USE_CELLS)' FLOW_VARIANT=eco CORNERS='slow typical fast'

@@ -1,3 +1,4 @@
+# Beyond flow/tlu_fetch/clock_post.tcl: routed leaves judged by their slew at TT and cut at the widest gaps
 # Clock leaves with far-apart sinks
 # The tree builder left a few leaves of the gated branches with sinks up to 137 um apart, whose
 # far clock pins see up to 88 ps of slew at TT against sign-off's 60. Such a leaf is cut at the

@@ -97,7 +97,10 @@ export MACRO_PLACE_HALO = 0 0
 # Rows stop a micron from a partition beside it and 2 um above and below it
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 2
-export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/tapcell.tcl
+# Segments under 5 um (the west channel and the gap east of the fetch partition) are removed, so
+# those stay free of cells; the east column's rows stay.
+export TAP_ROW_MIN_WIDTH = 5
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

@@ -1,9 +1,8 @@
+# Beyond flow/tlu_slice/eco.tcl: the top's constraints, the tree unlocked, guides, and a full reroute
 # The top's closing ECO on its routed database: the edit scripts of ECO_EDITS on the extraction,
 # then the changed nets globally routed, the nets that cross the slices given straight guides
 # again, the east-edge pins of large nets reached from outside the partitions, and the whole top
 # routed again from its guides.
-# This follows the slice's round (flow/tlu_slice/eco.tcl), which stays as it is since the slice's
-# database is frozen; the top adds its own constraints and the straight guides.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -1,3 +1,4 @@
+# Beyond flow/tlu_slice/eco_report.tcl: the grid taken down to the partition supply pins, timing in mode func
 # Final database, netlist and parasitics of the top's ECO, with its timing at each corner
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -9,55 +10,19 @@ read_db $::env(RESULTS_DIR)/6_1_check.odb
 source [file join [file dirname [info script]] eco_grid.tcl]
 grid_to_pin_middles [file join $::env(OBJECTS_DIR) grid_routed.def]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. common eco_results.tcl]
 
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Results
-global_connect
-write_db $::env(RESULTS_DIR)/6_final.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+write_final_results
+read_final_parasitics
 
-# Parasitics, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-
-# Timing by corner in mode func, scan inputs held at 0 as sign-off holds them
+# Timing in mode func, scan inputs held at 0 as sign-off holds them
 set ::functional_mode 1
 source $::env(TOP_SDC_FILE)
-foreach corner $::env(CORNERS) {
-  report_checks -path_delay max -scenes $corner -format end -group_path_count 3 -digits 1
-  report_checks -path_delay min -scenes $corner -format end -group_path_count 3 -digits 1
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner -digits 1
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_checks -path_delay max -scenes slow -fields {slew cap} -digits 1
-report_checks -path_delay min -scenes fast -fields {slew cap} -digits 1
-
-# Clock pins over 60 ps at the typical corner, where sign-off judges clock slew
-set over 0
-foreach pin [all_registers -clock_pins] {
-  sta::redirect_string_begin
-  report_slews -scenes typical $pin
-  set text [sta::redirect_string_end]
-  regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall
-  if {max($rise, $fall) > 60} {
-    puts "Clock slew over 60 ps: [string trim $text]"
-    incr over
-  }
-}
-puts "Clock pins over 60 ps at TT: $over"
+report_final_timing
 
 report_design_area
 report_cell_usage

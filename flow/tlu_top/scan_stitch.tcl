@@ -1,6 +1,8 @@
+# Beyond flow/common/scan_stitch.tcl: chains by clock, rows from scan_out, own drop_constant_driver (removes the tie net)
 # Top scan chains 0 to 3, stitched by location after global placement
 # Chain 3 holds the cfg_clk flops (the register port) and shifts on cfg_clk; chains 0 to 2 share
 # the clk flops in thirds from the south, so no chain mixes the two clocks.
+source [file join [file dirname [info script]] .. common scan_chain.tcl]
 set block [ord::get_db_block]
 
 # The clock port behind a flop, through clock gates and buffers
@@ -96,18 +98,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
         set eastward [expr {!$eastward}]
     }
 
-    # A chain must not end on a synchroniser's first stage, whose output would reach scan_out.
-    if {[string match *stage1* [[lindex $order end] getName]]} {
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-    }
-
     # Stitch
-    set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
-    set scan_in [$scan_in_port getNet]
-    if {$scan_in eq "NULL"} {
-        set scan_in [odb::dbNet_create $block "scan_in_$chain"]
-        $scan_in_port connect $scan_in
-    }
+    set scan_in [scan_in_net $block $chain]
     set scan_out_port [$block findBTerm "scan_out\[$chain\]"]
     set constant [$scan_out_port getNet]
     if {$constant ne "NULL"} {
@@ -116,21 +108,5 @@ for {set chain 0} {$chain < 4} {incr chain} {
     }
     set scan_out [odb::dbNet_create $block "scan_out_$chain"]
     $scan_out_port connect $scan_out
-    set previous $scan_in
-    foreach inst $order {
-        [$inst findITerm SI] connect $previous
-        set output [$inst findITerm QN]
-        if {[$output getNet] eq "NULL"} {
-            $output connect [odb::dbNet_create $block "[$inst getName]_scan_out"]
-        }
-        set previous [$output getNet]
-    }
-
-    # The last flop also drives logic, so the port gets a buffer of its own.
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $scan_out
-    $buffer setLocation {*}[[lindex $order end] getLocation]
-    $buffer setPlacementStatus PLACED
-    puts "Scan chain $chain: [llength $order] flops"
+    stitch_scan_chain $block $chain $order $scan_in $scan_out
 }

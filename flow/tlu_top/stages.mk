@@ -53,12 +53,13 @@ top_synth_inputs = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) constraints/
 top_floorplan_inputs = flow/tlu_top/floorplan.tcl flow/tlu_top/fastroute.tcl flow/common/scan_replace.tcl \
 	$(if $(filter 2,$(TOP_REVISION)),$(TOP_R1_PINS) flow/$(TOP_NAME)/floorplan.tcl)
 top_macros_inputs =
-top_tapcell_inputs = flow/tlu_top/tapcell.tcl
+top_tapcell_inputs = flow/common/tapcell.tcl flow/tlu_top/config.mk
 top_pdn_inputs = flow/tlu_top/pdn.tcl
-top_place_inputs = flow/tlu_top/fences.tcl flow/tlu_top/global_place_done.tcl flow/tlu_top/scan_stitch.tcl
+top_place_inputs = flow/tlu_top/fences.tcl flow/tlu_top/global_place_done.tcl flow/tlu_top/scan_stitch.tcl \
+	flow/common/scan_chain.tcl
 top_report_inputs = flow/common/report_place.tcl
 top_legal_inputs = flow/common/supplies.tcl
-top_placed_inputs = flow/tlu_top/report_place.tcl
+top_placed_inputs = flow/common/report_place.tcl
 top_clock_inputs = flow/tlu_top/clock.tcl $(TOP_LATENCY)
 top_route_inputs = flow/tlu_top/route_report.tcl flow/tlu_top/straight_guides.tcl
 top_detail_inputs =
@@ -132,7 +133,7 @@ top_pdn_steps = do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 top_place_steps = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 top_report_steps = run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report
 top_legal_steps = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-top_placed_steps = run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/report_place.tcl RUN_LOG_NAME_STEM=3_report_legal
+top_placed_steps = run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report_legal PLACE_REPORT=legal
 top_clock_steps = run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/clock.tcl RUN_LOG_NAME_STEM=4_1_cts
 top_route_steps = do-5_1_grt run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/route_report.tcl RUN_LOG_NAME_STEM=5_report
 top_detail_steps = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -226,7 +227,7 @@ $(TOP_BUILD)/eco_check.done: $(TOP_BUILD)/eco_check.inputs
 
 # The GDS merges the partitions' own, so it is made again when one of theirs changes.
 $(TOP_BUILD)/eco_final.inputs: $(TOP_BUILD)/eco_check.done FORCE
-	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum flow/tlu_top/eco_report.tcl flow/tlu_top/eco_grid.tcl $(TOP_BUILD)/eco_check.done \
+	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum flow/tlu_top/eco_report.tcl flow/tlu_top/eco_grid.tcl flow/common/eco_results.tcl $(TOP_BUILD)/eco_check.done \
 		$(wildcard $(TOP_FETCH_VIEWS)/6_final.gds $(TOP_SLICE_VIEWS)/6_final.gds); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
