@@ -144,6 +144,18 @@ $(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/report.done
 $(addprefix layout-picture-,$(LEVELS)): layout-picture-%: $(BUILD)/%/final.done
 	$(PYTHON_EXE) flow/common/layout_picture.py $(call results,$*)/6_final.gds $(BUILD)/$*/layout.png
 
+# Floorplan picture of the top for the README and the integration notes: partitions, register
+# files, pins by interface with the clock pins, and the east strip that revision two gives up,
+# from the routed databases of both tops and of the partitions
+.PHONY: floorplan-picture
+floorplan-picture:
+	openroad -python -exit scripts/floorplan_picture.py \
+		--top $(BUILD)/tlu_top/results/asap7/tlu_top/eco/6_final.odb \
+		--top-r2 $(BUILD)/tlu_top_r2/results/asap7/tlu_top_r2/eco/6_final.odb \
+		--partition $(call results,tlu_fetch)/6_final.odb \
+		--partition $(BUILD)/tlu_slice/results/asap7/tlu_slice/eco/6_final.odb \
+		--output build/floorplan.png
+
 .PHONY: FORCE
 FORCE:
 

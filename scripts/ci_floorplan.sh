@@ -44,6 +44,9 @@ expect_failure slvt_share_bad FAIL python3 scripts/slvt_share.py tests/cases/slv
 expect_failure pin_compare_bad FAIL python3 scripts/pin_compare.py tests/cases/pins_first.pins tests/cases/pins_moved.pins
 expect_failure clock_insertion_bad FAIL scripts/clock_insertion.sh tests/cases/flat_late tests/cases/flat_late/clock.sdc
 expect_failure flat_timing_bad FAIL scripts/flat_timing.sh tests/cases/flat_late tests/cases/flat_late/clock.sdc
+# scan_en reaching the top's scan flop after its shift budget
+expect_failure scan_enable_bad "scan_enable: SS top endpoints 1 setup_ps -" \
+    scripts/flat_timing.sh tests/cases/scan_enable_late tests/cases/scan_enable_late/clock.sdc
 # The same design with one slice net renamed in its parasitics
 rm -rf build/ci/flat_names && cp -r tests/cases/flat_late build/ci/flat_names
 sed -i 's/^\*D_NET d /*D_NET d_renamed /' build/ci/flat_names/tlu_slice/parasitics/*.spef

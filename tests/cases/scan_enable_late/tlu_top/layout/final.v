@@ -1,0 +1,46 @@
+// Bad input for the scan enable figures of flat timing: scan_en reaches the top's own scan flop
+// through 24 buffers and arrives 200 ps before the shift clock's edge, so its setup fails in shift
+module tlu_top (clk, scan_en, d, q);
+  input clk;
+  input scan_en;
+  input d;
+  output q;
+  wire fetch_q;
+  wire top_q;
+  wire low;
+  wire [3:0] slice_q;
+  wire [24:0] late;
+  assign late[0] = scan_en;
+  BUFx2_ASAP7_75t_R u_delay0 (.A(late[0]), .Y(late[1]));
+  BUFx2_ASAP7_75t_R u_delay1 (.A(late[1]), .Y(late[2]));
+  BUFx2_ASAP7_75t_R u_delay2 (.A(late[2]), .Y(late[3]));
+  BUFx2_ASAP7_75t_R u_delay3 (.A(late[3]), .Y(late[4]));
+  BUFx2_ASAP7_75t_R u_delay4 (.A(late[4]), .Y(late[5]));
+  BUFx2_ASAP7_75t_R u_delay5 (.A(late[5]), .Y(late[6]));
+  BUFx2_ASAP7_75t_R u_delay6 (.A(late[6]), .Y(late[7]));
+  BUFx2_ASAP7_75t_R u_delay7 (.A(late[7]), .Y(late[8]));
+  BUFx2_ASAP7_75t_R u_delay8 (.A(late[8]), .Y(late[9]));
+  BUFx2_ASAP7_75t_R u_delay9 (.A(late[9]), .Y(late[10]));
+  BUFx2_ASAP7_75t_R u_delay10 (.A(late[10]), .Y(late[11]));
+  BUFx2_ASAP7_75t_R u_delay11 (.A(late[11]), .Y(late[12]));
+  BUFx2_ASAP7_75t_R u_delay12 (.A(late[12]), .Y(late[13]));
+  BUFx2_ASAP7_75t_R u_delay13 (.A(late[13]), .Y(late[14]));
+  BUFx2_ASAP7_75t_R u_delay14 (.A(late[14]), .Y(late[15]));
+  BUFx2_ASAP7_75t_R u_delay15 (.A(late[15]), .Y(late[16]));
+  BUFx2_ASAP7_75t_R u_delay16 (.A(late[16]), .Y(late[17]));
+  BUFx2_ASAP7_75t_R u_delay17 (.A(late[17]), .Y(late[18]));
+  BUFx2_ASAP7_75t_R u_delay18 (.A(late[18]), .Y(late[19]));
+  BUFx2_ASAP7_75t_R u_delay19 (.A(late[19]), .Y(late[20]));
+  BUFx2_ASAP7_75t_R u_delay20 (.A(late[20]), .Y(late[21]));
+  BUFx2_ASAP7_75t_R u_delay21 (.A(late[21]), .Y(late[22]));
+  BUFx2_ASAP7_75t_R u_delay22 (.A(late[22]), .Y(late[23]));
+  BUFx2_ASAP7_75t_R u_delay23 (.A(late[23]), .Y(late[24]));
+  TIELOx1_ASAP7_75t_R u_low (.L(low));
+  SDFHx1_ASAP7_75t_R u_flop (.CLK(clk), .D(d), .SE(late[24]), .SI(low), .QN(top_q));
+  tlu_fetch u_fetch (.clk(clk), .scan_en(scan_en), .d(top_q), .q(fetch_q));
+  tlu_slice u_slice0 (.clk(clk), .scan_en(scan_en), .d(fetch_q), .q(slice_q[0]));
+  tlu_slice u_slice1 (.clk(clk), .scan_en(scan_en), .d(fetch_q), .q(slice_q[1]));
+  tlu_slice u_slice2 (.clk(clk), .scan_en(scan_en), .d(fetch_q), .q(slice_q[2]));
+  tlu_slice u_slice3 (.clk(clk), .scan_en(scan_en), .d(fetch_q), .q(slice_q[3]));
+  AND4x1_ASAP7_75t_R u_and (.A(slice_q[0]), .B(slice_q[1]), .C(slice_q[2]), .D(slice_q[3]), .Y(q));
+endmodule
