@@ -90,3 +90,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 123,partitions,signoff (make signoff at 6c34fbe from an empty build folder on a new machine),n/a,n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,build/signoff: tlu_slice tlu_fetch tlu_fetch_r2 SIGNOFF PASS with the figures of runs 023 and 120 (runs/signoff.csv unchanged); tops at global route as runs 115 and 405 (overflow 181 and 705); tops' ECO and sign-off stopped by the session's end
 124,tlu_top,signoff (make signoff at e86d617 from an empty build folder; every level),10.0,0.0,n/a,n/a,8.7,181,0,n/a,101168,n/a,build/signoff: partitions SIGNOFF PASS (runs/signoff.csv unchanged); top SIGNOFF OPEN on the goal only (28 passed): DRC 0 markers beyond the stock ones in 212 windows; IR 1.35% / 1.67%; flat hold +0.8 / +6.7 ps; insertion 539.7 / 342.3 ps; skew 95.8 / 98.4 ps; 30 of 32 rows; 3 h 31 min
 408,tlu_top_r2,signoff (in make signoff run 124),24.5,0.0,n/a,n/a,9.2,705,0,n/a,96093,n/a,build/signoff: SIGNOFF OPEN on the goal only (28 passed): DRC 0 markers beyond the stock ones in 202 windows; IR 1.75% / 1.44%; flat hold +15.5 / +5.1 ps; insertion 538.5 / 345.0 ps; skew 87.8 / 79.1 ps; pins 0 moved
+502,tlu_top,flat timing in mode shift with scan_en free (run 124's levels; sign-off timing on all five configurations),3048.4,0.0,n/a,n/a,0.8,n/a,n/a,n/a,n/a,n/a,"scan_en: setup +3,048.4 / +3,650.2 ps, hold +54.9 ps at FF (top), tree 1,670.5 ps at SS from the port; every register behind a clock gate now timed in shift (hold at SS +43.8 to +0.8 ps); sign-off timing passes at every level"
