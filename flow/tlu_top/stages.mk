@@ -243,10 +243,11 @@ eco-tlu_top: $(TOP_BUILD)/eco_final.done
 
 # LEF abstract and Liberty views of the top after its closing ECO, one corner a session, for the
 # chip's integration (flow/common/views.tcl, as for the partitions), the partitions read as their
-# own views at the same corner. The constraints are the top's without their input driver, whose
+# own views at the same corner; flow/tlu_top/views.tcl then adds the partitions' own clock latency
+# to the view's clock tree path arcs. The constraints are the top's without their input driver, whose
 # delay write_timing_model would count into every arc: the chip drives the ports with its own cells.
 TOP_VIEW_SDC = $(TOP_BUILD)/tlu_top_view.sdc
-top_views_inputs = flow/common/views.tcl constraints/tlu_top.sdc
+top_views_inputs = flow/common/views.tcl flow/tlu_top/views.tcl flow/tlu_top/view_latency.tcl constraints/tlu_top.sdc
 top_views_settings = $(subst NUM_CORES=$(TOP_CORES),NUM_CORES=$(TOP_ECO_CORES),$(top_repair_settings)) FLOW_VARIANT=eco \
 	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_FETCH_VIEWS))/tlu_fetch_typical.lib $(abspath $(TOP_SLICE_VIEWS))/tlu_slice_typical.lib' \
 	LEVEL_SDC=$(abspath $(TOP_VIEW_SDC))
@@ -261,7 +262,7 @@ $(TOP_BUILD)/views.done: $(TOP_BUILD)/views.inputs
 	@[ $$(grep -c '^set_driving_cell ' constraints/tlu_top.sdc) -eq 1 ] && ! grep -q 'set_driving_cell' $(TOP_VIEW_SDC) \
 		|| { echo "views: constraints/tlu_top.sdc should set the input driver in one line of its own"; exit 1; }
 	@( for corner in slow typical fast; do \
-		$(call top_orfs,views) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+		$(call top_orfs,views) run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done ) > $(TOP_BUILD)/views.log 2>&1 || { tail -30 $(TOP_BUILD)/views.log; exit 1; }
 	@sha256sum $(top_views_result) > $@
 
