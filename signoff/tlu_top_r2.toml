@@ -136,6 +136,14 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken through a two-flop synchroniser in its own domain"
 
+# In shift, scan_en is free, so the reset pins reach their synchronisers' first stages through
+# the scan flops' functional input as well
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "the same synchronisers in mode shift, where scan_en is timed and not held; the scan shift run holds both resets inactive"
+
 # Test ports
 [[crossing]]
 scheme = "static"

@@ -246,9 +246,10 @@ proc grid_to_pin_middles {scratch_def} {
             }
         }
         # Up to three M7 pieces within 0.8 um of the middle, each of the widest M7 width that
-        # fits (544, 416, 288 or 160 nm) nearest the middle; else one of 160 nm within 1.5 um
+        # fits (544, 416, 288 or 160 nm) nearest the middle; else one within 1.5 um, and where
+        # signal M7 covers that too, one within 3 or 6 um, the M8 piece reaching out to it
         set placed {}
-        foreach {most reach} {3 800 1 1500} {
+        foreach {most reach} {3 800 1 1500 1 3000 1 6000} {
             while {[llength $placed] < $most} {
                 set found {}
                 foreach width {544 416 288 160} {
