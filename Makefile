@@ -180,12 +180,14 @@ bench:
 
 # Whole sign-off, outside CI: every level rebuilt to GDS with its views, signoff on each
 # configuration and the project's own checks, each into its own folder under build/signoff, then a
-# table of verdicts. It fails unless every row passes, and takes hours.
+# table of verdicts. It fails unless every row passes, and takes hours. SIGNOFF_KEEP="NAME ..." keeps
+# those configurations' sign-off runs from an interrupted make signoff, and says so in the table.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
+SIGNOFF_KEEP ?=
 .PHONY: signoff
 signoff:
-	SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh $(SIGNOFF_JOBS)
+	SIGNOFF_RECORD=$(SIGNOFF_RECORD) SIGNOFF_KEEP='$(SIGNOFF_KEEP)' scripts/signoff_all.sh $(SIGNOFF_JOBS)
 
 # CI: source checks, bench, coverage and mutants on the top, the slice through placement with its
 # own checks, and the early checks of the fetch and the top on their synthesised netlists. The

@@ -11,6 +11,7 @@ out=build/signoff
 mkdir -p $out
 summary=$out/summary.tsv
 : > $summary
+rm -f $out/kept.txt
 
 row() {
     printf '%s\t%s\t%s\n' "$1" "$2" "$3" >> $summary
@@ -41,9 +42,15 @@ check() {
 make --no-print-directory -k -j 3 handoff-partitions > $out/build_partitions.log 2>&1
 partitions=$?
 
-# Sign-off of one configuration into its own folder, with its verdict in a file of its own
+# Sign-off of one configuration into its own folder, with its verdict in a file of its own.
+# SIGNOFF_KEEP names configurations whose sign-off run in build/signoff is kept as it is, for
+# finishing an interrupted make signoff; the table of verdicts says which were kept.
 run_config() {
     name=$(basename $1 .toml)
+    if [[ " ${SIGNOFF_KEEP:-} " == *" $name "* ]] && [ -f $out/$name.verdict ]; then
+        echo "$name" >> $out/kept.txt
+        return
+    fi
     signoff run $1 -j ${2:-$jobs} $record --out $out/$name > $out/$name.log 2>&1
     grep -oE '^SIGNOFF [A-Z]+' $out/$name.log | tail -1 > $out/$name.verdict
 }
@@ -105,7 +112,8 @@ done
 for config in $partition_configs $top_configs; do
     name=$(basename $config .toml)
     verdict=$(cat $out/$name.verdict 2> /dev/null)
-    row $name "$([ "$verdict" = "SIGNOFF PASS" ] && echo PASS || echo FAIL)" "${verdict:-no verdict} (log in $out/$name.log)"
+    kept=$(grep -qx "$name" $out/kept.txt 2> /dev/null && echo ", kept from an earlier run (SIGNOFF_KEEP)")
+    row $name "$([ "$verdict" = "SIGNOFF PASS" ] && echo PASS || echo FAIL)" "${verdict:-no verdict} (log in $out/$name.log$kept)"
 done
 
 # The project's own checks of each revision
