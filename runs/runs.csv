@@ -91,3 +91,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 124,tlu_top,signoff (make signoff at e86d617 from an empty build folder; every level),10.0,0.0,n/a,n/a,8.7,181,0,n/a,101168,n/a,build/signoff: partitions SIGNOFF PASS (runs/signoff.csv unchanged); top SIGNOFF OPEN on the goal only (28 passed): DRC 0 markers beyond the stock ones in 212 windows; IR 1.35% / 1.67%; flat hold +0.8 / +6.7 ps; insertion 539.7 / 342.3 ps; skew 95.8 / 98.4 ps; 30 of 32 rows; 3 h 31 min
 408,tlu_top_r2,signoff (in make signoff run 124),24.5,0.0,n/a,n/a,9.2,705,0,n/a,96093,n/a,build/signoff: SIGNOFF OPEN on the goal only (28 passed): DRC 0 markers beyond the stock ones in 202 windows; IR 1.75% / 1.44%; flat hold +15.5 / +5.1 ps; insertion 538.5 / 345.0 ps; skew 87.8 / 79.1 ps; pins 0 moved
 502,tlu_top,flat timing in mode shift with scan_en free (run 124's levels; sign-off timing on all five configurations),3048.4,0.0,n/a,n/a,0.8,n/a,n/a,n/a,n/a,n/a,"scan_en: setup +3,048.4 / +3,650.2 ps, hold +54.9 ps at FF (top), tree 1,670.5 ps at SS from the port; every register behind a clock gate now timed in shift (hold at SS +43.8 to +0.8 ps); sign-off timing passes at every level"
+125,tlu_top,signoff (make signoff at 639d9dc from a fresh clone and an empty build folder; finished at 9bde4ba on the same folder),18.0,0.0,n/a,n/a,10.5,211,0,n/a,101168,n/a,"partitions SIGNOFF PASS (figures unchanged); top SIGNOFF OPEN on the goal only (27 passed) after the shift reset crossings were listed; die_area goals pass at every level; own checks: flat hold -5.1 ps at SS on input-port paths, clock skew 105.1 ps at FF; peak 39,967 MB"
+409,tlu_top_r2,signoff (in make signoff run 125),-3.8,-4.6,n/a,n/a,9.0,798,0,n/a,96093,n/a,"SIGNOFF FAIL: setup -3.8 ps at SS on south_rst_n to u_flush_port/flush_tile[24] (2 endpoints) and the goal open; its ECO report stage first stopped on 'no room for an M7 piece at x 104.112 y 180.573 um' (b9dcd6d)"

@@ -8,7 +8,11 @@ ping-pong tile memory that the flush unit reads through a 512-bit port. It is bu
 the 1,067 MHz core clock as three levels: one fetch partition (`tlu_fetch`), four instances of
 one decode slice (`tlu_slice`) and the top (`tlu_top`), with 32 SRAM macros.
 
-<img src="runs/124-tlu_top-layout.png" alt="Routed top level of run 124 after its ECO, M3 to M5: the fetch partition at the north and four slices below it" width="220">
+<img src="runs/125-floorplan.png" alt="Floorplan of the top from run 125's routed databases: the fetch partition at the north and four slices below it with their register files, the pins by interface with clk on the north edge and cfg_clk at the south-east, and the 10.679 um east strip that revision two gives up" width="360">
+
+*Revision one's top from run 125's routed databases (`make floorplan-picture`): partitions and
+their 32 register files, signal pins by interface, the clock pins, and the east strip that
+revision two gives up.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -18,24 +22,33 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**: one target is open, the throughput goal, at 32.14 against at
-most 32 cycles a tile after three attempts (signoff/pending). Everything else passes. In
-`make signoff` at e86d617, from an empty build folder on a new machine (runs 124 and 408,
-runs/124-make-signoff.rst; 3 h 31 min), 30 of its 32 rows pass:
+The design is **not signed off**, and release 1.0 is **not made**. The last whole run,
+`make signoff` from a fresh clone at 639d9dc (runs 125 and 409, runs/125-make-signoff.rst),
+stopped at both tops on two faults; after their fixes (b9dcd6d) it was finished on the same
+build folder at 9bde4ba, not run again from empty. Its verdicts:
 
-- SIGNOFF PASS for the slice (`tlu_slice`) and the fetch partitions of both revisions
-  (`tlu_fetch`, `tlu_fetch_r2`), with the recorded figures of runs 023, 120 and 123 unchanged.
-- SIGNOFF OPEN for both tops (`tlu_top`, `tlu_top_r2`): 28 groups pass and only the goal is
-  open. This is the first run in which the tops' DRC and IR pass: DRC with no marker beyond the
-  stock ones, now that the fetch partitions' GDS draws M4 over their register files' supply pins
-  (8887464); IR at 1.35% / 1.67% (revision one) and 1.75% / 1.44% (revision two) against 2%,
-  with the top's grid taken down to the middle of each partition supply pin (54dd09e).
-- The project's own checks, all 23: scan shift through 24 chains, the four-state reset run,
-  flat timing, clock insertion and skew, IR with each partition's power spread along its pins,
-  floorplan and SLVT share at every level, channel widths, black-box clearance, and the pins of
-  revision two against revision one.
+- SIGNOFF PASS for the slice and the fetch partitions of both revisions, with the recorded
+  figures of runs 023, 120 and 123 unchanged, and every level's die area within the outline
+  stated at RTL freeze (the goals group, `die_area_um2`).
+- SIGNOFF OPEN for revision one's top (`tlu_top`): 27 groups pass, DRC and IR among them, and
+  only the throughput goal is open (32.14 against at most 32 cycles a tile, after three
+  attempts; signoff/pending).
+- SIGNOFF FAIL for revision two's top (`tlu_top_r2`): setup -3.8 ps at SS on the south strip's
+  reset to `u_flush_port/flush_tile[24]`, 2 endpoints, besides the open goal. Run 408 had
+  +24.5 ps on the same flow before the scan enable's budget on cfg_clk moved its placement;
+  the ECO's whole reroute moved the path from +3.1 ps to -3.8 ps. One attempt at an ECO that
+  reroutes only the resized cells' nets crashed (runs/409-eco-trim-probe.tcl).
+- The project's own checks of revision one miss twice: flat timing's hold at SS, -5.1 ps on
+  input-port paths counted from the flat design's mean clock arrival, and clock skew at FF,
+  105.1 ps against 100. Revision two's own checks: see runs/125-make-signoff.rst.
 
-The two failing rows are the tops' verdicts, which are OPEN because of the goal.
+Mode shift now holds only `scan_mode`, so `scan_en`'s tree is timed at SS and FF at every level
+(run 502 on run 124's databases; runs 125 and 409): at the top it settles 1.48 ns after the
+port at SS, within the 5 ns of its shift budget, and flat timing prints its setup, hold and
+tree delay for the top and each partition instance.
+
+The table below gives run 124's and 408's figures, the last whole run with both tops passing
+all but the goal, where no later run is named.
 
 The RTL is frozen at commit 726a8c5. One change followed, with its reason from run 108's
 sign-off reports: the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
@@ -43,16 +56,38 @@ partition's constant bits (6d9407e). The outline that the utilization targets gi
 level's die area, is derived in the specification (Outline at RTL freeze): the die is
 213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
 
-CI passes (`make ci`, 18 checks, in a clean clone with an empty environment; last run at
-6e416a3 in 10 minutes). Figures come from the run named in each row; the run records are in
-[runs/](runs/), and what is open stands in [signoff/pending](signoff/pending). The figures of
-the tops come from runs 124 and 408 (`make signoff` at e86d617) where the row names them, and
-otherwise from runs 117, 118 and 405, built from the flow at f94500c, f1d5a69 and 4920e8c,
-whose databases differ from those of runs 124 and 408 only by the grid that the ECO report stage
-draws since 54dd09e. The top's thread counts default to those of the recorded runs (8 for
-revision one; 4, and 6 in the ECO, for revision two), and the thread count is part of each
-stage's settings. `make signoff` needs about 14 GB of memory for each partition's detailed
-routing, three side by side.
+CI passes (`make ci`, 19 checks, in a clean clone with an empty environment; last run at
+9bde4ba in 10 minutes). Figures come from the run named in each row; the run records are in
+[runs/](runs/), and what is open stands in [signoff/pending](signoff/pending). The top's thread
+counts default to those of the recorded runs (8 for revision one; 4, and 6 in the ECO, for
+revision two), and the thread count is part of each stage's settings. `make signoff` needs
+about 40 GB of memory while the three partitions route side by side (run 125: 39,967 MB).
+
+## Size of the block
+
+The requirements estimate about 114,000 placed cells and 32 SRAMs. The design places 201,441
+cells in revision one and 203,116 in revision two, with the four slices counted, and 32
+register files (16 in the fetch partition, 4 in each slice). Placed cells are every instance
+but fill, tap cells and macros, as sign-off's `placed_cells` counts them;
+`scripts/cell_count.py` splits them by the step that added them, on run 125's final databases:
+
+| Level | Copies | Placed | Synthesised logic and flops | Hold buffers | Clock tree | Port buffers | Repair buffers | Scan enable tree |
+|---|---|---|---|---|---|---|---|---|
+| `tlu_slice` | 4 | 39,164 | 33,497 | 4,080 | 411 | 663 | 203 | 310 |
+| `tlu_fetch` | 1 | 32,372 | 27,958 | 2,411 | 364 | 1,256 | 162 | 221 |
+| `tlu_top` | 1 | 12,413 | 8,041 | 1,171 | 618 | 1,341 | 1,238 | 4 |
+| Whole block, revision one | | **201,441** | 169,987 | 19,902 | 2,626 | 5,249 | 2,212 | 1,465 |
+| `tlu_fetch_r2` | 1 | 33,963 | 27,859 | 4,082 | 371 | 1,256 | 174 | 221 |
+| `tlu_top_r2` | 1 | 12,497 | 8,062 | 1,193 | 662 | 1,341 | 1,235 | 4 |
+| Whole block, revision two | | **203,116** | 169,909 | 21,595 | 2,677 | 5,249 | 2,221 | 1,465 |
+
+The estimate counts the plan's cells, 18,000 + 4 x 21,000 + 12,000 (the specification's sizing
+table). Most of the difference is synthesis: the flow's synthesis maps the slice to 34,033
+cells where the trial synthesis by the flat method gave 20,728, the fetch partition to 26,243
+against 18,000 (specification, Outline at RTL freeze). Placement then adds about 12% more:
+hold buffers above all, then port buffers at every partition and top port, the clock trees and
+the scan enable trees. `PIXELS_PER_CYCLE` stays at 8, nearest the planned size, since 4 would
+miss the 32-cycle rate. The design is neither padded nor cut to the estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -64,13 +99,13 @@ routing, three side by side.
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 019, 022, 023, 123, 124 |
 | Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs 021, 022, 023, 120, 123, 124 |
 | Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs 302, 023, 120, 123, 124 |
-| Sign-off, top, revision one | SIGNOFF PASS | **SIGNOFF OPEN** on the throughput goal alone: 28 groups pass, DRC and IR among them (run 124). Before the grid and the fetch GDS's M4 (run 118 at f1d5a69): OPEN on IR 6.63% / 3.02%, DRC 1,755 M4.W.3 markers at the fetch partition's black-box register files, and the goal | runs 118, 124 |
-| Sign-off, top, revision two | SIGNOFF PASS | **SIGNOFF OPEN** on the throughput goal alone: 28 groups pass, DRC and IR among them (run 408). Before (run 405 at f1d5a69): OPEN on IR 5.96% / 4.24%, DRC 1,496 M4.W.3 markers at the black boxes, and the goal | runs 405, 408 |
+| Sign-off, top, revision one | SIGNOFF PASS | **SIGNOFF OPEN** on the throughput goal alone: 27 groups pass, DRC and IR among them (run 125, at 9bde4ba; run 124 at e86d617 the same with 28). Before the grid and the fetch GDS's M4 (run 118 at f1d5a69): OPEN on IR 6.63% / 3.02%, DRC 1,755 M4.W.3 markers at the fetch partition's black-box register files, and the goal | runs 118, 124, 125 |
+| Sign-off, top, revision two | SIGNOFF PASS | **SIGNOFF FAIL** in run 409 (at 9bde4ba): setup -3.8 ps at SS, 2 endpoints on the south strip's reset to the flush registers, and the goal open; run 408 (e86d617): OPEN on the goal alone, 28 groups passed. Before (run 405 at f1d5a69): OPEN on IR 5.96% / 4.24%, DRC 1,496 M4.W.3 markers at the black boxes, and the goal | runs 405, 408, 409 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
 | Core clock, top (routed, extracted) | no negative slack | setup +10.0 ps at SS, hold +8.7 ps at FF, both modes (the partitions timed by their views); revision two: setup +24.5 ps at SS, hold +9.2 ps at FF (run 404: +18.7 / +12.3) | runs 124, 404, 408 |
-| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | func setup +10.0 ps at SS, +176.7 ps at FF; hold +0.8 / +6.7 ps; shift hold +43.8 / +8.7 ps; revision two: func setup +24.5 / +185.7 ps, hold +15.5 / +5.1 ps, shift hold +47.7 / +15.3 ps | runs 124, 408 |
+| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | run 125: func setup +18.0 ps at SS, +182.0 ps at FF; **hold -5.1 ps at SS** on input-port paths, whose budget the flat design counts from its own mean clock arrival; `scan_en` in shift: setup +3,217 ps, tree 1,481 ps at the top at SS. Run 124 (before the clock gates were timed in shift, run 502): func hold +0.8 / +6.7 ps; revision two (408): func setup +24.5 / +185.7 ps, hold +15.5 / +5.1 ps | runs 124, 408, 502, 125 |
 | Insertion delay, every flop and SRAM clock pin | at most 590 ps | 539.7 ps at SS, 342.3 ps at FF, on flat timing; revision two 538.5 / 345.0 ps | runs 124, 408 |
-| Clock skew | at most 100 ps | 95.8 ps at SS, 98.4 ps at FF on flat timing; revision two 87.8 ps at SS, 79.1 ps at FF with its chains in SLVT (run 404 with RVT chains: 86.1 / **115.3** ps) | runs 124, 404, 408 |
+| Clock skew | at most 100 ps | 95.8 ps at SS, 98.4 ps at FF on flat timing (run 124); run 125: **105.1 ps at FF**; revision two 87.8 ps at SS, 79.1 ps at FF with its chains in SLVT (run 404 with RVT chains: 86.1 / **115.3** ps) | runs 124, 404, 408, 125 |
 | Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 31.9 ps, top of revision two 36.2 ps | runs 022, 302, 124, 408 |
 | Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 35.6 ps, top of revision two 29.6 ps (run 404: 45.98 ps) | runs 022, 302, 404, 124, 408 |
 | Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.5% / 48.1% / 51.8% | runs 022, 302 |
@@ -118,6 +153,7 @@ inside the partitions, which the top's DRC reads as empty cells (`scripts/blackb
 | `scripts/flat_timing.sh LEVELS`, `scripts/clock_insertion.sh LEVELS` | Flat timing of the hierarchy and clock insertion through it, on a folder holding each level's sign-off run (run 500) |
 | `scripts/ir_spread.sh TOP_SIGNOFF FETCH_REPORT SLICE_REPORT LIMITS` | The top's static IR drop with each partition's power spread along its supply pins (run 114) |
 | `make handoff` | GDS, LEF, Liberty, final netlist, SPEF, constraints by mode and pin order of every level and revision under `build/handoff`, with a manifest |
-| `make signoff` | Every level rebuilt from a clean checkout to GDS, `signoff run` on each, and the project's own checks, ending with a table of verdicts (hours; outside CI) |
+| `make signoff` | Every level rebuilt from a clean checkout to GDS, `signoff run` on each, and the project's own checks, ending with a table of verdicts (hours; outside CI); `SIGNOFF_KEEP="NAME ..."` keeps those configurations' sign-off runs from an interrupted run and marks their rows |
+| `make floorplan-picture` | The floorplan picture above from the routed databases of both tops and the partitions |
 
 Build results go to `build/`, which can be a link to a scratch folder.
