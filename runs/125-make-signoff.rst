@@ -113,8 +113,39 @@ is not part of the flow.
 The project's own checks
 ------------------------
 
-See the table of verdicts at the end of this file, from ``build/signoff/summary.tsv``.
-Revision one's own checks found two misses that runs 124 and 502 did not have:
+The second part's table of verdicts (``build/signoff/summary.tsv``), 1 h 07 min 10 s from
+01:44 to 02:51::
+
+   signoff: FAIL (6 of 32 rows)
+
+The six failing rows: ``tlu_top`` (SIGNOFF OPEN, the goal), ``tlu_top_r2`` (SIGNOFF FAIL),
+``flat_timing_r1``, ``clock_insertion_r1``, ``flat_timing_r2`` and ``clock_insertion_r2``. The
+other 26 pass: build, hand-off (0 entries absent), the three partitions (kept), scan shift (24
+chains, 32,509 flops) and the reset run of both revisions, IR with the partitions' power spread
+along their pins (VDD 0.49 % / VSS 0.57 %, revision two 0.52 % / 0.69 %), floorplan and SLVT
+share at all five levels (slice 0.2 %, fetch 0.4 %, top 1.0 %, fetch r2 0.4 %, top r2 2.1 %),
+13 plain channels none over 10 um at both tops, black-box clearance at both tops, and the pins
+of revision two against revision one (0 moved or reordered).
+
+==============================  ==================================  ==================================
+Own check                       Revision one (125)                  Revision two (409)
+==============================  ==================================  ==================================
+flat timing, func, SS           setup +18.0, **hold -5.1** ps       **setup -3.8**, hold +16.2 ps
+flat timing, func, FF           setup +182.0, hold +6.7 ps          setup +186.8, hold +3.8 ps
+flat timing, shift, SS / FF     hold -5.1 / +6.7 ps                 hold +16.2 / +3.8 ps
+``scan_en``, top, SS            setup +3,217.0, hold +79.6 ps,      setup +3,096.8, hold +82.1 ps,
+                                tree 1,481.1 ps                     tree 1,632.4 ps
+``scan_en``, top, FF            setup +3,763.0, hold +59.6 ps,      setup +3,768.1, hold +42.0 ps,
+                                tree 1,080.1 ps                     tree 1,083.5 ps
+clock insertion, SS             521.4 ps, skew 84.7 ps              556.1 ps, **skew 111.5 ps**
+clock insertion, FF             345.1 ps, **skew 105.1 ps**         343.1 ps, skew 77.1 ps
+==============================  ==================================  ==================================
+
+Revision two's latest sink at both corners is ``slice_rst_n[0]``, one of the top's reset
+registers, and its earliest at SS a flop of ``u_slice3``. Flat timing's setup miss is the path
+that sign-off names. Each partition instance's ``scan_en`` lines are in
+``build/signoff/flat_timing_r1`` and ``_r2`` (the slices' trees 520 to 779 ps at SS in revision
+one). Revision one's own checks found two misses that runs 124 and 502 did not have:
 
 - flat timing, func, SS: hold -5.1 ps (160.9 ps in all) on input-port paths such as
   ``m_axi_rdata[294]`` to ``u_read_data_port/r_data[294]``. The constraints count a port's

@@ -38,9 +38,12 @@ build folder at 9bde4ba, not run again from empty. Its verdicts:
   +24.5 ps on the same flow before the scan enable's budget on cfg_clk moved its placement;
   the ECO's whole reroute moved the path from +3.1 ps to -3.8 ps. One attempt at an ECO that
   reroutes only the resized cells' nets crashed (runs/409-eco-trim-probe.tcl).
-- The project's own checks of revision one miss twice: flat timing's hold at SS, -5.1 ps on
-  input-port paths counted from the flat design's mean clock arrival, and clock skew at FF,
-  105.1 ps against 100. Revision two's own checks: see runs/125-make-signoff.rst.
+- 26 of the table's 32 rows pass. Besides the two tops, the project's own checks miss four
+  times: flat timing's hold at SS in revision one, -5.1 ps on input-port paths counted from
+  the flat design's mean clock arrival; flat timing's setup in revision two, the -3.8 ps path
+  above; and clock skew, 105.1 ps at FF in revision one and 111.5 ps at SS in revision two,
+  against 100. Scan shift, the reset run, IR spread, floorplan, SLVT share, channels,
+  black-box clearance and the pin comparison pass.
 
 Mode shift now holds only `scan_mode`, so `scan_en`'s tree is timed at SS and FF at every level
 (run 502 on run 124's databases; runs 125 and 409): at the top it settles 1.48 ns after the
