@@ -16,9 +16,10 @@ missing = []
 
 
 def add(name, source_stage):
-    with open(os.path.join(out, name), "rb") as file:
+    path = os.path.join(out, name)
+    with open(path, "rb") as file:
         digest = hashlib.sha256(file.read()).hexdigest()
-    rows.append(f"{name}  {source_stage}  {digest}")
+    rows.append(f"{name}  {os.path.getsize(path)}  {source_stage}  {digest}")
 
 
 def one(pattern):

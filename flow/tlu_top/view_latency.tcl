@@ -42,6 +42,7 @@ proc rewrite_clock_tree_paths {view} {
     set name [get_name $clock]
     set internal [clock_latencies $name 1]
     if {$internal eq [clock_latencies $name 0]} {
+      puts "view_latency: $name as written: no partition's own latency in either bound"
       continue
     }
     set port [get_name [lindex [get_property $clock sources] 0]]
