@@ -9,6 +9,7 @@ module tlu_flush_port (
     input  logic         rst_n,
     input  logic         sync_rst_n,
     input  logic [3:0]   read_rst_n,
+    input  logic         state_rst_n,
     input  logic         test_enable,
 
     output logic         flush_ready,
@@ -134,8 +135,13 @@ module tlu_flush_port (
     end
 
     // Half state to the pins
+    // The synchronous reset folds into the D input of each bit beside its scoreboard source, so it
+    // takes the reset stage that sits in the scoreboard's strip. With the south strip's stage, the
+    // reset ran from the south edge up to the scoreboard and back (about 630 um at SS in revision
+    // two's run 409, 3.8 ps short of setup). Both stages load the same synchronised reset at
+    // every edge, so the registers leave reset in the same cycle as before.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!state_rst_n) begin
             flush_full <= 2'd0;
             flush_last <= 2'd0;
             flush_tile <= 28'd0;

@@ -459,6 +459,7 @@ module tlu_top (
         .rst_n               (south_rst_n),
         .sync_rst_n          (south_rst_n),
         .read_rst_n          ({south_rst_n, slice_rst_n[3:1]}),
+        .state_rst_n         (middle_rst_n),
         .test_enable         (test_enable),
         .flush_ready         (flush_ready),
         .flush_rd_valid      (flush_rd_valid),
