@@ -101,9 +101,12 @@ early-views-tlu_top: $(foreach level,$(TOP_EARLY_LEVELS),$(TOP_EARLY_VIEWS)/$(le
 # Clock arrival inside each partition at the slow corner, from its routed netlist and parasitics,
 # for the clock stage to balance against
 TOP_LATENCY = $(TOP_BUILD)/partition_latency.txt
-# The cell of the clock groups' delay chains (flow/tlu_top/clock.tcl): revision two's in SLVT, whose
-# delay shrinks less from SS to FF, so that its groups stay within the skew limit at FF too
-TOP_CLOCK_DELAY_CELL ?= $(if $(filter 2,$(TOP_REVISION)),BUFx4_ASAP7_75t_SL,BUFx2_ASAP7_75t_R)
+# The cell of the clock groups' delay chains (flow/tlu_top/clock.tcl): BUFx4 in SLVT, whose delay
+# shrinks less from SS to FF, so that the groups stay within the skew limit at FF too. Revision two
+# has had it since run 405 (flat skew at FF 77.1 ps in run 409); revision one's chains of BUFx2 in
+# RVT came early at FF (run 125: flat skew 105.1 ps at FF, with the read data port's group trimmed
+# later at FF and so at SS too, which left its AXI inputs' flat hold at SS 5.1 ps short).
+TOP_CLOCK_DELAY_CELL ?= BUFx4_ASAP7_75t_SL
 top_clock_settings = $(top_repair_settings) TOP_PARTITION_LATENCY=$(abspath $(TOP_LATENCY)) TOP_CLOCK_DELAY_CELL=$(TOP_CLOCK_DELAY_CELL)
 top_latency_inputs = flow/tlu_top/partition_latency.tcl constraints/tlu_fetch.sdc constraints/tlu_slice.sdc \
 	$(wildcard $(foreach views,$(TOP_FETCH_VIEWS)/6_final $(TOP_FETCH_VIEWS)/tlu_fetch $(TOP_SLICE_VIEWS)/6_final $(TOP_SLICE_VIEWS)/tlu_slice,\
