@@ -452,7 +452,11 @@ The synchronised core reset passes two more register stages in the top and enter
 partition, which may register it once more. The first stage is shared. The second has one
 register for each destination (the fetch partition, each slice, and the top's north,
 distribution and south strips), placed next to what it resets, so no reset net spans the
-die and every destination sees the same latency. The clock-gate wrapper opens on the function's
+die and every destination sees the same latency. The flush port's half-state pin registers
+(``flush_full``, ``flush_last``, ``flush_tile``) take the distribution strip's stage rather than
+the south strip's, because their synchronous reset folds into the logic at their D inputs,
+which sits beside the scoreboard that feeds them (revision two's run 409 had that reset run from
+the south edge to the scoreboard and back, 3.8 ps short of setup). The clock-gate wrapper opens on the function's
 enable, the domain's synchronised reset or the test enable, so that a synchronous reset
 reaches the registers behind every gate. SRAM contents are not reset.
 
@@ -687,8 +691,12 @@ chain comes about 15% later at FF, 20 to 35 ps for the top's long chains, and th
 get the same cells. The clock stage's trim tries every SLVT kin of such a chain's last cell and
 keeps the nearest, and the fast trim takes the kin that reaches its floor earliest at SS. On flat
 timing of run 405's routed database before its ECO the skew was 83.3 ps at SS and 84.9 ps at FF,
-with nothing left for the fast trim to do (runs/405-tlu_top_r2-clock.rst). Revision one keeps
-its RVT chains, with which run 116 (and its rebuild, run 117) passes.
+with nothing left for the fast trim to do (runs/405-tlu_top_r2-clock.rst). Revision one kept
+its RVT chains, with which runs 116, 117 and 124 passed, until run 125 came to 105.1 ps at FF
+(the north strip's reset register at 240.0 ps, outside the trimmed groups) and the read data
+port's trim, 10.7 ps later at SS, left that port's AXI inputs 5.1 ps short of hold at SS on flat
+timing. Since run 126 revision one's chains are of BUFx4 in SLVT as well, and its fast trim lists
+revision two's seven groups (``flow/tlu_top/fast_trim.txt``).
 
 How far the cells alone go is read from the platform's Liberty (``scripts/corner_ratio.py``: rise
 delay at 20 ps of input slew and 1 fF for each unit of drive; at a chain's light load, 15 ps and
