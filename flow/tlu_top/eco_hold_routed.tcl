@@ -39,10 +39,12 @@ foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_
     continue
   }
   set location [$inst getLocation]
-  set name hold_routed_[incr hold_routed]
-  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] \
+  # insert_buffer takes -buffer_name as a stem and makes it unique with a number of its own, so
+  # the cell is named by what it returns
+  set stem hold_routed_[incr hold_routed]
+  set name [get_full_name [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] \
     -location [list [expr {[lindex $location 0] / $microns}] [expr {[lindex $location 1] / $microns}]] \
-    -buffer_name $name -net_name ${name}_net
+    -buffer_name $stem -net_name ${stem}_net]]
   set chosen [lindex $hold_cells 0]
   foreach cell $hold_cells {
     if {$cell ne $chosen} {
