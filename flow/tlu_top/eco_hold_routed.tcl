@@ -22,47 +22,80 @@ proc hold_routed_slack {pin min_max} {
   return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
 
+# Takes a delay cell out again and joins its loads to its input net
+proc remove_hold_cell {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_routed 0
+# The endpoints first, since a change to the netlist invalidates the path ends that STA found;
+# pin objects throughout, since the registers' names hold brackets that a pattern would read
+set hold_ends {}
 foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
-  # Pin objects throughout, since the registers' names hold brackets that a pattern would read
-  set pin [[$end path] pin]
+  lappend hold_ends [list [[$end path] pin] [sta::time_sta_ui [$end slack]]]
+}
+foreach hold_end $hold_ends {
+  lassign $hold_end pin before
   set pin_name [get_full_name $pin]
-  set before [sta::time_sta_ui [$end slack]]
   set inst "NULL"
+  # By the cell object, since the database escapes the brackets in its names
   if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
-    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set inst [sta::sta_to_db_inst $cell]
   }
   if {$inst eq "NULL"} {
     puts [format "ECO hold: %s at %.1f ps is not a pin of a top cell; left" $pin_name $before]
     continue
   }
-  set location [$inst getLocation]
+  # The delay cell goes beside the pin, which for a partition's pin is on the partition's edge
+  # rather than at the instance's origin (run 126: u_slice3/scan_in[2] got its cell at the
+  # slice's south-west corner)
+  set iterm [$inst findITerm [lindex [split $pin_name /] end]]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
   # insert_buffer takes -buffer_name as a stem and makes it unique with a number of its own, so
   # the cell is named by what it returns
   set stem hold_routed_[incr hold_routed]
   set name [get_full_name [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] \
-    -location [list [expr {[lindex $location 0] / $microns}] [expr {[lindex $location 1] / $microns}]] \
+    -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
     -buffer_name $stem -net_name ${stem}_net]]
-  set chosen [lindex $hold_cells 0]
+  # The smallest cell that brings hold within the margin, or the largest that keeps setup at
+  # 5 ps or more; none if even the smallest takes setup under 5 ps
+  set chosen ""
   foreach cell $hold_cells {
-    if {$cell ne $chosen} {
+    if {$chosen ne ""} {
       replace_cell $name $cell
     }
-    set hold [hold_routed_slack $pin min]
-    set setup [hold_routed_slack $pin max]
-    if {$setup < 5.0} {
-      # One step too far: back to the previous cell
-      set previous [lindex $hold_cells [expr {max(0, [lsearch -exact $hold_cells $cell] - 1)}]]
-      replace_cell $name $previous
-      set chosen $previous
+    if {[hold_routed_slack $pin max] < 5.0} {
+      if {$chosen ne ""} {
+        replace_cell $name $chosen
+      }
       break
     }
     set chosen $cell
-    if {$hold >= $hold_margin} {
+    if {[hold_routed_slack $pin min] >= $hold_margin} {
       break
     }
+  }
+  if {$chosen eq ""} {
+    remove_hold_cell $name
+    incr hold_routed -1
+    puts [format "ECO hold: %s at %.1f ps left, since a delay cell takes its setup under 5 ps" $pin_name \
+      [hold_routed_slack $pin min]]
+    continue
   }
   puts [format "ECO hold: %s from %.1f ps to %.1f ps with %s %s (setup %.1f ps)" $pin_name $before \
     [hold_routed_slack $pin min] $chosen $name [hold_routed_slack $pin max]]
