@@ -8,9 +8,9 @@ ping-pong tile memory that the flush unit reads through a 512-bit port. It is bu
 the 1,067 MHz core clock as three levels: one fetch partition (`tlu_fetch`), four instances of
 one decode slice (`tlu_slice`) and the top (`tlu_top`), with 32 SRAM macros.
 
-<img src="runs/125-floorplan.png" alt="Floorplan of the top from run 125's routed databases: the fetch partition at the north and four slices below it with their register files, the pins by interface with clk on the north edge and cfg_clk at the south-east, and the 10.679 um east strip that revision two gives up" width="360">
+<img src="runs/126-floorplan.png" alt="Floorplan of the top from run 126's routed databases: the fetch partition at the north and four slices below it with their register files, the pins by interface with clk on the north edge and cfg_clk at the south-east, and the 10.679 um east strip that revision two gives up" width="360">
 
-*Revision one's top from run 125's routed databases (`make floorplan-picture`): partitions and
+*Revision one's top from run 126's routed databases (`make floorplan-picture`): partitions and
 their 32 register files, signal pins by interface, the clock pins, and the east strip that
 revision two gives up.*
 
@@ -23,35 +23,32 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**, and release 1.0 is **not made**. The last whole run,
-`make signoff` from a fresh clone at 639d9dc (runs 125 and 409, runs/125-make-signoff.rst),
-stopped at both tops on two faults; after their fixes (b9dcd6d) it was finished on the same
-build folder at 9bde4ba, not run again from empty. Its verdicts:
+`make signoff` from a fresh clone and an empty build folder at 12d58bd (runs 126 and 410,
+[runs/126-make-signoff.rst](runs/126-make-signoff.rst)), stopped at revision two's ECO check
+round on a fault of its hold script; after two fixes of that script (b3b54a6, 2414d62) the tops
+were finished from that round on the same build folder, not run again from empty. Its verdicts:
 
-- SIGNOFF PASS for the slice and the fetch partitions of both revisions, with the recorded
-  figures of runs 023, 120 and 123 unchanged, and every level's die area within the outline
-  stated at RTL freeze (the goals group, `die_area_um2`).
+- SIGNOFF PASS for the slice and the fetch partitions of both revisions, with their recorded
+  figures unchanged since run 125, and every level's die area within the outline stated at RTL
+  freeze (the goals group, `die_area_um2`).
 - SIGNOFF OPEN for revision one's top (`tlu_top`): 27 groups pass, DRC and IR among them, and
   only the throughput goal is open (32.14 against at most 32 cycles a tile, after three
-  attempts; signoff/pending).
-- SIGNOFF FAIL for revision two's top (`tlu_top_r2`): setup -3.8 ps at SS on the south strip's
-  reset to `u_flush_port/flush_tile[24]`, 2 endpoints, besides the open goal. Run 408 had
-  +24.5 ps on the same flow before the scan enable's budget on cfg_clk moved its placement;
-  the ECO's whole reroute moved the path from +3.1 ps to -3.8 ps. One attempt at an ECO that
-  reroutes only the resized cells' nets crashed (runs/409-eco-trim-probe.tcl).
-- 26 of the table's 32 rows pass. Besides the two tops, the project's own checks miss four
-  times: flat timing's hold at SS in revision one, -5.1 ps on input-port paths counted from
-  the flat design's mean clock arrival; flat timing's setup in revision two, the -3.8 ps path
-  above; and clock skew, 105.1 ps at FF in revision one and 111.5 ps at SS in revision two,
-  against 100. Scan shift, the reset run, IR spread, floorplan, SLVT share, channels,
-  black-box clearance and the pin comparison pass.
+  attempts; signoff/pending). Every one of the project's own checks on revision one passes,
+  flat timing and clock skew among them.
+- SIGNOFF FAIL for revision two's top (`tlu_top_r2`): one pin over the slew limit,
+  `wire11544/A` at 0.3226 ns at SS against 0.32, on the scan enable's tree 179 um down the
+  3.3 um east column, besides the open goal. Its own checks miss twice: flat timing's hold at
+  FF, -8.6 ps from the slices' flush data registers to the top's flush strip registers, which
+  the top's sign-off on the slice's view does not see; and clock skew at SS, 101.6 ps against
+  100.
+- 28 of the table's 32 rows pass.
 
 Mode shift now holds only `scan_mode`, so `scan_en`'s tree is timed at SS and FF at every level
-(run 502 on run 124's databases; runs 125 and 409): at the top it settles 1.48 ns after the
-port at SS, within the 5 ns of its shift budget, and flat timing prints its setup, hold and
-tree delay for the top and each partition instance.
+(run 502 on run 124's databases; runs 125, 409, 126 and 410): at the top it settles 1.67 ns after
+the port at SS in run 126, within the 5 ns of its shift budget, and flat timing prints its
+setup, hold and tree delay for the top and each partition instance.
 
-The table below gives run 124's and 408's figures, the last whole run with both tops passing
-all but the goal, where no later run is named.
+The table below gives runs 126 and 410's figures where no other run is named.
 
 The RTL is frozen at commit 726a8c5. One change followed, with its reason from run 108's
 sign-off reports: the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
@@ -64,25 +61,25 @@ CI passes (`make ci`, 19 checks, in a clean clone with an empty environment; las
 [runs/](runs/), and what is open stands in [signoff/pending](signoff/pending). The top's thread
 counts default to those of the recorded runs (8 for revision one; 4, and 6 in the ECO, for
 revision two), and the thread count is part of each stage's settings. `make signoff` needs
-about 40 GB of memory while the three partitions route side by side (run 125: 39,967 MB).
+about 40 GB of memory while the three partitions route side by side (run 126: 39,750 MB).
 
 ## Size of the block
 
-The requirements estimate about 114,000 placed cells and 32 SRAMs. The design places 201,441
-cells in revision one and 203,116 in revision two, with the four slices counted, and 32
+The requirements estimate about 114,000 placed cells and 32 SRAMs. The design places 201,893
+cells in revision one and 203,186 in revision two, with the four slices counted, and 32
 register files (16 in the fetch partition, 4 in each slice). Placed cells are every instance
 but fill, tap cells and macros, as sign-off's `placed_cells` counts them;
-`scripts/cell_count.py` splits them by the step that added them, on run 125's final databases:
+`scripts/cell_count.py` splits them by the step that added them, on run 126's and 410's final databases:
 
 | Level | Copies | Placed | Synthesised logic and flops | Hold buffers | Clock tree | Port buffers | Repair buffers | Scan enable tree |
 |---|---|---|---|---|---|---|---|---|
 | `tlu_slice` | 4 | 39,164 | 33,497 | 4,080 | 411 | 663 | 203 | 310 |
 | `tlu_fetch` | 1 | 32,372 | 27,958 | 2,411 | 364 | 1,256 | 162 | 221 |
-| `tlu_top` | 1 | 12,413 | 8,041 | 1,171 | 618 | 1,341 | 1,238 | 4 |
-| Whole block, revision one | | **201,441** | 169,987 | 19,902 | 2,626 | 5,249 | 2,212 | 1,465 |
+| `tlu_top` | 1 | 12,865 | 8,036 | 1,573 | 664 | 1,341 | 1,247 | 4 |
+| Whole block, revision one | | **201,893** | 169,982 | 20,304 | 2,672 | 5,249 | 2,221 | 1,465 |
 | `tlu_fetch_r2` | 1 | 33,963 | 27,859 | 4,082 | 371 | 1,256 | 174 | 221 |
-| `tlu_top_r2` | 1 | 12,497 | 8,062 | 1,193 | 662 | 1,341 | 1,235 | 4 |
-| Whole block, revision two | | **203,116** | 169,909 | 21,595 | 2,677 | 5,249 | 2,221 | 1,465 |
+| `tlu_top_r2` | 1 | 12,567 | 8,051 | 1,274 | 658 | 1,341 | 1,239 | 4 |
+| Whole block, revision two | | **203,186** | 169,898 | 21,676 | 2,673 | 5,249 | 2,225 | 1,465 |
 
 The estimate counts the plan's cells, 18,000 + 4 x 21,000 + 12,000 (the specification's sizing
 table). Most of the difference is synthesis: the flow's synthesis maps the slice to 34,033
@@ -99,28 +96,28 @@ miss the 32-cycle rate. The design is neither padded nor cut to the estimate.
 | Exactly 2:1 compression, `tile_cycles_2to1` | 33 (read-bound by the header line) | 33.02 | bench `test=ratio2to1` |
 | Full drain by the flush unit | 64 (flush-bound) | 64.00 | bench `test=drain` |
 | Read-bound pass of 96 tiles | one cycle a line read, plus 16 | 5,615 cycles for 5,614 lines | bench `test=readbound`, run 201 |
-| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 019, 022, 023, 123, 124 |
-| Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs 021, 022, 023, 120, 123, 124 |
-| Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs 302, 023, 120, 123, 124 |
-| Sign-off, top, revision one | SIGNOFF PASS | **SIGNOFF OPEN** on the throughput goal alone: 27 groups pass, DRC and IR among them (run 125, at 9bde4ba; run 124 at e86d617 the same with 28). Before the grid and the fetch GDS's M4 (run 118 at f1d5a69): OPEN on IR 6.63% / 3.02%, DRC 1,755 M4.W.3 markers at the fetch partition's black-box register files, and the goal | runs 118, 124, 125 |
-| Sign-off, top, revision two | SIGNOFF PASS | **SIGNOFF FAIL** in run 409 (at 9bde4ba): setup -3.8 ps at SS, 2 endpoints on the south strip's reset to the flush registers, and the goal open; run 408 (e86d617): OPEN on the goal alone, 28 groups passed. Before (run 405 at f1d5a69): OPEN on IR 5.96% / 4.24%, DRC 1,496 M4.W.3 markers at the black boxes, and the goal | runs 405, 408, 409 |
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 019, 022, 023, 123, 124, 125, 126 |
+| Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs 021, 022, 023, 120, 123, 124, 125, 126 |
+| Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs 302, 023, 120, 123, 124, 125, 126 |
+| Sign-off, top, revision one | SIGNOFF PASS | **SIGNOFF OPEN** on the throughput goal alone: 27 groups pass, DRC and IR among them (run 126: partitions at 12d58bd, the top finished from its ECO check round at 2414d62; runs 124 and 125 the same). Before the grid and the fetch GDS's M4 (run 118 at f1d5a69): OPEN on IR 6.63% / 3.02%, DRC 1,755 M4.W.3 markers at the fetch partition's black-box register files, and the goal | runs 118, 124, 125, 126 |
+| Sign-off, top, revision two | SIGNOFF PASS | **SIGNOFF FAIL** in run 410 (at 2414d62): electrical, one pin over the slew limit (`wire11544/A`, 0.3226 ns at SS against 0.32, on the scan enable's tree down the east column), and the goal open. Run 409 (9bde4ba): FAIL on setup -3.8 ps at SS; run 408 (e86d617): OPEN on the goal alone, 28 groups passed. Before (run 405 at f1d5a69): OPEN on IR 5.96% / 4.24%, DRC 1,496 M4.W.3 markers at the black boxes, and the goal | runs 405, 408, 409, 410 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
-| Core clock, top (routed, extracted) | no negative slack | setup +10.0 ps at SS, hold +8.7 ps at FF, both modes (the partitions timed by their views); revision two: setup +24.5 ps at SS, hold +9.2 ps at FF (run 404: +18.7 / +12.3) | runs 124, 404, 408 |
-| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | run 125: func setup +18.0 ps at SS, +182.0 ps at FF; **hold -5.1 ps at SS** on input-port paths, whose budget the flat design counts from its own mean clock arrival; `scan_en` in shift: setup +3,217 ps, tree 1,481 ps at the top at SS. Run 124 (before the clock gates were timed in shift, run 502): func hold +0.8 / +6.7 ps; revision two (408): func setup +24.5 / +185.7 ps, hold +15.5 / +5.1 ps | runs 124, 408, 502, 125 |
-| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 539.7 ps at SS, 342.3 ps at FF, on flat timing; revision two 538.5 / 345.0 ps | runs 124, 408 |
-| Clock skew | at most 100 ps | 95.8 ps at SS, 98.4 ps at FF on flat timing (run 124); run 125: **105.1 ps at FF**; revision two 87.8 ps at SS, 79.1 ps at FF with its chains in SLVT (run 404 with RVT chains: 86.1 / **115.3** ps) | runs 124, 404, 408, 125 |
-| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 31.9 ps, top of revision two 36.2 ps | runs 022, 302, 124, 408 |
-| Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 35.6 ps, top of revision two 29.6 ps (run 404: 45.98 ps) | runs 022, 302, 404, 124, 408 |
+| Core clock, top (routed, extracted) | no negative slack | setup +7.8 ps at SS, hold +5.1 ps at FF, both modes (the partitions timed by their views); revision two: setup +2.1 ps at SS, hold +7.9 ps at FF | runs 126, 410 |
+| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | revision one: func setup +21.8 ps at SS, +194.3 ps at FF, hold +5.1 / +0.7 ps; `scan_en` in shift: setup +3,036.5 ps, tree 1,671.5 ps at the top at SS. Revision two: func setup +16.5 / +180.9 ps, **hold -8.6 ps at FF** (-319.2 ps in all) from the slices' flush data registers to the top's flush strip registers, with 66.7 ps of clock skew between them. Run 125: hold -5.1 ps at SS on input-port paths | runs 502, 125, 126, 410 |
+| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 536.4 ps at SS, 347.9 ps at FF, on flat timing; revision two 553.5 / 368.0 ps | runs 126, 410 |
+| Clock skew | at most 100 ps | 90.7 ps at SS, 80.2 ps at FF on flat timing; revision two **101.6 ps at SS**, 98.2 ps at FF (run 409: 111.5 ps at SS). Run 125: 105.1 ps at FF, before the SLVT chains of cf1b703 | runs 125, 409, 126, 410 |
+| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 38.2 ps, top of revision two 43.4 ps | runs 022, 302, 126, 410 |
+| Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 32.1 ps, top of revision two 46.1 ps (both at FF) | runs 022, 302, 126, 410 |
 | Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.5% / 48.1% / 51.8% | runs 022, 302 |
-| SLVT share per level | at most 28% | slice 0.2%, fetch 0.4%, fetch revision two 0.4%, top 1.0%, top of revision two 2.1% (run 404: 1.0%) on the final netlists | `scripts/slvt_share.py`, runs 404, 124, 408 |
-| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top, sign-off's check, which feeds each partition in at the middle of each supply pin: 1.35% / 1.67% with the grid taken down to those middles, 6.63% / 3.02% before it (run 118); revision two 1.75% / 1.44%, 5.96% / 4.24% before (run 405); own check with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`): 0.49% / 1.62%, revision two 0.51% / 1.06% | runs 022, 302, 118, 405, 124, 408 |
-| Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel, run 107); 13 plain channels, none over 10 um, in runs 124 and 408 | `scripts/channel_width.py` |
-| Top routing | no overflow, no violation | no router violation after the ECO in either revision; global overflow 181 (revision one) and 705 (revision two; run 402: 1,353) | runs 124, 408 |
-| Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 signal pins, east edge 10.679 um west, on the routed databases; 0 moved or reordered in run 408 against run 124 | runs 113, 401, 124, 408 |
+| SLVT share per level | at most 28% | slice 0.2%, fetch 0.4%, fetch revision two 0.4%, top 2.1%, top of revision two 1.9% on the final netlists | `scripts/slvt_share.py`, runs 126, 410 |
+| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top, sign-off's check, which feeds each partition in at the middle of each supply pin: 1.48% / 1.60% with the grid taken down to those middles, 6.63% / 3.02% before it (run 118); revision two 1.76% / 1.46%, 5.96% / 4.24% before (run 405); own check with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`): 0.49% / 0.58%, revision two 0.52% / 0.66% | runs 022, 302, 118, 405, 126, 410 |
+| Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel, run 107); 13 plain channels, none over 10 um, in runs 126 and 410 | `scripts/channel_width.py` |
+| Top routing | no overflow, no violation | no router violation after the ECO in either revision; global overflow 201 (revision one) and 921 (revision two) before detailed routing | runs 126, 410 |
+| Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 signal pins, east edge 10.679 um west, on the routed databases; 0 moved or reordered in run 410 against run 126 | runs 113, 401, 126, 410 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 19 with the bench's address-hold check (run 201: 28 / 18); the 3 survivors change no pin within the interface's rules | runs 201, 202 |
 | Coverage, lines / branches | 90% / 90% | 100% (814 of 814) / 100% (342 of 342) | runs 201, 202 |
-| DRC and LVS | no marker beyond a stock block's | pass at every level: partitions (the fetch partitions' DRC on their GDS with M4 over the register files' supply pins) and both tops, with no marker beyond the stock ones in 212 of 1,056 windows (revision two 202 of 1,008). Before that M4 (runs 118 and 405): 1,755 and 1,496 M4.W.3 markers, all at the fetch partition's black-box register files | runs 118, 405, 124, 408 |
-| Gate-level simulation | every run from random starts | slice, both fetch partitions and both tops pass | runs 124, 408 |
+| DRC and LVS | no marker beyond a stock block's | pass at every level: partitions (the fetch partitions' DRC on their GDS with M4 over the register files' supply pins) and both tops, with no marker beyond the stock ones in 212 of 1,056 windows (revision two 202 of 1,008). Before that M4 (runs 118 and 405): 1,755 and 1,496 M4.W.3 markers, all at the fetch partition's black-box register files | runs 118, 405, 126, 410 |
+| Gate-level simulation | every run from random starts | slice, both fetch partitions and both tops pass | runs 126, 410 |
 
 Revision two's fetch partition keeps 1,136 of its 1,284 pins where revision one has them; the
 other 148 are the north and south pins that fell in its new eastmost 5% (run 300).
