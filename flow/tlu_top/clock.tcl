@@ -269,18 +269,9 @@ proc last_delay {group} {
     set driver [[[lindex [dict get $groups $group] 0] getFirstOutput] getInst]
     return [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
 }
+source [file join [file dirname [info script]] .. common remove_buffer.tcl]
 proc remove_delay {group} {
-    set inst [last_delay $group]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    remove_buffer [last_delay $group]
     incr ::delay_count($group) -1
 }
 proc balance {stage} {

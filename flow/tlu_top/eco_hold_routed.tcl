@@ -22,20 +22,7 @@ proc hold_routed_slack {pin min_max} {
   return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
 
-# Takes a delay cell out again and joins its loads to its input net
-proc remove_hold_cell {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
+source [file join [file dirname [info script]] .. common remove_buffer.tcl]
 
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -91,7 +78,7 @@ foreach hold_end $hold_ends {
     }
   }
   if {$chosen eq ""} {
-    remove_hold_cell $name
+    remove_buffer [[ord::get_db_block] findInst $name]
     incr hold_routed -1
     puts [format "ECO hold: %s at %.1f ps left, since a delay cell takes its setup under 5 ps" $pin_name \
       [hold_routed_slack $pin min]]

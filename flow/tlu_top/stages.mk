@@ -60,7 +60,7 @@ top_place_inputs = flow/tlu_top/fences.tcl flow/tlu_top/global_place_done.tcl fl
 top_report_inputs = flow/common/report_place.tcl
 top_legal_inputs = flow/common/supplies.tcl
 top_placed_inputs = flow/common/report_place.tcl
-top_clock_inputs = flow/tlu_top/clock.tcl $(TOP_LATENCY)
+top_clock_inputs = flow/tlu_top/clock.tcl flow/common/remove_buffer.tcl $(TOP_LATENCY)
 top_route_inputs = flow/tlu_top/route_report.tcl flow/tlu_top/straight_guides.tcl
 top_detail_inputs =
 top_final_inputs = flow/tlu_top/layer_rc.tcl flow/tlu_top/final_report.tcl
@@ -215,7 +215,7 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.inputs
 # round's routed extraction, and hold once more with that extraction read again
 # (flow/tlu_top/eco_hold_routed.tcl)
 TOP_FAST_TRIM = flow/$(TOP_NAME)/fast_trim.txt
-top_eco_check_inputs = flow/tlu_top/eco_fast_trim.tcl $(TOP_FAST_TRIM) flow/tlu_top/eco_check.tcl flow/tlu_top/eco_hold_routed.tcl
+top_eco_check_inputs = flow/tlu_top/eco_fast_trim.tcl $(TOP_FAST_TRIM) flow/tlu_top/eco_check.tcl flow/tlu_top/eco_hold_routed.tcl flow/common/remove_buffer.tcl
 $(TOP_BUILD)/eco_check.inputs: $(TOP_BUILD)/eco.done FORCE
 	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum $(top_eco_inputs) $(top_eco_check_inputs) $(TOP_BUILD)/eco.done; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
