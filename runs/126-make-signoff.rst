@@ -203,8 +203,13 @@ Open after this run
 
 - Revision two's slew miss: the check round's repair buffers the scan enable's net at its
   driver, where only a repeater part way down the 179 um of the east column shortens the wire;
-  the check round reads the routed extraction for hold (``eco_hold_routed.tcl``) but repairs
-  slew on the placement estimate.
+  the check round reads the routed extraction for hold (``eco_hold_routed.tcl``) but times the
+  nets that its slew repair makes on the placement estimate. In the final DEF the net
+  (``net14262``) runs from y = 10.8 to 189.6 um on M3 along the column, with short M2 and M4
+  pieces; the platform's estimate (``setRC.tcl``) takes 3.23e-2 for the signal wire's
+  resistance and M3 has 3.63e-2, 12 % more, which with the 10 % slew margin of the repair
+  leaves the far pin over the limit. Fixes to weigh: estimate the check round's new nets with
+  M3's resistance, or route the scan enable's tree on the upper layers.
 - Revision two's flat hold at FF: the slices' flush data registers reach the top's flush strip
   registers with 66.7 ps of clock skew against them; the top's sign-off, on the slice's view,
   does not see it.
