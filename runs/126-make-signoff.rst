@@ -208,8 +208,10 @@ Open after this run
   (``net14262``) runs from y = 10.8 to 189.6 um on M3 along the column, with short M2 and M4
   pieces; the platform's estimate (``setRC.tcl``) takes 3.23e-2 for the signal wire's
   resistance and M3 has 3.63e-2, 12 % more, which with the 10 % slew margin of the repair
-  leaves the far pin over the limit. Fixes to weigh: estimate the check round's new nets with
-  M3's resistance, or route the scan enable's tree on the upper layers.
+  leaves the far pin over the limit. Estimating the check round's new nets with M3's wire
+  made the same database (runs/410-eco-slew-probe.rst), so that is not the whole cause; what
+  remains to try is a repeater part way along a net whose routed extraction shows the slew over
+  the limit, before the round's own repair, or the scan enable's tree on the upper layers.
 - Revision two's flat hold at FF: the slices' flush data registers reach the top's flush strip
   registers with 66.7 ps of clock skew against them; the top's sign-off, on the slice's view,
   does not see it.
