@@ -96,8 +96,9 @@ set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n] $cfg_clk_period
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # Crossings between clk and cfg_clk
-# The clocks are asynchronous. Every crossing enters a two-flop synchroniser or is held while a
-# synchronised handshake toggle crosses, so its delay is bounded to the shorter period and hold is dropped.
+# The clocks are asynchronous. Every crossing enters a two-flop synchroniser or is held while the
+# register port's four-phase request and acknowledge levels cross through synchronisers, so its
+# delay is bounded to the shorter period and hold is dropped.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk] $clk_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk] $clk_period

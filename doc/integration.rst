@@ -333,7 +333,9 @@ Register port and CTRL
 The register port is a request and acknowledge port on ``cfg_clk``. Its only control bit is
 CTRL.HOLD, which the core sees through a synchroniser a few ``clk`` cycles after the write.
 CTRL is therefore quasi-static. To stop the unit between passes, set HOLD and then wait for
-STATUS.busy to read 0. A descriptor already held in the port is still taken by the fetch.
+STATUS.busy to read 0. HOLD keeps out the first descriptor of a pass. A descriptor already held
+in the port is still taken by the fetch, and a pass whose first descriptor has been accepted
+still takes its last and runs to its end. busy therefore reads 0 once the pass in progress, if any, has ended, whenever HOLD is written.
 
 Power
 =====

@@ -116,9 +116,10 @@ accepted descriptor in its pin register until the fetch takes it, so ``desc_read
 for at least one cycle after every accepted descriptor. It is also low in these cases:
 
 * while the core is in reset,
-* while CTRL.HOLD is 1, from at most four ``clk`` cycles after ``cfg_ack`` rises on the write
-  that sets it until at most four ``clk`` cycles after ``cfg_ack`` rises on the write that
-  clears it.
+* while CTRL.HOLD is 1 and the next descriptor would be the first of a pass, from at most
+  four ``clk`` cycles after ``cfg_ack`` rises on the write that sets it until at most four
+  ``clk`` cycles after ``cfg_ack`` rises on the write that clears it. Once a pass's first
+  descriptor has been accepted, HOLD does not keep out its last, so the pass runs to its end.
 
 The fetch takes no descriptor of the next pass until the current pass's last header beat
 has gone to the slices, which is never before the response to the pass's last header read
@@ -190,8 +191,9 @@ Registers
 Address Name       Access     Content                                         Reset
 ======= ========== ========== =============================================== =====================
 0       ID         RO         0x544C5531                                      constant
-1       CTRL       RW         Bit 0 HOLD holds ``desc_ready`` low. Other bits 0, by ``cfg_rst_n``
-                              read 0.
+1       CTRL       RW         Bit 0 HOLD holds ``desc_ready`` low before a     0, by ``cfg_rst_n``
+                              pass's first descriptor (Descriptor port).
+                              Other bits read 0.
 2       STATUS     RO         Bit 0 busy, bits 2:1 ``flush_full``, bit 31      0, by ``rst_n``
                               core in reset. Other bits read 0.
 3       ERRORS     RW1C       Sticky error bits, listed below.                 0, by ``rst_n``

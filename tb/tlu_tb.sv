@@ -453,9 +453,64 @@ module tlu_tb;
         check_pass_registers(0, position_count, test);
     endtask
 
+    // Stop procedure with CTRL.HOLD set between the first and the last descriptor of pass 1.
+    // The last descriptor is still taken, so busy falls, and pass 2 then stays out.
+    localparam int STATUS_POLL_CYCLES = 500;
+    localparam int STATUS_POLLS = 20;
+
+    task automatic run_stop_in_pass();
+        int accepted;
+        int polls;
+        logic [31:0] status;
+
+        run_pass(0);
+        accepted = descriptors_accepted;
+        descriptor_queue.push_back(descriptor(pass_field(1, 0)));
+        while (descriptors_accepted == accepted)
+            @(negedge clk);
+        wait_clk(50);
+        register_write(ADDRESS_CTRL, 32'd1);
+        wait_clk(5);
+        descriptor_queue.push_back(descriptor(pass_field(1, 0) + 1));
+
+        // Poll STATUS as software does. The poll has its own limit, so it counts as progress
+        // for the stall watchdog.
+        polls = 0;
+        status = 32'd1;
+        while (status[0] && polls < STATUS_POLLS) begin
+            wait_clk(STATUS_POLL_CYCLES);
+            progress_cycle = cycle;
+            register_read(ADDRESS_STATUS, status);
+            polls++;
+        end
+        if (status[0]) begin
+            fail($sformatf("STATUS.busy still 1 after %0d reads %0d cycles apart, with CTRL.HOLD set between the first and the last descriptor of pass 1",
+                           polls, STATUS_POLL_CYCLES));
+            end_run();
+        end
+        $display("%s: STATUS.busy read 0 at read %0d of reads %0d cycles apart, with CTRL.HOLD set inside pass 1",
+                 test, polls, STATUS_POLL_CYCLES);
+
+        // The next pass stays out until HOLD is cleared
+        hold_check = 1'b1;
+        accepted = descriptors_accepted;
+        send_pass(2);
+        wait_clk(100);
+        if (descriptors_accepted != accepted)
+            fail("descriptor of pass 2 accepted while CTRL.HOLD is 1 after pass 1 ended");
+        hold_check = 1'b0;
+        register_write(ADDRESS_CTRL, 32'd0);
+    endtask
+
     task automatic run_targets();
+        int first_sent;
         flush_absent_reads = 1'b1;
-        for (int pass = 0; pass < pass_count; pass++)
+        first_sent = 0;
+        if (pass_count > 2 && pass_field(1, 1) == 2) begin
+            run_stop_in_pass();
+            first_sent = 3;
+        end
+        for (int pass = first_sent; pass < pass_count; pass++)
             send_pass(pass);
 
         // The long walks of the last two passes are sampled

@@ -1,4 +1,6 @@
-// Descriptor port: pin register, held until the fetch takes it, and gated by CTRL.HOLD
+// Descriptor port: pin register, held until the fetch takes it, and gated by CTRL.HOLD. HOLD keeps
+// out the first descriptor of a pass; once that is taken, the pass's last descriptor is still
+// taken, so the pass runs to its end and STATUS.busy falls.
 module tlu_descriptor_port (
     input  logic         clk,
     input  logic         rst_n,
@@ -54,7 +56,7 @@ module tlu_descriptor_port (
             ready      <= 1'b0;
         end else begin
             held_valid <= held_next;
-            ready      <= !held_next & !hold_sync;
+            ready      <= !held_next & !(hold_sync & !pass_first);
         end
     end
 
