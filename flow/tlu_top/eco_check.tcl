@@ -27,7 +27,24 @@ puts "ECO check round, routed extraction read over the estimate:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Slew and capacitance on buffers, not on the HB delay cells, which are kept for hold
+# Slew and capacitance on buffers, not on the HB delay cells, which are kept for hold, and a
+# repeater part way to any far load of the nets that this repair makes (far_repeaters.tcl)
+source [file join [file dirname [info script]] far_repeaters.tcl]
+set cells_before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before_repair [$inst getName] 1
+}
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+puts "ECO check round, far repeaters: [far_repeaters $cells_before_repair BUFx12f_ASAP7_75t_R 120]"
+
+# Hold across the partitions' outputs
+# The views leave out the partitions' own derate and slew (flow/tlu_top/clock.tcl), and on the
+# early side that shows at the crossings out of a partition: on run 410 flat timing found hold at
+# FF 16.5 ps worse than the top's timing on the slice's view, -8.6 against +7.9 ps, from the
+# slices' flush data registers to the flush strip, whose launch clock runs 107 to 170 ps into the
+# slice's tree at FF (its view's latency). The views' delay arcs are therefore derated early by
+# 15%, 10% beyond the top's own, for the hold repair that follows in this round; setup does not
+# use the early side of these arcs.
+set_timing_derate -cell_delay -early 0.85 [get_lib_cells {tlu_fetch tlu_slice}]

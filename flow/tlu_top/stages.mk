@@ -215,7 +215,7 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.inputs
 # round's routed extraction, and hold once more with that extraction read again
 # (flow/tlu_top/eco_hold_routed.tcl)
 TOP_FAST_TRIM = flow/$(TOP_NAME)/fast_trim.txt
-top_eco_check_inputs = flow/tlu_top/eco_fast_trim.tcl $(TOP_FAST_TRIM) flow/tlu_top/eco_check.tcl flow/tlu_top/eco_hold_routed.tcl flow/common/remove_buffer.tcl
+top_eco_check_inputs = flow/tlu_top/eco_fast_trim.tcl $(TOP_FAST_TRIM) flow/tlu_top/eco_check.tcl flow/tlu_top/far_repeaters.tcl flow/tlu_top/eco_hold_routed.tcl flow/common/remove_buffer.tcl
 $(TOP_BUILD)/eco_check.inputs: $(TOP_BUILD)/eco.done FORCE
 	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum $(top_eco_inputs) $(top_eco_check_inputs) $(TOP_BUILD)/eco.done; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
