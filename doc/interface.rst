@@ -71,7 +71,10 @@ Name                       Dir   Width Clock        Description
 ========================== ===== ===== ============ ===============================================
 
 Outputs have these values while their domain is in reset and after it, until the first
-transfer changes them.
+transfer changes them. ``m_axi_arvalid``, ``flush_full``, ``flush_last`` and ``flush_tile`` take
+these values from at most 6 ``clk`` cycles after ``rst_n`` is first sampled low. For
+``flush_last`` and ``flush_tile`` the first transfer is the first descriptor accepted after the
+reset.
 
 =========================================================== ==================================
 Outputs                                                     Value
@@ -102,7 +105,8 @@ For each (tile position, target) of a pass the unit reads the header line at hea
 base + 64 x offset up to the superblock's line count, each once. It reads nothing else.
 In particular it reads no payload for a clear, constant or reserved superblock, for a
 coded one whose sizes add up to 0, or for any superblock of a header line whose response
-was an error. Reads of one superblock's payload are issued in increasing address order.
+was an error. A pass's reads start after its last descriptor is accepted. Reads of one
+superblock's payload are issued in line order (addresses modulo 2\ :sup:`40`).
 How far header reads run ahead of payload reads, and how payload reads of different
 superblocks interleave, are not specified at the port.
 
@@ -111,14 +115,16 @@ A response whose ID has no outstanding read is not allowed, and the outcome is u
 Descriptor port
 ===============
 
-A pass is sent as one or two descriptors, the last with bit 127 set. The port holds each
+A pass is sent as one or two descriptors, the last with bit 127 set. ``desc_valid`` may fall
+before the descriptor is accepted. The port holds each
 accepted descriptor in its pin register until the fetch takes it, so ``desc_ready`` is low
 for at least one cycle after every accepted descriptor. It is also low in these cases:
 
 * while the core is in reset,
 * while CTRL.HOLD is 1 and the next descriptor would be the first of a pass, from at most
   four ``clk`` cycles after ``cfg_ack`` rises on the write that sets it until at most four
-  ``clk`` cycles after ``cfg_ack`` rises on the write that clears it. Once a pass's first
+  ``clk`` cycles after ``cfg_ack`` rises on the write that clears it, counting from the ``clk``
+  cycle in which ``cfg_ack`` rises. Once a pass's first
   descriptor has been accepted, HOLD does not keep out its last, so the pass runs to its end.
 
 The fetch takes no descriptor of the next pass until the current pass's last header beat
@@ -146,7 +152,7 @@ Status
 ------
 
 The halves fill alternately, starting with half 0 after a core reset, and both targets of
-a tile position go to the same half. A half becomes full once every slice has written every
+a tile position go to the same half. Tile positions become full in walk order. A half becomes full once every slice has written every
 target of the position, and stays full until its release is accepted. ``flush_full[h]``
 shows this two cycles late: a read or release accepted in cycle c finds half h full exactly
 when ``flush_full[h]`` is high in cycle c + 2. A read accepted in either of the two cycles
@@ -183,6 +189,8 @@ cycle, and on a read ``cfg_rdata`` holds the data. ``cfg_ack`` is high for one c
 makes no assumption about the ratio of the two clocks, so the port also works with ``clk``
 lowered below 1,067 MHz, for example to save power. The number of cycles to ``cfg_ack`` is
 not specified, and is at most 16 ``cfg_clk`` cycles while ``clk`` runs at 100 MHz or faster.
+Either clock may stop while the other runs. An access to STATUS, ERRORS or TILES then completes
+once ``clk`` runs again.
 
 Registers
 ---------
@@ -204,7 +212,8 @@ Address Name       Access     Content                                         Re
 
 A write to a read-only address is ignored and completes normally. STATUS.busy is high from
 the acceptance of a pass's first descriptor until its last header beat has gone to the
-slices. ID, CTRL and addresses 5 to 15 are in the ``cfg_clk`` domain. STATUS, ERRORS and
+slices, which is after the response to the pass's last header read has arrived and before its
+last tile position becomes full. ID, CTRL and addresses 5 to 15 are in the ``cfg_clk`` domain. STATUS, ERRORS and
 TILES are in the core domain, and an access to them is carried to ``clk`` and back. A read
 returns a value that the register held in one ``clk`` cycle during the access, so STATUS
 may lag the ports.
@@ -214,7 +223,8 @@ Bit   ERRORS field     Set when
 ===== ================ ==========================================================
 0     HEADER_AXI       A header line is released whose response was an error.
 1     PAYLOAD_AXI      A payload line is released whose response was an error.
-2     RESERVED_KIND    A header of kind 3 is released.
+2     RESERVED_KIND    A header of kind 3 is released from a line without an AXI
+                       error.
 3     MALFORMED        A slice writes a malformed sub-block.
 4     RELEASE          A release is ignored.
 5     FLUSH_EARLY      A read of a half that is not full is accepted.
@@ -230,7 +240,8 @@ Timing
 ------
 
 Each reset acts only while its clock runs. ``rst_n`` must be held low for at least 8
-``clk`` cycles, and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. The core ports
+``clk`` cycles, and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles and at least 3 ``clk``
+cycles. The core ports
 (``m_axi_*``, ``desc_*``, ``flush_*``) are not ready from at most 4 ``clk`` cycles after
 ``rst_n`` is first sampled low until at most 8 ``clk`` cycles after it is first sampled high,
 and every part of the core is out of reset before they accept again. ``cfg_ack`` stays low
@@ -263,7 +274,8 @@ Register port reset alone
 -------------------------
 
 A register port reset clears CTRL, so HOLD becomes 0 and ``desc_ready`` may rise a few
-``clk`` cycles later. An access in progress gets no ``cfg_ack``. A write to ERRORS
+``clk`` cycles later. An access acknowledged before ``cfg_ack`` is held low completes, and a
+write to CTRL among them is then cleared by the reset. A write to ERRORS
 in progress may or may not take effect, and a write to CTRL in progress does not. The
 core's traffic on the AXI, descriptor and flush ports goes on unchanged, and ERRORS and
 TILES keep their values. A request held or presented in the first cycle after the reset

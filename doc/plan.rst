@@ -176,7 +176,9 @@ pixels a cycle, and max(64, lines read) at 4.
 At 8 pixels a cycle the decode-bound rate of 32 cycles holds while a tile reads at most 32
 lines, header included, that is, at most 31 payload lines. A payload of exactly 2:1 is four
 superblocks of 512 bytes, 32 payload lines and 33 lines with the header, so it is
-read-bound at 33 cycles. The largest coded superblock is 16 sub-blocks of 35 halfwords,
+read-bound at 33 cycles and misses the requirement of one tile per 32 cycles at 2:1: the header
+line makes 33 lines a tile at one line a cycle. The largest coded superblock is 16 sub-blocks of
+35 halfwords,
 which is 18 lines, so the slowest tile reads 73 lines and takes 73 cycles.
 
 The reorder buffer has 128 slots, which covers about 120 cycles (112 ns) of read latency
@@ -196,8 +198,9 @@ one's, so the first interval of a run at 32 cycles a tile is 37 to 46 cycles. Th
 starts at the fourth tile, when the header prefetch is well ahead of the walk and the reorder
 buffer is filled. Every rate figure comes from a pass of 48 tiles, so the window holds 44
 intervals. The read-bound run adds a second pass of 96 tiles at the memory's full latency,
-more than the 64 headers that the prefetch can hold, and fails when that pass takes more
-than one cycle for each line read plus 16 cycles. A header prefetch that falls behind the
+more than the 64 headers that the prefetch can hold, and fails when the cycles from its
+fourth tile becoming full to its last exceed one for each line read by the tiles after the
+fourth, plus 16. A header prefetch that falls behind the
 payload reads shows there. The
 testbench also prints each figure over the whole pass, (last full minus first full) / (tiles
 minus one), with the suffix ``_from_first``, so that the start-up cost stays visible.
@@ -213,8 +216,10 @@ Figure                     Run                  Measures
                                                 compression. Goal at most 32.
 ``unequal_tile_cycles``    ``test=unequal``     The same figure on tiles of 17 + 4 + 4 + 4
                                                 payload lines. The run fails above 32.
+                                                Part of the open goal (Credits).
 ``tile_cycles_2to1``       ``test=ratio2to1``   The same figure on tiles of exactly 2:1.
-                                                Expected 33.
+                                                A miss of the requirement's 32: 33 lines
+                                                a tile.
 ``drain_tile_cycles``      ``test=drain``       The same figure while the flush model reads
                                                 and checks every word of every half at the
                                                 full port rate. Bound at 64 by the flush
@@ -223,6 +228,13 @@ Figure                     Run                  Measures
 ========================== ==================== =============================================
 
 Measured: see runs/.
+
+Two cases miss the requirement of one tile per 32 cycles. The steady-state workload figure is
+32.07 to 32.14, and tiles of 17 + 4 + 4 + 4 payload lines take 32.02 to 32.09: the open
+throughput goal, whose cause is given under Credits. At exactly 2:1 a tile reads 33 lines, its
+header line and 32 payload lines, at one line a cycle, so it takes at least 33 cycles: 33.00 at a
+fixed memory latency and 33.14 to 33.18 at some memory timings with the latency uniformly random
+from 20 to 100 cycles.
 
 Units
 =====
@@ -336,14 +348,21 @@ Seed Issue order   ``workload``    ``unequal``     ``ratio2to1``   ``drain``    
 
 The design keeps the proportional order. Its steady-state workload figure is 32.07 to 32.14
 over seeds 1 to 6, above the goal of 32, because a few intervals of the window take 33 to 35
-cycles at tiles whose superblocks start with large sub-blocks. ``test=unequal`` is at 32.00
-at every seed. The deadline order brings the workload figure to 32.00 at seeds 3 to 6 and
+cycles at tiles whose superblocks start with large sub-blocks. ``test=unequal``'s one
+generated case is at 32.00 at every seed; on one-target passes of 48 tiles whose 17 + 4 + 4 + 4
+payload lines hold sub-blocks of sizes that vary within each superblock, with the memory
+returning one line a cycle at a latency uniformly random from 20 to 100 cycles (or fixed at 44
+or 67) and the flush unit reading one word of each half, the figure is 32.02 to 32.09, with
+single 33-cycle intervals. The deadline order brings the workload figure to 32.00 at seeds 3
+to 6 and
 32.02 at seeds 1 and 2, where one interval of the window is 33 cycles, and ``test=unequal``
 then fails at seed 4 (32.02, one interval of 33 cycles). The cause of these single 33-cycle
 intervals under the deadline order has not been traced. They move with the memory latencies (at
 seed 1 a maximum latency of 80 cycles removes it, and one of 60 moves it to another tile),
 so they depend on arrival times and not on the issue order alone. At exactly 2:1 the release
-carries 33 beats a tile, and the steady-state figure stays within 0.13 of 33.
+carries 33 beats a tile, and on passes of 48 tiles of four 512-byte superblocks the
+steady-state figure is 33.00 at a fixed latency and 33.14 to 33.18 at some memory timings with
+the latency uniformly random from 20 to 100 cycles.
 
 Decode slice
 ------------
@@ -363,6 +382,87 @@ done to the top.
 
 The flush read reads two of the slice's four macros (128 bits) a cycle. The aligner and
 the unpack are the widest logic in the design.
+
+``tlu_slice`` has one parameter, ``PIXELS_PER_CYCLE``, on which no port's width depends. The
+partition is built at its default of 8, which is also the value in the top. Every port is on
+``clk``.
+
+====================== ========= ===== =======================================================
+Port                   Direction Width Meaning
+====================== ========= ===== =======================================================
+``clk``                in        1     Core clock, also the clock of the four macros.
+``rst_n``              in        1     Synchronous reset, active low, synchronised to ``clk``
+                                       in the top.
+``scan_en``            in        1     Scan enable.
+``scan_mode``          in        1     Scan mode.
+``scan_in``            in        4     Scan chain inputs, one for each chain.
+``scan_out``           out       4     Scan chain outputs, one for each chain.
+``slice_id``           in        2     Index k of the slice, which selects header k of a
+                                       header line.
+``in_valid``           in        1     A beat is present.
+``in_data``            in        512   Header line or payload line.
+``in_header``          in        1     The beat is a header line.
+``in_target``          in        1     Target of the superblock (header beats only).
+``in_half``            in        1     Tile memory half of the superblock (header beats only).
+``in_position_last``   in        1     The superblock belongs to the last target of its tile
+                                       position (header beats only).
+``in_pop``             out       1     One FIFO entry has been removed, which returns one
+                                       credit.
+``done_valid``         out       1     A superblock has been written.
+``done_half``          out       1     ``in_half`` of that superblock.
+``done_position_last`` out       1     ``in_position_last`` of that superblock.
+``error_pulse``        out       1     A malformed sub-block has been written.
+``flush_valid``        in        1     Flush read request.
+``flush_half``         in        1     Half to read.
+``flush_target``       in        1     Target to read.
+``flush_word``         in        6     Flush word w (0 to 63).
+``flush_data``         out       128   The slice's 128 bits of flush word w.
+====================== ========= ===== =======================================================
+
+The input takes at most one beat a cycle and has no ready, so the slice takes every beat on
+which ``in_valid`` is high. Flow control is by the credits described under `Credits`_. Each of
+the six FIFO entries is one credit, a beat takes one, and the slice returns one with an
+``in_pop`` pulse in the cycle after it removes an entry. A beat may be sent in a cycle only
+while the beats sent before that cycle, less the ``in_pop`` pulses up to and including it,
+number fewer than six. A beat or flush read in a cycle with ``rst_n`` low is dropped, and the
+FIFO is empty after reset, so the sender's credits restart at six.
+
+For each superblock the sender sends a header beat and then, for a coded superblock, its
+ceil(S / 32) payload lines, all before the next header beat. A header beat carries the whole
+512-bit header line, of which the slice uses line bits 128k+127:128k with k = ``slice_id``,
+and of those only the kind (bits 1:0) and bits 127:32. Kind 2 is decoded as coded and every
+other kind as constant, because the top has already rewritten clear and reserved headers. A
+header beat and each payload line take one FIFO entry each and give one ``in_pop`` pulse
+when they leave the FIFO. ``in_header`` and ``in_data`` are sampled with every beat.
+``in_target``, ``in_half`` and ``in_position_last`` are taken from the header beat for the
+whole superblock and are ignored on payload beats.
+
+``done_valid`` pulses once for each superblock, in the order of the header beats, in the
+cycle after the write of the superblock's last tile memory word. In that cycle ``done_half``
+and ``done_position_last`` take the ``in_half`` and ``in_position_last`` of its header beat,
+and they hold them until the next ``done_valid``. The unpack spends 16 / ``PIXELS_PER_CYCLE``
+cycles on each sub-block, so the pulses are at least 32 cycles apart at 8 pixels a cycle.
+
+``error_pulse`` pulses once for each malformed sub-block of a coded superblock (the two
+malformed cases of `Errors in the data`_), in the cycle after the write of that sub-block's
+last word. A superblock with three malformed sub-blocks gives three pulses, and a constant
+superblock gives none. The pulses of a superblock come after the previous superblock's
+``done_valid`` and before its own, or in the same cycle as its own when sub-block 15 is
+malformed.
+
+A flush read is taken in every cycle in which ``flush_valid`` is high, with ``flush_half``,
+``flush_target`` and ``flush_word`` sampled in the same cycle. Its data is on ``flush_data``
+exactly 3 cycles later, after the slice's address register, the SRAM read and the slice's
+data register, and stays there until the data of the next read. For word w the slice reads
+macros 2w[0] and 2w[0]+1 at address {half, target, w[5:2], w[1]} and returns them in bits
+63:0 and 127:64. That is row w[1:0] of sub-block w[5:2], with column c in bits 32c+31:32c
+(see `Flush word`_).
+
+``slice_id`` is tied in the top to the slice's index (0 for ``u_slice0`` to 3 for
+``u_slice3``) and never changes. Either ``scan_en`` or ``scan_mode`` opens every clock gate
+of the slice. ``scan_in`` and ``scan_out`` carry the slice's four chains, chains 4k + 8 to
+4k + 11 of the block (see `Scan`_). The chains are stitched after placement, so in the RTL
+``scan_in`` is unused and ``scan_out`` is 0.
 
 Top
 ---
@@ -469,11 +569,13 @@ register port reset clears CTRL and abandons an access in progress, while the co
 traffic goes on. The outcome at each port is specified in the interface specification.
 
 Mode ``func`` is normal operation, with ``scan_en`` and ``scan_mode`` at 0. Mode ``shift``
-holds ``scan_en`` and ``scan_mode`` at 1 and runs both clocks at 100 MHz. Clock gates are
+holds ``scan_mode`` at 1, leaves ``scan_en`` an input with its shift budget, and runs both
+clocks at 100 MHz. Clock gates are
 ICG cells whose test enable is ``scan_en`` or ``scan_mode``, so they are open in shift. The
 flow's constraints leave ``scan_en`` and ``scan_mode`` free, so that shift paths through
 gated registers get hold repair, because OpenSTA passes no edge through an ICG whose test
-enable is held at 1. The sign-off modes then hold them by case analysis.
+enable is held at 1. The sign-off modes then hold them by case analysis: both in ``func``,
+``scan_mode`` alone in ``shift``.
 
 Scan
 ====

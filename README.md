@@ -42,6 +42,10 @@ were finished from that round on the same build folder, not run again from empty
   the top's sign-off on the slice's view does not see; and clock skew at SS, 101.6 ps against
   100.
 - 28 of the table's 32 rows pass.
+- Throughput misses the requirement of one tile per 32 cycles in two cases: the steady-state
+  workload (32.14, the open goal, with uneven tiles of 17 + 4 + 4 + 4 payload lines at 32.02 to
+  32.09), and exactly 2:1 compression (33.00 to 33.18), where the header line makes 33 lines a
+  tile at one line a cycle, so 32 cannot be met there.
 
 Mode shift now holds only `scan_mode`, so `scan_en`'s tree is timed at SS and FF at every level
 (run 502 on run 124's databases; runs 125, 409, 126 and 410): at the top it settles 1.67 ns after
@@ -92,8 +96,8 @@ miss the 32-cycle rate. The design is neither padded nor cut to the estimate.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Fill rate in steady state, `bench_tile_cycles` (workload, 30.6 lines a tile) | at most 32 cycles a tile | **32.14**, open (32.45 from the first tile) | bench `test=workload` |
-| Uneven tiles of 17 + 4 + 4 + 4 payload lines | at most 32 | 32.00 (32.38 from the first tile) | bench `test=unequal` |
-| Exactly 2:1 compression, `tile_cycles_2to1` | 33 (read-bound by the header line) | 33.02 | bench `test=ratio2to1` |
+| Uneven tiles of 17 + 4 + 4 + 4 payload lines | at most 32 | **32.02 to 32.09**, open, part of the throughput goal: one-target passes of 48 tiles whose sub-block sizes vary within each superblock, latency uniformly random from 20 to 100 cycles or fixed at 44 or 67, single 33-cycle intervals (specification, Credits); the bench's one generated case 32.00 (32.38 from the first tile) | bench `test=unequal` |
+| Exactly 2:1 compression, `tile_cycles_2to1` | at most 32 | **miss**: 33.00 at a fixed latency, 33.14 to 33.18 at some memory timings with latency uniformly random from 20 to 100 cycles; the header line makes 33 lines a tile at one line a cycle, so 32 cannot be met at exactly 2:1 (specification, Throughput) | bench `test=ratio2to1` |
 | Full drain by the flush unit | 64 (flush-bound) | 64.00 | bench `test=drain` |
 | Read-bound pass of 96 tiles | one cycle a line read, plus 16 | 5,615 cycles for 5,614 lines | bench `test=readbound`, run 201 |
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 019, 022, 023, 123, 124, 125, 126 |
