@@ -89,7 +89,11 @@ proc far_repeaters {cells_before buffer_cell far_um} {
       lappend pins $pin
     }
     lassign $place px py
-    set buffer [insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] -load_pins $pins \
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "Far repeaters: no timing net for [$net getName]"
+    }
+    set buffer [insert_buffer -buffer_cell $buffer_cell -net $sta_net -load_pins $pins \
       -location [list [expr {double($px) / $microns}] [expr {double($py) / $microns}]] -buffer_name far_repeater]
     incr inserted
     puts [format "Far repeaters: %s at (%.1f, %.1f) on %s from %s at (%.1f, %.1f), driving %s" \
