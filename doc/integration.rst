@@ -20,7 +20,10 @@ of the flow in naming the cells that ``insert_buffer`` adds, so after two fixes 
 ``flow/tlu_top/eco_hold_routed.tcl`` the run was resumed at 2414d62 on the same folder, where
 the partitions' sign-off runs were kept and both tops were finished from their ECO check
 round onward. The figures are kept in tables so that the release run can renew them. The
-few figures that this run does not measure keep the number of the run that gave them.
+few figures that this run does not measure keep the number of the run that gave them. That
+build's top predates the mend of CTRL.HOLD (89b0dc7), which adds one gate to the descriptor
+port's ready; no build with the mend has yet reached the tops' sign-off (run 127 did not end
+within its session, ``runs/127-make-signoff.rst``).
 
 In run 126 the three partitions are SIGNOFF PASS, and revision one's top is SIGNOFF OPEN on
 the throughput goal alone. Every one of the project's own checks on revision one passes. In

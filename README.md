@@ -22,7 +22,24 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is **not made**. The last whole run,
+The design is **not signed off**, and release 1.0 is **not made**.
+
+The top's RTL has changed since the tops were last laid out: CTRL.HOLD now keeps out only the
+first descriptor of a pass, so a pass whose first descriptor was taken still takes its last and
+the stop procedure ends (89b0dc7; the bench's targets run tests it and fails on the RTL before).
+Run 127, `make signoff` from a fresh clone and an empty build folder at b8ba299, which holds
+that mend and two changes to the top's ECO for revision two's misses below (a repeater part way
+to the far loads of the nets that the check round's slew repair makes, and the partitions'
+views derated early by 15% for the ECO's hold repair), did not end within the session
+([runs/127-make-signoff.rst](runs/127-make-signoff.rst)): its partitions took 3 h 45 min
+on this machine against 1 h 35 min in run 126. In it the three partitions are SIGNOFF PASS with the
+figures below, unchanged, and both tops reached detailed routing with the mended RTL
+(revision one's routed top: setup +11.4 ps at SS, hold +6.1 ps at FF before its ECO), with
+no ECO round ended, no verdict and no own check. The tops'
+figures below therefore come from runs 126 and 410, built from the RTL before the mend, and
+neither ECO change has yet been seen to act.
+
+The last run that reached the tops' sign-off,
 `make signoff` from a fresh clone and an empty build folder at 12d58bd (runs 126 and 410,
 [runs/126-make-signoff.rst](runs/126-make-signoff.rst)), stopped at revision two's ECO check
 round on a fault of its hold script; after two fixes of that script (b3b54a6, 2414d62) the tops
@@ -54,14 +71,15 @@ setup, hold and tree delay for the top and each partition instance.
 
 The table below gives runs 126 and 410's figures where no other run is named.
 
-The RTL is frozen at commit 726a8c5. One change followed, with its reason from run 108's
-sign-off reports: the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
+The RTL is frozen at commit 726a8c5. Two changes followed: the HOLD mend above (89b0dc7),
+and, with its reason from run 108's
+sign-off reports, the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
 partition's constant bits (6d9407e). The outline that the utilization targets give, with every
 level's die area, is derived in the specification (Outline at RTL freeze): the die is
 213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
 
 CI passes (`make ci`, 19 checks, in a clean clone with an empty environment; last run at
-060f465 in 9 minutes). Figures come from the run named in each row; the run records are in
+8737c7d in 25 minutes beside run 127, 9 minutes alone at 060f465). Figures come from the run named in each row; the run records are in
 [runs/](runs/), and what is open stands in [signoff/pending](signoff/pending). The top's thread
 counts default to those of the recorded runs (8 for revision one; 4, and 6 in the ECO, for
 revision two), and the thread count is part of each stage's settings. `make signoff` needs
@@ -100,9 +118,9 @@ miss the 32-cycle rate. The design is neither padded nor cut to the estimate.
 | Exactly 2:1 compression, `tile_cycles_2to1` | at most 32 | **miss**: 33.00 at a fixed latency, 33.14 to 33.18 at some memory timings with latency uniformly random from 20 to 100 cycles; the header line makes 33 lines a tile at one line a cycle, so 32 cannot be met at exactly 2:1 (specification, Throughput) | bench `test=ratio2to1` |
 | Full drain by the flush unit | 64 (flush-bound) | 64.00 | bench `test=drain` |
 | Read-bound pass of 96 tiles | one cycle a line read, plus 16 | 5,615 cycles for 5,614 lines | bench `test=readbound`, run 201 |
-| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 019, 022, 023, 123, 124, 125, 126 |
-| Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs 021, 022, 023, 120, 123, 124, 125, 126 |
-| Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs 302, 023, 120, 123, 124, 125, 126 |
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 019, 022, 023, 123, 124, 125, 126, 127 |
+| Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs 021, 022, 023, 120, 123, 124, 125, 126, 127 |
+| Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs 302, 023, 120, 123, 124, 125, 126, 127 |
 | Sign-off, top, revision one | SIGNOFF PASS | **SIGNOFF OPEN** on the throughput goal alone: 27 groups pass, DRC and IR among them (run 126: partitions at 12d58bd, the top finished from its ECO check round at 2414d62; runs 124 and 125 the same). Before the grid and the fetch GDS's M4 (run 118 at f1d5a69): OPEN on IR 6.63% / 3.02%, DRC 1,755 M4.W.3 markers at the fetch partition's black-box register files, and the goal | runs 118, 124, 125, 126 |
 | Sign-off, top, revision two | SIGNOFF PASS | **SIGNOFF FAIL** in run 410 (at 2414d62): electrical, one pin over the slew limit (`wire11544/A`, 0.3226 ns at SS against 0.32, on the scan enable's tree down the east column), and the goal open. Run 409 (9bde4ba): FAIL on setup -3.8 ps at SS; run 408 (e86d617): OPEN on the goal alone, 28 groups passed. Before (run 405 at f1d5a69): OPEN on IR 5.96% / 4.24%, DRC 1,496 M4.W.3 markers at the black boxes, and the goal | runs 405, 408, 409, 410 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
