@@ -79,7 +79,7 @@ level's die area, is derived in the specification (Outline at RTL freeze): the d
 213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
 
 CI passes (`make ci`, 19 checks, in a clean clone with an empty environment; last run at
-8737c7d in 25 minutes beside run 127, 9 minutes alone at 060f465). Figures come from the run named in each row; the run records are in
+470ff4b in 18 minutes beside run 127, 9 minutes alone at 060f465). Figures come from the run named in each row; the run records are in
 [runs/](runs/), and what is open stands in [signoff/pending](signoff/pending). The top's thread
 counts default to those of the recorded runs (8 for revision one; 4, and 6 in the ECO, for
 revision two), and the thread count is part of each stage's settings. `make signoff` needs
