@@ -87,3 +87,24 @@ Open after this run
   hours, unless the machine is as fast as run 126's.
 - Revision two's slew miss, flat hold at FF and skew at SS of run 410 remain open until a run
   reaches the tops' sign-off.
+
+Later in the session (after the landing above)
+----------------------------------------------
+
+The run went on after this record was first committed. At 01:39:
+
+- Revision one's top: ECO rounds to 00:06 and 00:31, final report 00:38 (setup +35.8 ps at SS,
+  hold +12.4 ps at FF on the views, 0 clock pins over 60 ps at TT), views 00:40. Its sign-off run
+  from 00:40 had passed 25 groups (placement, size, grid, structure, design, equiv, rtl,
+  crossings, parasitics, electrical, slack, corners, macros, routing, bench, clocks,
+  exceptions, constrained, gatesim, sdc, power, coverage, ir, mutants, lvs) and was in DRC.
+- Revision two's top: ECO rounds to 00:34 and 01:10, final report 01:15 (setup +27.8 ps at SS,
+  hold +12.5 ps at FF on the views, against +2.1 / +7.9 ps in run 410), views 01:17. Its
+  sign-off run had passed 24 groups, electrical among them: run 410's slew miss does not recur.
+  lvs, drc and the goals were still running.
+- In both check rounds ``far_repeaters`` inserted no buffer (``ECO check round, far repeaters:
+  0``): the slew repair made no net with a load beyond 120 um, so the far-repeater step did not
+  act, and the slew result above does not test it. ``eco_hold_routed.tcl`` added no delay cell.
+- The project's own checks (flat timing, clock insertion and the rest) run after both sign-off
+  runs and had not started; revision two's flat hold and skew are therefore not yet measured
+  with the views' early derate.

@@ -34,8 +34,11 @@ views derated early by 15% for the ECO's hold repair), did not end within the se
 ([runs/127-make-signoff.rst](runs/127-make-signoff.rst)): its partitions took 3 h 45 min
 on this machine against 1 h 35 min in run 126. In it the three partitions are SIGNOFF PASS with the
 figures below, unchanged, and both tops reached detailed routing with the mended RTL
-(revision one's routed top: setup +11.4 ps at SS, hold +6.1 ps at FF before its ECO), with
-no ECO round ended, no verdict and no own check. The tops'
+(revision one's routed top: setup +11.4 ps at SS, hold +6.1 ps at FF before its ECO). After
+their ECOs, revision one's top has setup +35.8 ps and hold +12.4 ps and revision two's +27.8 ps
+and +12.5 ps on the views, and their sign-off runs had passed every group that had ended, 25
+and 24, electrical among them, with DRC, LVS (revision two) and the goals still running, when
+the record was last written; no top verdict and no own check came within the session. The tops'
 figures below therefore come from runs 126 and 410, built from the RTL before the mend, and
 neither ECO change has yet been seen to act.
 
