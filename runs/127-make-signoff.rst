@@ -108,3 +108,6 @@ The run went on after this record was first committed. At 01:39:
 - The project's own checks (flat timing, clock insertion and the rest) run after both sign-off
   runs and had not started; revision two's flat hold and skew are therefore not yet measured
   with the views' early derate.
+- 02:09: revision one's top is **SIGNOFF OPEN** on the throughput goal alone (27 passed; DRC
+  passed), the same verdict as run 126, now with the HOLD mend. Revision two's sign-off run was
+  still running at 02:11, and the own checks had not started.

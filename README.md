@@ -38,7 +38,9 @@ figures below, unchanged, and both tops reached detailed routing with the mended
 their ECOs, revision one's top has setup +35.8 ps and hold +12.4 ps and revision two's +27.8 ps
 and +12.5 ps on the views, and their sign-off runs had passed every group that had ended, 25
 and 24, electrical among them, with DRC, LVS (revision two) and the goals still running, when
-the record was last written; no top verdict and no own check came within the session. The tops'
+the record was last written. Revision one's top then came to SIGNOFF OPEN on the throughput
+goal alone (27 passed), as in run 126, with the mend; revision two's verdict and the own checks
+did not come within the session. The tops'
 figures below therefore come from runs 126 and 410, built from the RTL before the mend, and
 neither ECO change has yet been seen to act.
 
