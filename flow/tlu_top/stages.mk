@@ -216,6 +216,12 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.inputs
 # (flow/tlu_top/eco_hold_routed.tcl)
 TOP_FAST_TRIM = flow/$(TOP_NAME)/fast_trim.txt
 top_eco_check_inputs = flow/tlu_top/eco_fast_trim.tcl $(TOP_FAST_TRIM) flow/tlu_top/eco_check.tcl flow/tlu_top/far_repeaters.tcl flow/tlu_top/eco_hold_routed.tcl flow/common/remove_buffer.tcl
+
+# A level whose flow folder has clock_drivers.txt first swaps the clock buffers named there
+# (flow/tlu_top/eco_clock_drivers.tcl); a level without one keeps its check round as it was.
+TOP_CLOCK_DRIVERS = $(wildcard flow/$(TOP_NAME)/clock_drivers.txt)
+top_eco_check_inputs += $(if $(TOP_CLOCK_DRIVERS),flow/tlu_top/eco_clock_drivers.tcl $(TOP_CLOCK_DRIVERS))
+top_clock_driver_edits = $(if $(TOP_CLOCK_DRIVERS),$(CURDIR)/flow/tlu_top/eco_clock_drivers.tcl )
 $(TOP_BUILD)/eco_check.inputs: $(TOP_BUILD)/eco.done FORCE
 	@{ echo '$(subst ','\'',$(top_eco_settings))'; sha256sum $(top_eco_inputs) $(top_eco_check_inputs) $(TOP_BUILD)/eco.done; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -223,8 +229,8 @@ $(TOP_BUILD)/eco_check.inputs: $(TOP_BUILD)/eco.done FORCE
 $(TOP_BUILD)/eco_check.done: $(TOP_BUILD)/eco_check.inputs
 	@echo "$(TOP_NAME): eco_check (log in $(TOP_BUILD)/eco_check.log)"
 	@$(call top_orfs,eco) run RUN_SCRIPT=$(CURDIR)/flow/tlu_top/eco.tcl RUN_LOG_NAME_STEM=eco_check ECO_ROUND=eco_check \
-		ECO_EDITS='$(CURDIR)/flow/tlu_top/eco_fast_trim.tcl $(CURDIR)/flow/tlu_top/eco_check.tcl $(CURDIR)/flow/tlu_slice/eco_hold.tcl $(CURDIR)/flow/tlu_top/eco_hold_routed.tcl' \
-		ECO_FAST_TRIM=$(CURDIR)/$(TOP_FAST_TRIM) ECO_HOLD_MARGIN=8 ECO_START=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_RESULT=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_check.odb \
+		ECO_EDITS='$(top_clock_driver_edits)$(CURDIR)/flow/tlu_top/eco_fast_trim.tcl $(CURDIR)/flow/tlu_top/eco_check.tcl $(CURDIR)/flow/tlu_slice/eco_hold.tcl $(CURDIR)/flow/tlu_top/eco_hold_routed.tcl' \
+		ECO_FAST_TRIM=$(CURDIR)/$(TOP_FAST_TRIM) ECO_CLOCK_DRIVERS=$(CURDIR)/$(TOP_CLOCK_DRIVERS) ECO_HOLD_MARGIN=8 ECO_START=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_RESULT=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_check.odb \
 		> $(TOP_BUILD)/eco_check.log 2>&1 || { tail -30 $(TOP_BUILD)/eco_check.log; exit 1; }
 	@sha256sum $(TOP_ECO_RESULTS)/6_1_check.odb > $@
 
