@@ -12,29 +12,16 @@ block.
 The port behaviour is specified in the interface specification ("Saola-TLU interface"), and
 the external delays that the constraints assume at each port are derived in the
 specification ("Saola-TLU specification", section "Sizes and margins"). These notes give
-what the chip needs on top of that. Every measured figure comes from the last full build,
-``make signoff`` from a fresh clone at 12d58bd into an empty build folder, which is run 126
-for revision one and the partitions and run 410 for revision two's top
-(``runs/126-make-signoff.rst``). Revision two's top stopped in its ECO check round on a fault
-of the flow in naming the cells that ``insert_buffer`` adds, so after two fixes to
-``flow/tlu_top/eco_hold_routed.tcl`` the run was resumed at 2414d62 on the same folder, where
-the partitions' sign-off runs were kept and both tops were finished from their ECO check
-round onward. The figures are kept in tables so that the release run can renew them. The
-few figures that this run does not measure keep the number of the run that gave them. That
-build's top predates the mend of CTRL.HOLD (89b0dc7), which adds one gate to the descriptor
-port's ready; no build with the mend has yet reached the tops' sign-off (run 127 did not end
-within its session, ``runs/127-make-signoff.rst``).
+what the chip needs on top of that. Every measured figure comes from the last build:
+``make signoff`` from a fresh clone at b8ba299 into an empty build folder, finished on the same
+folder, which is run 127 for the partitions and run 411 for revision two's top
+(``runs/127-make-signoff.rst``), and run 128 for revision one's top, made again from its ECO
+check round at b6da32c with one clock buffer swapped to its SLVT cell
+(``runs/128-clock-driver.rst``). The figures are kept in tables so that the release run can renew
+them. The few figures that these runs do not measure keep the number of the run that gave them.
 
-In run 126 the three partitions are SIGNOFF PASS, and revision one's top is SIGNOFF OPEN on
-the throughput goal alone. Every one of the project's own checks on revision one passes. In
-run 410 revision two's top is SIGNOFF FAIL on sign-off's electrical group besides the open
-goal. The miss is the slew at one pin, ``wire11544/A``, 0.3226 ns at SS against at most
-0.32 ns. That cell is a repeater of ``scan_en`` in the south strip at the foot of revision
-two's 3.3 um east column, fed over 179 um from channel 2. Two of the project's own checks on
-revision two fail. Flat timing misses hold at FF by 8.6 ps (see "What the views leave out"),
-and the clock insertion check finds a skew of 101.6 ps at SS against at most 100 ps. The
-project's other checks on revision two pass, the pin comparison among them. The block is
-therefore not signed off (see the README).
+In these runs the three partitions are SIGNOFF PASS, and both tops are SIGNOFF OPEN on the
+throughput goal alone. Every one of the project's own checks passes on both revisions. The block is therefore not signed off (see the README).
 
 Coordinates are in um with the origin at the south-west corner of the die. Pin coordinates
 are pin centres, as the pin order file gives them.
@@ -47,7 +34,7 @@ north, under the AXI pins, and the four slices are stacked below it with short c
 between them. The top's own logic sits in the strips and channels.
 
 ========================== ============================ ============================
-Item                       Revision one (run 126)       Revision two (run 410)
+Item                       Revision one (run 128)       Revision two (run 411)
 ========================== ============================ ============================
 Die                        213.584 x 475.200            202.905 x 475.200
 Core                       (0.216, 0.270) to            (0.216, 0.270) to
@@ -87,7 +74,7 @@ edge, coordinates and layer, from north to south on the east and west edges and 
 east on the north and south edges.
 
 Each interface sits on one edge, above or beside the logic that it feeds. The spans below are
-from the first pin centre to the last along the edge (runs 126 and 410, the same in both
+from the first pin centre to the last along the edge (runs 128 and 411, the same in both
 revisions apart from the east pins' x).
 
 ======= ===== ============================================================ ===================
@@ -127,7 +114,7 @@ group of 64 bits lies under the slice macros that produce it. The east pins sit 
 heights of strips and channels, so that no net to them crosses a slice.
 
 ========================= ======= ============================ ============================
-Pin                       Layer   Revision one (run 126)       Revision two (run 410)
+Pin                       Layer   Revision one (run 128)       Revision two (run 411)
 ========================= ======= ============================ ============================
 ``clk``                   M5      (106.812, 475.080)           (106.812, 475.080)
 ``rst_n``                 M5      (106.908, 475.080)           (106.908, 475.080)
@@ -150,8 +137,8 @@ eastmost north pin is at x = 199.164 um and the eastmost south pin at x = 201.80
 North, south and west pins keep their exact coordinates. East pins move 10.679 um west with
 the edge, in the same order and at the same heights. ``scripts/pin_compare.py`` compares the
 two pin order files and fails on any north, south or west pin that moved and on any east pin
-that moved by other than the edge or changed its order. On the routed databases of runs 126
-and 410 it reads::
+that moved by other than the edge or changed its order. On the routed databases of runs 128
+and 411 it reads::
 
    pin_compare: 1398 pins ({'north': 588, 'east': 123, 'south': 557, 'west': 130}), east edge moved -10.679 um
    pin_compare: PASS (0 moved or reordered)
@@ -190,27 +177,28 @@ and extracted parasitics, over 32,445 flops and the 64 SRAM clock pins
 Figure (ps)                                  Rev. 1   Rev. 1   Rev. 2   Rev. 2
                                              SS       FF       SS       FF
 ============================================ ======== ======== ======== ========
-Latest sink (insertion delay), limit 590     536.4    347.9    553.5    368.0
-Earliest sink                                445.6    267.7    451.8    269.8
-Skew, limit 100                              90.7     80.2     101.6    98.2
-Mean arrival at the top's own registers      454.4    275.9    460.4    280.3
-Port skew from that mean, limit 46.9         25.3     32.1     42.6     46.1
-Run                                          126      126      410      410
+Latest sink (insertion delay), limit 590     521.9    343.0    534.7    339.7
+Earliest sink                                442.9    263.1    441.7    260.1
+Skew, limit 100                              79.0     79.9     93.0     79.6
+Mean arrival at the top's own registers      442.0    267.3    443.7    269.6
+Port skew from that mean, limit 46.9         21.5     26.5     27.1     30.4
+Run                                          128      128      411      411
 ============================================ ======== ======== ======== ========
 
 The first three rows are from the clock insertion check. The last two are from sign-off's
-clocks check of each top (``report.json``). At TT the mean arrival is 341.0 ps in revision one
-and 346.1 ps in revision two. Insertion delay and skew on flat timing were not measured at TT.
-In revision one the latest sink at SS is one of the top's reset registers, and at FF a write
-clock pin of a register file in ``u_slice3``. In revision two that write clock pin is the
-latest sink at both corners, and the skew at SS is 1.6 ps over the limit, so the clock
-insertion check fails for revision two.
+clocks check of each top (``report.json``). At TT the mean arrival is 330.9 ps in revision one
+and 333.2 ps in revision two. Insertion delay and skew on flat timing were not measured at TT.
+The latest sink at SS is a register of the distribution strip in revision one
+(``u_half_scoreboard/half_freed``) and the reset register of ``u_slice0`` in revision two
+(``slice_rst_n[0]``), and at FF it is a write clock pin of a register file in ``u_slice3`` in
+both. The earliest sink at SS is a FIFO register of a slice, and at FF a register of the read
+data port.
 
 The chip must balance the neighbouring units against the block's port registers. The
 constraints count every external delay from the port register nearest the mean clock
-arrival of the top's own registers, and all 1,289 port registers on ``clk`` lie within the port
-skew above of that mean. A flush unit or fabric register whose clock arrives at that mean
-therefore gets exactly the external delays of the specification. Any difference in the
+arrival of the top's own registers, and all 1,290 port registers on ``clk`` (1,289 in revision
+two) lie within the port skew above of that mean. A flush unit or fabric register whose clock
+arrives at that mean therefore gets exactly the external delays of the specification. Any difference in the
 chip's balance comes out of those external delays. Within the block, every flop and SRAM
 clock pin lies between the earliest and latest sink above.
 
@@ -225,10 +213,10 @@ give these figures.
 ======================================== ============== ============== ============== ==============
 Figure (ps)                              Rev. 1 SS      Rev. 1 FF      Rev. 2 SS      Rev. 2 FF
 ======================================== ============== ============== ============== ==============
-Mean arrival at the cfg_clk registers    171.7          87.5           182.3          93.5
-Port skew from that mean, limit 250      13.7           7.1            0.6            0.8
-Top's Liberty view, clock tree path      124.6 to 157.4 66.9 to 83.6   150.8 to 158.3 79.6 to 83.6
-Run                                      126            126            410            410
+Mean arrival at the cfg_clk registers    170.7          87.1           183.0          93.8
+Port skew from that mean, limit 250      13.8           7.1            1.9            1.4
+Top's Liberty view, clock tree path      124.8 to 157.3 66.7 to 83.1   149.2 to 158.2 79.1 to 84.2
+Run                                      128            128            411            411
 ======================================== ============== ============== ============== ==============
 
 The last row is the rise of the view's earliest and latest clock tree path.
@@ -240,7 +228,7 @@ Each partition's Liberty view gives the latency of its own tree from its clock p
 ideal edge at that pin. These make up the later part of the block's insertion delay.
 
 ================================= ====================== ======================
-Partition (run 126)               SS, earliest to        FF, earliest to
+Partition (run 127)               SS, earliest to        FF, earliest to
                                   latest (ps)            latest (ps)
 ================================= ====================== ======================
 ``tlu_slice``                     181.1 to 265.4         106.8 to 169.9
@@ -253,9 +241,9 @@ latency: ``write_timing_model`` left the partitions' own latency out of their cl
 arcs (at FF in revision one, 216.1 ps for the earliest sink and 146.0 ps for the latest). Since
 639d9dc the views stage rewrites both arcs from ``report_clock_latency
 -include_internal_latency`` in the same session (``flow/tlu_top/view_latency.tcl``), and a
-clock whose bounds include no partition's latency keeps the arcs as written. In run 126
-revision one's view gives 230.0 to 328.9 ps at FF and 372.0 to 518.5 ps at SS (rise), and in
-run 410 revision two's view gives 230.8 to 348.9 ps at FF and 378.0 to 518.3 ps at SS. The
+clock whose bounds include no partition's latency keeps the arcs as written. In run 128
+revision one's view gives 225.6 to 323.9 ps at FF and 369.6 to 503.7 ps at SS (rise), and in
+run 411 revision two's view gives 222.6 to 322.4 ps at FF and 364.7 to 516.5 ps at SS. The
 figures on flat timing above remain the ones to balance against.
 
 Timing at the ports
@@ -348,7 +336,7 @@ whole die, joined through narrow M7 straps to the partitions' M6 supply pins. Th
 connects to every M9 strap.
 
 ====== ======== ======= =============================== ===============================
-Pin    Use      Layer   Shapes, revision one (run 126)  Shapes, revision two (run 410)
+Pin    Use      Layer   Shapes, revision one (run 128)  Shapes, revision two (run 411)
 ====== ======== ======= =============================== ===============================
 VDD    power    M9      22                              21
 VSS    ground   M9      23                              20
@@ -365,7 +353,7 @@ M7      vertical     0.16     4.32       2.0            VSS at x = 2.136, VDD at
 ======= ============ ======== ========== ============== ===================================
 
 The widths and pitches are set in ``flow/tlu_top/pdn.tcl``, and the first straps are read from
-the databases of runs 126 and 410. The M9 straps run from y = 0.261 to 474.939 um. Each net has
+the databases of runs 128 and 411. The M9 straps run from y = 0.261 to 474.939 um. Each net has
 88 M8 straps. Revision two keeps every full-width M9 strap of revision one west of its edge at
 the same x, and loses the VSS strap at x = 206.616 um, in the strip. The straps beside the
 narrow pairs below stop at other heights in the two revisions.
@@ -391,23 +379,24 @@ the top takes 2% and each partition 1%. Each level is analysed with ideal suppli
 pins, the top at its M9 straps and each partition at its M6 pins. The chip's own drop up to
 the block's M9 straps is outside this budget. Power comes from the activity of the testbench's
 workload run, with 3 mW for each 128x64 register file and 2 mW for each 64x64 one, as the
-specification gives. The block draws 343.9 mW in revision one and 344.1 mW in revision two,
+specification gives. The block draws 343.8 mW in revision one and 344.1 mW in revision two,
 of which the fetch partition draws 146.4 mW (146.7 mW in revision two) and each slice 47.1 mW.
 
 ====================================== ======= ========== ========== ========== ==========
 Level and check                        Limit   Rev. 1     Rev. 1     Rev. 2     Rev. 2
                                                VDD        VSS        VDD        VSS
 ====================================== ======= ========== ========== ========== ==========
-Top, sign-off's IR check               2%      1.48%      1.60%      1.76%      1.46%
-Top, ``scripts/ir_spread.sh``          2%      0.49%      0.58%      0.52%      0.66%
+Top, sign-off's IR check               2%      1.35%      1.14%      1.77%      1.45%
+Top, ``scripts/ir_spread.sh``          2%      0.49%      0.66%      0.51%      1.43%
 Fetch partition, sign-off              1%      0.60%      0.57%      0.54%      0.54%
 Slice, sign-off                        1%      0.94%      0.95%      0.94%      0.95%
-Run                                            126        126        410        410
+Run                                            128        128        411        411
 ====================================== ======= ========== ========== ========== ==========
 
 Sign-off's check feeds each partition's power in at the middle of each of its supply pins.
-``scripts/ir_spread.sh`` spreads it along the pins instead. The fetch partition of revision two
-was judged in run 126 together with revision one, and the slice is the same in both. The
+``scripts/ir_spread.sh`` spreads it along the pins instead, and ran in run 128 for both
+revisions. The partitions' rows are from their sign-off runs in run 127, and the slice is the
+same in both revisions. The
 register files' power is the specification's figure for the analysis, not one from their
 model. Dynamic drop was not analysed.
 
@@ -433,8 +422,8 @@ Chains     Level              Partition's own     Flops     Shift       Output a
 20 to 23   ``u_slice3``       0 to 3              1,588     ``clk``     true
 ========== ================== =================== ========= =========== =============
 
-The lengths are those that the scan shift simulation found in the final netlists of runs 126
-and 410, the same in both revisions (``scripts/scan_shift.sh``). They agree with the scan
+The lengths are those that the scan shift simulation found in the final netlists of runs 128
+and 411, the same in both revisions (``scripts/scan_shift.sh``). They agree with the scan
 flops in the databases (2,593 in the top, 4,508 in the fetch partition, 6,352 in each slice).
 The kit's scan flop has only an inverted output, so a chain of L flops returns its input L
 shift cycles later, inverted when L is odd. A full load takes 1,588 shift cycles.
@@ -456,9 +445,9 @@ In mode ``shift`` the constraints hold ``scan_mode`` at 1 and leave ``scan_en`` 
 half a shift period (5 ns) outside the block, on ``clk`` and, for chain 3, on ``cfg_clk``. Its
 tree to every scan flop's SE pin is timed at SS and FF with the shift and the functional paths
 at 10 ns (the clock gates' test enables are constant 1 while ``scan_mode`` is 1). On the
-routed hierarchy of run 126, flat timing gives ``scan_en`` setup +3,036.5 ps and hold +48.5 ps
-at SS at the top, and its latest arrival 1,671.5 ps after the port at SS. In run 410 revision
-two's figures are +3,204.0 ps, +38.0 ps and 1,508.8 ps. In the table below the setup slack of
+routed hierarchy of run 128, flat timing gives ``scan_en`` setup +3,184.8 ps and hold +95.7 ps
+at SS at the top, and its latest arrival 1,555.3 ps after the port at SS. Revision two's figures
+are +3,075.8 ps, +48.8 ps and 1,644.5 ps. In the table below the setup slack of
 mode shift is that of ``scan_en`` at the top, and the hold slack is that of a functional path,
 the same as in mode ``func``. The constraints have no at-speed capture mode.
 
@@ -466,9 +455,9 @@ the same as in mode ``func``. The constraints have no at-speed capture mode.
 Flat timing, mode shift (ps)                 Rev. 1   Rev. 1   Rev. 2   Rev. 2
                                              SS       FF       SS       FF
 ============================================ ======== ======== ======== ========
-Setup slack                                  +3,036.5 +3,640.4 +3,204.0 +3,785.2
-Hold slack                                   +5.1     +0.7     +8.6     -8.6
-Run                                          126      126      410      410
+Setup slack                                  +3,184.8 +3,759.7 +3,075.8 +3,674.2
+Hold slack                                   +11.1    +6.7     +17.0    +7.3
+Run                                          128      128      411      411
 ============================================ ======== ======== ======== ========
 
 Hand-off views
@@ -518,18 +507,16 @@ What the views leave out
   ``write_timing_model`` ignores the 5% derate, and the views are written with no input
   driver, so a setup arc leaves out the late data and early clock inside the partition and
   the slew that the top's driver brings. On the worst crossing of run 113 this was 64.6 ps.
-  Flat timing of the whole hierarchy is therefore the word across the partitions. In run 126
-  it passes for revision one. In run 410 it fails for revision two on hold at FF, by 8.6 ps and
-  319.2 ps in all, from ``u_slice2``'s flush data registers to the flush port's registers
-  below it in channel 3 (``u_flush_port/strip_data``). The top's sign-off, which times these
-  paths on the slice's views, passes them.
+  Flat timing of the whole hierarchy is therefore the word across the partitions. The top's
+  ECO derates the partitions' views early by 15% in its hold repair, so that hold across the
+  crossings holds on flat timing too. In run 128 flat timing passes for both revisions.
 * The top's own Liberty views are written the same way, so they leave out the derate and the
   slew of the chip's drivers at the block's ports. How much this is at the ports was not
   measured. Their clock tree path arcs are not a measure of the latency (see Clocks).
 * One set of RC rules serves every corner, so the SPEF is the same at SS, TT and FF.
 * Sign-off's DRC ran on a sample of windows, 212 of 1,056 in revision one and 202 of 1,008 in
-  revision two, and found no marker beyond the stock ones. A further 137,766 markers in
-  revision one and 132,863 in revision two lie in 19 rules that stock blocks break too, and
+  revision two, and found no marker beyond the stock ones. A further 138,632 markers in
+  revision one and 132,899 in revision two lie in 19 rules that stock blocks break too, and
   were not judged.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device, and at the top it traced the partitions to their pins only.

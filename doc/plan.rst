@@ -800,6 +800,17 @@ port's trim, 10.7 ps later at SS, left that port's AXI inputs 5.1 ps short of ho
 timing. Since run 126 revision one's chains are of BUFx4 in SLVT as well, and its fast trim lists
 revision two's seven groups (``flow/tlu_top/fast_trim.txt``).
 
+The ECO's first round splits each clock leaf whose far pins see over 50 ps of slew at TT, and
+gives every group of sinks a buffer at its centre on the leaf's parent net. A group far from the
+parent then hangs at the end of a long wire. In run 127 ``slice_rst_n[0]``, at the west end of the
+distribution strip, was left alone behind its split buffer 135 um from the parent, whose input
+then saw 168 ps of slew, and it came at 550.9 ps at SS, 108.0 ps after the earliest sink. The
+check round therefore first swaps the clock drivers named in ``flow/LEVEL/clock_drivers.txt`` to
+another cell of the same footprint (``flow/tlu_top/eco_clock_drivers.tcl``). Revision one's file
+names that register. Its split buffer as an SLVT BUFx8 brings it from 551.6 to 516.1 ps at SS on
+the check round's timing, and the skew on flat timing to 79.0 ps (run 128). Revision two has no
+such file.
+
 How far the cells alone go is read from the platform's Liberty (``scripts/corner_ratio.py``: rise
 delay at 20 ps of input slew and 1 fF for each unit of drive; at a chain's light load, 15 ps and
 0.3 fF). BUFx2's delay falls from SS to FF by a factor of 1.77 in RVT, 1.70 in LVT and 1.64 in

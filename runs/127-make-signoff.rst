@@ -1,25 +1,26 @@
-Runs 127 and 411: make signoff from a fresh clone at b8ba299, unfinished
-=========================================================================
+Runs 127 and 411: make signoff from a fresh clone at b8ba299, finished on the same folder
+=========================================================================================
 
-The third attempt at release 1.0's run: ``make signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=1`` from a
-fresh clone (/var/cache/saola-tlu/rel4) with build/ a link to an empty folder, on the machine of
-2026-12-23's second session (15 cores, 48 GiB). Run 127 is the whole run and revision one's top
-in it; run 411 is revision two's top in it. b8ba299 holds the HOLD mend of the descriptor port
-(89b0dc7) and two changes to the top's ECO (b8ba299): a repeater part way to the far loads of
-the nets that the check round's slew repair makes (``flow/tlu_top/far_repeaters.tcl``), and the
-partitions' views derated early by 15% for the ECO's hold repair.
+``make signoff SIGNOFF_JOBS=4 SIGNOFF_RECORD=1`` from a fresh clone (/var/cache/saola-tlu/rel4)
+with build/ a link to an empty folder, on the machine of 2026-12-23's second session (15 cores,
+48 GiB). Run 127 is the whole run and revision one's top in it, and run 411 is revision two's
+top in it. b8ba299 holds the mend of CTRL.HOLD in the descriptor port (89b0dc7) and two changes
+to the top's ECO: a repeater part way to the far loads of the nets that the check round's slew
+repair makes (``flow/tlu_top/far_repeaters.tcl``), and the partitions' views derated early by
+15% for the ECO's hold repair.
 
-The run did not end within the session: the partitions took 3 h 45 min to their views, against
-1 h 35 min in run 126 from the same scripts, and when this record was written, at the
-session's six hours, revision one's top was in its ECO's first round and revision two's in
-detailed routing; the end of the session stops the run. It makes no release and no verdict on either top; the tops' figures of
-the README remain those of runs 126 and 410, which were built from the RTL before the HOLD mend.
+The session ended while revision two's top was in its sign-off run's DRC, which stopped the
+run. The next session finished it on the same folder at b8ba299 with ``make signoff
+SIGNOFF_KEEP="tlu_slice tlu_fetch tlu_fetch_r2 tlu_top" TOP_JOBS=12``. Its make rebuilt nothing,
+the four kept sign-off runs stood, and revision two's sign-off run and the own checks ran again.
+That part was stopped once revision one's clock insertion check had failed and scan shift and
+the reset run of revision two had passed, because the fix of that miss (run 128) changes
+revision one's top. So this is not a whole run from empty at one commit.
 
 Timeline (UTC)
 --------------
 
-- 18:53, start at b8ba299 from the new clone and an empty folder. CI ran beside it from 19:02 to
-  19:27 (25 min, against 9 min alone).
+- 2026-12-23 18:53, start at b8ba299 from the new clone and an empty folder.
 - Partitions, the three side by side (stage ends from the build folder's ``.done`` files):
 
   ============== ======= ======= ============== ================ ======================
@@ -34,80 +35,123 @@ Timeline (UTC)
   views          22:38   21:04   21:25          06:08 (1 h 35)   slice: after its ECO
   ============== ======= ======= ============== ================ ======================
 
-  The slice's closing ECO ran from 20:52 to 22:35 (first round to 21:44, check round to
-  22:33): its first round's detailed routing ended with 0 violations, and its report gives
-  setup +37.7 ps and hold +7.3 ps.
-- Partition sign-off runs, one after another on 4 jobs: ``tlu_fetch`` SIGNOFF PASS (27 passed;
-  setup +40.1 ps, hold +4.4 ps, as in runs 125 and 126), ``tlu_fetch_r2`` SIGNOFF PASS (27
-  passed), then ``tlu_slice`` SIGNOFF PASS (28 passed; setup +31.7 ps, hold +7.3 ps), ending
-  at 23:52. Their figures in runs/signoff.csv are the same as run 126's.
-- Tops from 22:38: both through the clock stage and global routing by 23:28. Revision one's
-  detailed routing ended at 23:37 with 4 violations, which its ECO's reroute takes up, and its
-  final report at 23:41 gives setup +11.4 ps at SS and hold +6.1 ps at FF on the views; its
-  ECO's first round was running when this record was written. Revision two's detailed routing
-  was then at 24 violations.
+- Partition sign-off runs, one after another on 4 jobs, to 23:52: ``tlu_fetch``,
+  ``tlu_fetch_r2`` and ``tlu_slice`` SIGNOFF PASS, with the same figures in runs/signoff.csv as
+  run 126.
+- Tops from 22:38. Revision one: detailed routing to 23:37 (4 violations, taken up by the ECO's
+  reroute), ECO rounds to 00:06 and 00:31, views 00:40, sign-off run 00:40 to 01:54. Revision two:
+  ECO rounds to 00:34 and 01:10, views 01:17, sign-off run from 01:17, in DRC when the session
+  ended.
+- 2026-12-24 02:34, finished on the same folder: revision two's sign-off run 02:35 to 03:21 (12
+  jobs), then the own checks from 03:21. Stopped at 04:10.
 
 Peak memory, sampled every 30 s with ``free``: 40,448 MB in use at 20:21, with the three
-partitions in detailed routing.
+partitions in detailed routing, and 14,453 MB in the finishing part.
 
-The tops before their ECO
--------------------------
+Verdicts
+--------
 
-From the clock stage's log (``Clock:`` lines, placement estimate at SS) and the global route's
-report (``5_report.log``), both with the mended RTL:
+The tool's last lines::
+
+   SIGNOFF PASS tlu_fetch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tlu_fetch_r2: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tlu_slice: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN tlu_top (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN tlu_top_r2 (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Both tops are open on the throughput goal alone (``fail bench_tile_cycles: 32.14 (at most
+32)``). Run 410's slew miss on revision two's scan enable tree did not recur: the worst slew at
+SS is 0.3136 ns at ``u_distribution/_1237_/Y``. In both check rounds ``far_repeaters`` inserted no
+buffer (``ECO check round, far repeaters: 0``), since the slew repair made no net with a load
+beyond 120 um, so that step did not act in this run.
 
 ==============================  ==================================  ==================================
-Figure                          Revision one (127)                  Revision two (411)
+Top (each ``report.json``)      Revision one (127)                  Revision two (411)
 ==============================  ==================================  ==================================
-insertion, skew at SS,          530.8 ps, 77.2 ps                   537.1 ps, 80.1 ps
-estimated at the clock stage
-global route, wire overflow     192 (run 126: 201)                  585 (run 410: 921)
-global route, setup at SS       -5.2 ps (-5.2 in all)               -51.9 ps (-116.8 in all)
-global route, hold at FF        -13.5 ps (-42.0 in all)             -21.8 ps (-75.2 in all)
+setup, func, SS                 +34.1 ps, desc_valid to             +26.4 ps, flush_rd_target to
+                                u_descriptor_port/passes[0]         u_flush_port/read_target[0]
+hold, func, FF                  +12.4 ps                            +11.8 ps, desc_data[127] to
+                                                                    u_descriptor_port/pass_first
+setup, shift, SS                +3,181.1 ps                         +3,075.8 ps
+port skew at port registers,    21.6 / 26.5 ps (at most 46.85)      27.1 / 30.4 ps (at most 46.85)
+func, SS / FF
+clock-pin slew at TT            34.8 ps                             38.4 ps
+IR (sign-off's), VDD / VSS      1.35 % / 1.14 %                     1.77 % / 1.45 %
+DRC                             PASS, 212 of 1,056 windows,         PASS, 202 of 1,008 windows,
+                                138,577 stock markers               132,899 stock markers
+placed cells                    12,789                              12,679
+power                           343.8 mW                            344.1 mW
 ==============================  ==================================  ==================================
 
-The ECO rounds, which repair setup and hold on the routed extraction and where the two changes of
-b8ba299 act, did not end in either top.
+Global routing before detailed routing had 192 overflowing edges in revision one (run 126: 201)
+and 585 in revision two (run 410: 921).
+
+The project's own checks
+------------------------
+
+The rows of ``build/signoff/summary.tsv`` that ended before the stop, with flat timing and clock
+insertion of revision two from ``scripts/flat_timing.sh`` and ``scripts/clock_insertion.sh`` run
+by hand on the same sign-off folders beside it:
+
+==============================  ==================================  ==================================
+Own check                       Revision one (127)                  Revision two (411)
+==============================  ==================================  ==================================
+flat timing, func, SS           setup +12.4, hold +14.7 ps          setup +13.3, hold +17.0 ps
+flat timing, func, FF           setup +189.5, hold +6.7 ps          setup +194.0, hold +7.3 ps
+flat timing, shift, SS / FF     hold +14.7 / +6.7 ps                hold +17.0 / +7.3 ps
+``scan_en``, top, SS            setup +3,181.1, hold +99.0 ps,      setup +3,075.8, hold +48.8 ps,
+                                tree 1,558.1 ps                     tree 1,644.5 ps
+clock insertion, SS             550.9 ps, **skew 108.0 ps**         534.7 ps, skew 93.0 ps
+clock insertion, FF             343.8 ps, skew 80.7 ps              339.7 ps, skew 79.6 ps
+IR, power spread along pins     0.49 % / 0.66 %                     not run
+scan shift                      PASS, 24 chains, 32,509 flops       PASS, 24 chains, 32,509 flops
+reset run                       PASS                                PASS
+==============================  ==================================  ==================================
+
+Revision two's flat hold miss of run 410 (-8.6 ps at FF from the slices' flush data registers to
+the top's flush strip registers) is gone with the views' early derate: flat hold at FF is +7.3
+ps, on a shift path inside ``u_slice1``'s FIFO. Its skew at SS is 93.0 ps (run 410: 101.6).
+
+Revision one's skew at SS fails, 108.0 ps against 100 (run 126: 90.7). The latest sink is
+``slice_rst_n[0]`` at 550.9 ps and the earliest a FIFO register of ``u_slice2`` at 442.9 ps; the
+next latest sink is ``u_half_scoreboard/half_freed`` at 522.2 ps. The end of the clock path to
+that register, from sta on flat timing at SS, as the capture clock of a setup check (one period
+later, early, with the 5% derate)::
+
+    Cap   Slew  Delay   Time   Description
+   35.7   80.1   50.9 1310.0 ^ clkbuf_1_1_0_clock_branch_distribution_strip_clock/Y (BUFx8_ASAP7_75t_R)
+         168.5   46.9 1356.9 ^ clock_split_0/A (BUFx8_ASAP7_75t_R)
+    0.3   19.5   67.4 1424.3 ^ clock_split_0/Y (BUFx8_ASAP7_75t_R)
+          19.5    0.0 1424.4 ^ slice_rst_n[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+
+The ECO's first round splits clock leaves whose far pins see over 50 ps of slew at TT and gives
+each group a buffer at its centre on the leaf's parent net (``flow/tlu_slice/eco_clock.tcl``).
+Here that left ``slice_rst_n[0]``, at x = 9.0 um at the west end of the distribution strip, alone
+behind ``clock_split_0`` beside it, 135 um from the parent ``clkbuf_1_1_0`` at x = 143.6 um. The
+split buffer's input then sees 168.5 ps of slew, and the RVT BUFx8 takes 67.4 ps. In sta on the
+same netlists and extraction (``replace_cell``), the register's clock came at:
+
+==============================  ==============  ==============
+``clock_split_0`` as            SS (ps)         FF (ps)
+==============================  ==============  ==============
+BUFx8_ASAP7_75t_R (as built)    550.9           343.8
+BUFx8_ASAP7_75t_L               528.0           332.9
+BUFx8_ASAP7_75t_SL              515.8           328.1
+==============================  ==============  ==============
+
+With the SLVT cell, the hold slack of the paths from the register falls from 99.8 to 68.8 ps at
+SS and from 65.0 to 52.1 ps at FF (a shift path to ``u_distribution/in_data[2]``). The SLVT cell
+has the same footprint, so the swap keeps the placement and the wires. That is run 128.
 
 What was not run
 ----------------
 
-- Revision two's detailed routing to its end; both tops' ECO rounds, ECO reports, views,
-  hand-off entries and sign-off runs, and every own check (flat timing, clock insertion, scan shift, reset run, IR
-  spread, floorplan, SLVT share, channels, clearance, pin comparison).
-- So neither change of b8ba299 has been seen to act on the design, and the HOLD mend has been
-  laid out only as far as revision one's routed top before its ECO and revision two's global
-  routing.
-
-Open after this run
--------------------
-
-- Release 1.0: one whole ``make signoff`` from an empty folder at one commit. On this machine
-  the partitions alone took 3 h 45 min, so the whole run needs more than one session's six
-  hours, unless the machine is as fast as run 126's.
-- Revision two's slew miss, flat hold at FF and skew at SS of run 410 remain open until a run
-  reaches the tops' sign-off.
-
-Later in the session (after the landing above)
-----------------------------------------------
-
-The run went on after this record was first committed. At 01:39:
-
-- Revision one's top: ECO rounds to 00:06 and 00:31, final report 00:38 (setup +35.8 ps at SS,
-  hold +12.4 ps at FF on the views, 0 clock pins over 60 ps at TT), views 00:40. Its sign-off run
-  from 00:40 had passed 25 groups (placement, size, grid, structure, design, equiv, rtl,
-  crossings, parasitics, electrical, slack, corners, macros, routing, bench, clocks,
-  exceptions, constrained, gatesim, sdc, power, coverage, ir, mutants, lvs) and was in DRC.
-- Revision two's top: ECO rounds to 00:34 and 01:10, final report 01:15 (setup +27.8 ps at SS,
-  hold +12.5 ps at FF on the views, against +2.1 / +7.9 ps in run 410), views 01:17. Its
-  sign-off run had passed 24 groups, electrical among them: run 410's slew miss does not recur.
-  lvs, drc and the goals were still running.
-- In both check rounds ``far_repeaters`` inserted no buffer (``ECO check round, far repeaters:
-  0``): the slew repair made no net with a load beyond 120 um, so the far-repeater step did not
-  act, and the slew result above does not test it. ``eco_hold_routed.tcl`` added no delay cell.
-- The project's own checks (flat timing, clock insertion and the rest) run after both sign-off
-  runs and had not started; revision two's flat hold and skew are therefore not yet measured
-  with the views' early derate.
-- 02:09: revision one's top is **SIGNOFF OPEN** on the throughput goal alone (27 passed; DRC
-  passed), the same verdict as run 126, now with the HOLD mend. Revision two's sign-off run was
-  still running at 02:11, and the own checks had not started.
+- The own checks after scan shift and the reset run of revision two: its IR with the power
+  spread along the pins, and at both revisions the floorplan check, SLVT share, channel widths,
+  black-box clearance and the pin comparison. Flat timing and clock insertion of revision two
+  were run by hand on the same folders, not through ``make signoff``. Run 128 ran all of them
+  through ``make signoff``, on revision two's database of this run
+  (runs/128-clock-driver.rst).
+- ``make signoff`` at one commit from an empty folder to its end: the partitions and revision
+  one's top come from the first session's part, and revision two's sign-off run and the own
+  checks from the finishing part, all at b8ba299.

@@ -95,5 +95,6 @@ run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,functional_tns_ps,ho
 409,tlu_top_r2,signoff (in make signoff run 125),-3.8,-4.6,n/a,n/a,9.0,798,0,n/a,96093,n/a,"SIGNOFF FAIL: setup -3.8 ps at SS on south_rst_n to u_flush_port/flush_tile[24] (2 endpoints) and the goal open; its ECO report stage first stopped on 'no room for an M7 piece at x 104.112 y 180.573 um' (b9dcd6d)"
 126,tlu_top,signoff (make signoff at 12d58bd from a fresh clone and an empty build folder; the tops finished from their ECO check round at 2414d62 on the same folder),7.8,0.0,n/a,n/a,5.1,201,0,2056.4,101168,n/a,"partitions SIGNOFF PASS (figures unchanged); top SIGNOFF OPEN on the goal only (27 passed); own checks all pass: flat hold +5.1 / +0.7 ps, insertion 536.4 / 347.9 ps, skew 90.7 / 80.2 ps at SS / FF; IR 1.48% / 1.60%; 4 of 32 rows fail; peak 39,750 MB"
 410,tlu_top_r2,signoff (in make signoff run 126),2.1,0.0,n/a,n/a,7.9,921,0,2026.8,96093,n/a,"SIGNOFF FAIL on electrical: slew 0.3226 ns at SS (at most 0.32) at wire11544/A on the scan enable's tree down the east column; goal open; own checks: flat hold -8.6 ps at FF (slice flush data to the flush strip), skew 101.6 ps at SS; its ECO check round first stopped on insert_buffer's naming (b3b54a6, 2414d62)"
-127,tlu_top,final before ECO (make signoff at b8ba299 from a fresh clone and an empty build folder; unfinished within the session),11.4,0.0,n/a,n/a,6.1,192,4,n/a,101168,n/a,"partitions SIGNOFF PASS (figures unchanged); top with the HOLD mend (89b0dc7) routed to 4 router violations, its ECO's first round running at the stop; no top verdict or own check; partitions took 3 h 45 min (run 126: 1 h 35 min); peak 40,448 MB"
-411,tlu_top_r2,global route (in make signoff run 127),-51.9,-116.8,n/a,n/a,-21.8,585,n/a,n/a,96093,n/a,"with the HOLD mend; global route overflow 585 (run 410: 921); detailed routing at 24 violations when the session ended; no ECO round, verdict or own check"
+127,tlu_top,signoff (make signoff at b8ba299 from a fresh clone and an empty build folder; finished on the same folder at the same commit),34.1,0.0,n/a,n/a,12.4,192,0,2050.8,101168,n/a,"partitions SIGNOFF PASS (figures unchanged); top SIGNOFF OPEN on the goal only (27 passed) with the HOLD mend; own checks: flat hold +14.7 / +6.7 ps, insertion 550.9 / 343.8 ps, skew 108.0 ps at SS (slice_rst_n[0] behind clock_split_0), 80.7 ps at FF; IR 1.35% / 1.14%; peak 40,448 MB"
+128,tlu_top,signoff (revision one's top from its ECO check round at b6da32c on run 127's folder; partitions and revision two kept),32.6,0.0,n/a,n/a,12.5,192,0,2050.8,101168,n/a,"clock_split_0 (slice_rst_n[0]) swapped to BUFx8 SLVT in the check round; top SIGNOFF OPEN on the goal only (27 passed); own checks of both revisions all pass: flat hold +11.1 / +6.7 ps, insertion 521.9 / 343.0 ps, skew 79.0 / 79.9 ps at SS / FF; 30 of 32 rows pass; 2 h 7 min"
+411,tlu_top_r2,signoff (in make signoff run 127),26.4,0.0,n/a,n/a,11.8,585,0,2038.7,96093,n/a,"SIGNOFF OPEN on the goal only (27 passed): run 410's slew miss gone (worst 0.3136 ns at SS); flat hold +17.0 / +7.3 ps (run 410: -8.6 at FF) with the views' early derate; insertion 534.7 / 339.7 ps, skew 93.0 / 79.6 ps; far_repeaters inserted nothing"

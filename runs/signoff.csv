@@ -75,19 +75,19 @@ tlu_top,bench_tile_cycles_2to1_from_first,33.32
 tlu_top,bench_tile_cycles_from_first,32.45
 tlu_top,bench_unequal_tile_cycles,32
 tlu_top,bench_unequal_tile_cycles_from_first,32.38
-tlu_top,cell_area_um2,2056.44
+tlu_top,cell_area_um2,2050.75
 tlu_top,core_area_um2,101168
 tlu_top,die_area_um2,101495
 tlu_top,excepted_endpoints,5500
 tlu_top,exceptions,10
-tlu_top,hold_slack_ns,0.005087
+tlu_top,hold_slack_ns,0.012535
 tlu_top,max_delays_ns,15.937
 tlu_top,period_ns,0.937
-tlu_top,power_mw,343.921
-tlu_top,setup_slack_ns,0.007805
-tlu_top,synth_cells,6553
+tlu_top,power_mw,343.808
+tlu_top,setup_slack_ns,0.032571
+tlu_top,synth_cells,6533
 tlu_top,timed_endpoints,19836
-tlu_top,wire_length_um,315444
+tlu_top,wire_length_um,316186
 tlu_top_r2,bench_drain_tile_cycles,64
 tlu_top_r2,bench_drain_tile_cycles_from_first,63.77
 tlu_top_r2,bench_readbound_tile_cycles,60.95
@@ -98,16 +98,16 @@ tlu_top_r2,bench_tile_cycles_2to1_from_first,33.32
 tlu_top_r2,bench_tile_cycles_from_first,32.45
 tlu_top_r2,bench_unequal_tile_cycles,32
 tlu_top_r2,bench_unequal_tile_cycles_from_first,32.38
-tlu_top_r2,cell_area_um2,2026.82
+tlu_top_r2,cell_area_um2,2038.69
 tlu_top_r2,core_area_um2,96093
 tlu_top_r2,die_area_um2,96420.5
 tlu_top_r2,excepted_endpoints,5500
 tlu_top_r2,exceptions,10
-tlu_top_r2,hold_slack_ns,0.007859
+tlu_top_r2,hold_slack_ns,0.011813
 tlu_top_r2,max_delays_ns,15.937
 tlu_top_r2,period_ns,0.937
-tlu_top_r2,power_mw,344.129
-tlu_top_r2,setup_slack_ns,0.002087
-tlu_top_r2,synth_cells,6553
+tlu_top_r2,power_mw,344.084
+tlu_top_r2,setup_slack_ns,0.026432
+tlu_top_r2,synth_cells,6533
 tlu_top_r2,timed_endpoints,19836
-tlu_top_r2,wire_length_um,312838
+tlu_top_r2,wire_length_um,314107

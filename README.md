@@ -8,11 +8,12 @@ ping-pong tile memory that the flush unit reads through a 512-bit port. It is bu
 the 1,067 MHz core clock as three levels: one fetch partition (`tlu_fetch`), four instances of
 one decode slice (`tlu_slice`) and the top (`tlu_top`), with 32 SRAM macros.
 
-<img src="runs/126-floorplan.png" alt="Floorplan of the top from run 126's routed databases: the fetch partition at the north and four slices below it with their register files, the pins by interface with clk on the north edge and cfg_clk at the south-east, and the 10.679 um east strip that revision two gives up" width="360">
+<img src="runs/126-floorplan.png" alt="Floorplan of the top from the routed databases of runs 126 to 128 and 411: the fetch partition at the north and four slices below it with their register files, the pins by interface with clk on the north edge and cfg_clk at the south-east, and the 10.679 um east strip that revision two gives up" width="360">
 
 *Revision one's top from run 126's routed databases (`make floorplan-picture`): partitions and
 their 32 register files, signal pins by interface, the clock pins, and the east strip that
-revision two gives up.*
+revision two gives up. The routed databases of runs 127, 128 and 411 give the same picture, byte
+for byte.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -24,89 +25,76 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**, and release 1.0 is **not made**.
 
-The top's RTL has changed since the tops were last laid out: CTRL.HOLD now keeps out only the
-first descriptor of a pass, so a pass whose first descriptor was taken still takes its last and
-the stop procedure ends (89b0dc7; the bench's targets run tests it and fails on the RTL before).
-Run 127, `make signoff` from a fresh clone and an empty build folder at b8ba299, which holds
-that mend and two changes to the top's ECO for revision two's misses below (a repeater part way
-to the far loads of the nets that the check round's slew repair makes, and the partitions'
-views derated early by 15% for the ECO's hold repair), did not end within the session
-([runs/127-make-signoff.rst](runs/127-make-signoff.rst)): its partitions took 3 h 45 min
-on this machine against 1 h 35 min in run 126. In it the three partitions are SIGNOFF PASS with the
-figures below, unchanged, and both tops reached detailed routing with the mended RTL
-(revision one's routed top: setup +11.4 ps at SS, hold +6.1 ps at FF before its ECO). After
-their ECOs, revision one's top has setup +35.8 ps and hold +12.4 ps and revision two's +27.8 ps
-and +12.5 ps on the views, and their sign-off runs had passed every group that had ended, 25
-and 24, electrical among them, with DRC, LVS (revision two) and the goals still running, when
-the record was last written. Revision one's top then came to SIGNOFF OPEN on the throughput
-goal alone (27 passed), as in run 126, with the mend; revision two's verdict and the own checks
-did not come within the session. The tops'
-figures below therefore come from runs 126 and 410, built from the RTL before the mend, and
-neither ECO change has yet been seen to act.
+The figures come from `make signoff` from a fresh clone and an empty build folder at b8ba299
+(run 127 for the partitions, run 411 for revision two's top), finished on the same folder in a
+second session ([runs/127-make-signoff.rst](runs/127-make-signoff.rst)), and from run 128, in
+which revision one's top was made again from its ECO check round at b6da32c on that folder and
+signed off, and the own checks of both revisions ran
+([runs/128-clock-driver.rst](runs/128-clock-driver.rst)). Revision two's check round at b6da32c
+wrote the same database as at b8ba299 (the same SHA-256), so its sign-off run of run 411 stands.
+The layouts hold the RTL as it is now, with CTRL.HOLD keeping out only the first descriptor of a
+pass. Where another run is named, the figure is from that run. The verdicts:
 
-The last run that reached the tops' sign-off,
-`make signoff` from a fresh clone and an empty build folder at 12d58bd (runs 126 and 410,
-[runs/126-make-signoff.rst](runs/126-make-signoff.rst)), stopped at revision two's ECO check
-round on a fault of its hold script; after two fixes of that script (b3b54a6, 2414d62) the tops
-were finished from that round on the same build folder, not run again from empty. Its verdicts:
-
-- SIGNOFF PASS for the slice and the fetch partitions of both revisions, with their recorded
-  figures unchanged since run 125, and every level's die area within the outline stated at RTL
-  freeze (the goals group, `die_area_um2`).
-- SIGNOFF OPEN for revision one's top (`tlu_top`): 27 groups pass, DRC and IR among them, and
-  only the throughput goal is open (32.14 against at most 32 cycles a tile, after three
-  attempts; signoff/pending). Every one of the project's own checks on revision one passes,
-  flat timing and clock skew among them.
-- SIGNOFF FAIL for revision two's top (`tlu_top_r2`): one pin over the slew limit,
-  `wire11544/A` at 0.3226 ns at SS against 0.32, on the scan enable's tree 179 um down the
-  3.3 um east column, besides the open goal. Its own checks miss twice: flat timing's hold at
-  FF, -8.6 ps from the slices' flush data registers to the top's flush strip registers, which
-  the top's sign-off on the slice's view does not see; and clock skew at SS, 101.6 ps against
-  100.
-- 28 of the table's 32 rows pass.
+- SIGNOFF PASS for the slice and the fetch partitions of both revisions, and every level's die
+  area within the outline stated at RTL freeze (the goals group, `die_area_um2`).
+- SIGNOFF OPEN for both tops (`tlu_top`, `tlu_top_r2`) on the throughput goal alone: 27 groups
+  pass at each, DRC, LVS, IR and the electrical checks among them, and only the goal is open
+  (32.14 against at most 32 cycles a tile, after three attempts; signoff/pending).
+- Every one of the project's own checks passes on both revisions: flat timing in both modes at SS
+  and FF, clock insertion and skew, the top's IR with the partitions' power spread along their
+  pins, scan shift through all 24 chains, the reset run, floorplan and SLVT share at all five
+  levels, channel widths and black-box clearance at both tops, and the pin comparison of the two
+  revisions.
+- 30 of the table's 32 rows pass; the two tops' rows fail on the goal.
 - Throughput misses the requirement of one tile per 32 cycles in two cases: the steady-state
   workload (32.14, the open goal, with uneven tiles of 17 + 4 + 4 + 4 payload lines at 32.02 to
   32.09), and exactly 2:1 compression (33.00 to 33.18), where the header line makes 33 lines a
   tile at one line a cycle, so 32 cannot be met there.
 
-Mode shift now holds only `scan_mode`, so `scan_en`'s tree is timed at SS and FF at every level
-(run 502 on run 124's databases; runs 125, 409, 126 and 410): at the top it settles 1.67 ns after
-the port at SS in run 126, within the 5 ns of its shift budget, and flat timing prints its
-setup, hold and tree delay for the top and each partition instance.
+The design has not been through one whole `make signoff` from an empty folder at one commit to
+its end: run 127 was finished on its folder in a second session, and run 128 redid revision one's
+top from its check round. Between b8ba299 and b6da32c the flow changed in two places: the error
+message of `flow/tlu_top/far_repeaters.tcl` where the timing graph lacks a net (a branch that no
+run reached, since the step inserted nothing), and the clock driver swap of revision one's check
+round.
 
-The table below gives runs 126 and 410's figures where no other run is named.
+In mode shift only `scan_mode` is held, so `scan_en`'s tree is timed at SS and FF at every level:
+at the top it settles 1,555.3 (revision two 1,644.5) ps after the port at SS, within the 5 ns of its shift budget,
+and flat timing prints its setup, hold and tree delay for the top and each partition instance.
 
-The RTL is frozen at commit 726a8c5. Two changes followed: the HOLD mend above (89b0dc7),
-and, with its reason from run 108's
-sign-off reports, the top ties `m_axi_araddr[5:0]` to 0 instead of registering the fetch
-partition's constant bits (6d9407e). The outline that the utilization targets give, with every
-level's die area, is derived in the specification (Outline at RTL freeze): the die is
-213.584 x 475.2 um in revision one and 202.905 x 475.2 um in revision two.
+The RTL is frozen at commit 726a8c5. Two changes followed: CTRL.HOLD now keeps out only a pass's
+first descriptor, so that the stop procedure ends whenever HOLD is written (89b0dc7, tested by the
+bench's targets run), and, with its reason from run 108's sign-off reports, the top ties
+`m_axi_araddr[5:0]` to 0 instead of registering the fetch partition's constant bits (6d9407e).
+The outline that the utilization targets give, with every level's die area, is derived in the
+specification (Outline at RTL freeze): the die is 213.584 x 475.2 um in revision one and
+202.905 x 475.2 um in revision two.
 
-CI passes (`make ci`, 19 checks, in a clean clone with an empty environment; last run at
-470ff4b in 18 minutes beside run 127, 9 minutes alone at 060f465). Figures come from the run named in each row; the run records are in
-[runs/](runs/), and what is open stands in [signoff/pending](signoff/pending). The top's thread
-counts default to those of the recorded runs (8 for revision one; 4, and 6 in the ECO, for
-revision two), and the thread count is part of each stage's settings. `make signoff` needs
-about 40 GB of memory while the three partitions route side by side (run 126: 39,750 MB).
+CI passes (`make ci`, 19 checks, in a clean clone with an empty environment; last run at b6da32c in 22 minutes beside run 128's own checks, 9 minutes alone at 060f465). The run
+records are in [runs/](runs/), and what is open stands in [signoff/pending](signoff/pending). The
+top's thread counts default to those of the recorded runs (8 for revision one; 4, and 6 in the
+ECO, for revision two), and the thread count is part of each stage's settings. `make signoff`
+needs about 40 GB of memory while the three partitions route side by side (run 127: 40,448 MB).
+On the machine of run 127 the partitions took 3 h 45 min to their views and revision one's top
+came to its verdict 7 h after the start (run 126's machine: 1 h 35 min for the partitions).
 
 ## Size of the block
 
-The requirements estimate about 114,000 placed cells and 32 SRAMs. The design places 201,893
-cells in revision one and 203,186 in revision two, with the four slices counted, and 32
+The requirements estimate about 114,000 placed cells and 32 SRAMs. The design places 201,817
+cells in revision one and 203,298 in revision two, with the four slices counted, and 32
 register files (16 in the fetch partition, 4 in each slice). Placed cells are every instance
 but fill, tap cells and macros, as sign-off's `placed_cells` counts them;
-`scripts/cell_count.py` splits them by the step that added them, on run 126's and 410's final databases:
+`scripts/cell_count.py` splits them by the step that added them, on the final databases of runs 127, 128 and 411:
 
 | Level | Copies | Placed | Synthesised logic and flops | Hold buffers | Clock tree | Port buffers | Repair buffers | Scan enable tree |
 |---|---|---|---|---|---|---|---|---|
 | `tlu_slice` | 4 | 39,164 | 33,497 | 4,080 | 411 | 663 | 203 | 310 |
 | `tlu_fetch` | 1 | 32,372 | 27,958 | 2,411 | 364 | 1,256 | 162 | 221 |
-| `tlu_top` | 1 | 12,865 | 8,036 | 1,573 | 664 | 1,341 | 1,247 | 4 |
-| Whole block, revision one | | **201,893** | 169,982 | 20,304 | 2,672 | 5,249 | 2,221 | 1,465 |
+| `tlu_top` | 1 | 12,789 | 8,013 | 1,551 | 634 | 1,341 | 1,246 | 4 |
+| Whole block, revision one | | **201,817** | 169,959 | 20,282 | 2,642 | 5,249 | 2,220 | 1,465 |
 | `tlu_fetch_r2` | 1 | 33,963 | 27,859 | 4,082 | 371 | 1,256 | 174 | 221 |
-| `tlu_top_r2` | 1 | 12,567 | 8,051 | 1,274 | 658 | 1,341 | 1,239 | 4 |
-| Whole block, revision two | | **203,186** | 169,898 | 21,676 | 2,673 | 5,249 | 2,225 | 1,465 |
+| `tlu_top_r2` | 1 | 12,679 | 8,033 | 1,394 | 668 | 1,341 | 1,239 | 4 |
+| Whole block, revision two | | **203,298** | 169,880 | 21,796 | 2,683 | 5,249 | 2,225 | 1,465 |
 
 The estimate counts the plan's cells, 18,000 + 4 x 21,000 + 12,000 (the specification's sizing
 table). Most of the difference is synthesis: the flow's synthesis maps the slice to 34,033
@@ -123,28 +111,28 @@ miss the 32-cycle rate. The design is neither padded nor cut to the estimate.
 | Exactly 2:1 compression, `tile_cycles_2to1` | at most 32 | **miss**: 33.00 at a fixed latency, 33.14 to 33.18 at some memory timings with latency uniformly random from 20 to 100 cycles; the header line makes 33 lines a tile at one line a cycle, so 32 cannot be met at exactly 2:1 (specification, Throughput) | bench `test=ratio2to1` |
 | Full drain by the flush unit | 64 (flush-bound) | 64.00 | bench `test=drain` |
 | Read-bound pass of 96 tiles | one cycle a line read, plus 16 | 5,615 cycles for 5,614 lines | bench `test=readbound`, run 201 |
-| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 019, 022, 023, 123, 124, 125, 126, 127 |
-| Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs 021, 022, 023, 120, 123, 124, 125, 126, 127 |
-| Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs 302, 023, 120, 123, 124, 125, 126, 127 |
-| Sign-off, top, revision one | SIGNOFF PASS | **SIGNOFF OPEN** on the throughput goal alone: 27 groups pass, DRC and IR among them (run 126: partitions at 12d58bd, the top finished from its ECO check round at 2414d62; runs 124 and 125 the same). Before the grid and the fetch GDS's M4 (run 118 at f1d5a69): OPEN on IR 6.63% / 3.02%, DRC 1,755 M4.W.3 markers at the fetch partition's black-box register files, and the goal | runs 118, 124, 125, 126 |
-| Sign-off, top, revision two | SIGNOFF PASS | **SIGNOFF FAIL** in run 410 (at 2414d62): electrical, one pin over the slew limit (`wire11544/A`, 0.3226 ns at SS against 0.32, on the scan enable's tree down the east column), and the goal open. Run 409 (9bde4ba): FAIL on setup -3.8 ps at SS; run 408 (e86d617): OPEN on the goal alone, 28 groups passed. Before (run 405 at f1d5a69): OPEN on IR 5.96% / 4.24%, DRC 1,496 M4.W.3 markers at the black boxes, and the goal | runs 405, 408, 409, 410 |
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | runs 019, 022, 023, 123 to 127 |
+| Sign-off, fetch partition, revision one | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs 021, 022, 023, 120, 123 to 127 |
+| Sign-off, fetch partition, revision two | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs 302, 023, 120, 123 to 127 |
+| Sign-off, top, revision one | SIGNOFF PASS | **SIGNOFF OPEN** on the throughput goal alone: 27 groups pass, DRC, LVS, IR and electrical among them (run 128 at b6da32c; runs 124 to 127 the same) | runs 124 to 128 |
+| Sign-off, top, revision two | SIGNOFF PASS | **SIGNOFF OPEN** on the throughput goal alone: 27 groups pass, DRC, LVS, IR and electrical among them (run 411 at b8ba299, the same database at b6da32c). Run 410 failed on one pin over the slew limit on the scan enable's tree | runs 408, 410, 411 |
 | Core clock 0.937 ns, partitions, SS and FF, both modes | no negative slack | slice setup +31.7, hold +7.3 ps; fetch +40.1 / +4.4 ps; fetch revision two +14.3 / +12.5 ps | runs 022, 302 |
-| Core clock, top (routed, extracted) | no negative slack | setup +7.8 ps at SS, hold +5.1 ps at FF, both modes (the partitions timed by their views); revision two: setup +2.1 ps at SS, hold +7.9 ps at FF | runs 126, 410 |
-| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | revision one: func setup +21.8 ps at SS, +194.3 ps at FF, hold +5.1 / +0.7 ps; `scan_en` in shift: setup +3,036.5 ps, tree 1,671.5 ps at the top at SS. Revision two: func setup +16.5 / +180.9 ps, **hold -8.6 ps at FF** (-319.2 ps in all) from the slices' flush data registers to the top's flush strip registers, with 66.7 ps of clock skew between them. Run 125: hold -5.1 ps at SS on input-port paths | runs 502, 125, 126, 410 |
-| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 536.4 ps at SS, 347.9 ps at FF, on flat timing; revision two 553.5 / 368.0 ps | runs 126, 410 |
-| Clock skew | at most 100 ps | 90.7 ps at SS, 80.2 ps at FF on flat timing; revision two **101.6 ps at SS**, 98.2 ps at FF (run 409: 111.5 ps at SS). Run 125: 105.1 ps at FF, before the SLVT chains of cf1b703 | runs 125, 409, 126, 410 |
-| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 38.2 ps, top of revision two 43.4 ps | runs 022, 302, 126, 410 |
-| Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 32.1 ps, top of revision two 46.1 ps (both at FF) | runs 022, 302, 126, 410 |
+| Core clock, top (routed, extracted) | no negative slack | setup +32.6 ps at SS, hold +12.5 ps at FF, both modes (the partitions timed by their views); revision two: setup +26.4 ps at SS, hold +11.8 ps at FF | runs 128, 411 |
+| Flat timing, routed hierarchy, both modes, SS and FF | no negative slack | revision one: func setup +12.6 ps at SS, +189.0 ps at FF, hold +11.1 / +6.7 ps; `scan_en` in shift: setup +3,184.8 ps, tree 1,555.3 ps at the top at SS. Revision two: func setup +13.3 ps at SS, +194.0 ps at FF, hold +17.0 / +7.3 ps; `scan_en` in shift: setup +3,075.8 ps, tree 1,644.5 ps at the top at SS | runs 502, 128, 411 |
+| Insertion delay, every flop and SRAM clock pin | at most 590 ps | 521.9 ps at SS, 343.0 ps at FF on flat timing; revision two 534.7 / 339.7 ps | runs 128, 411 |
+| Clock skew | at most 100 ps | 79.0 ps at SS, 79.9 ps at FF on flat timing; revision two 93.0 ps at SS, 79.6 ps at FF. Run 127: 108.0 ps at SS in revision one, before its clock driver swap (run 128); run 410: 101.6 ps at SS in revision two | runs 127, 410, 128, 411 |
+| Clock-pin slew at TT | at most 60 ps | slice 49.9 ps, fetch 30.3 ps, fetch revision two 30.0 ps, top 35.3 ps, top of revision two 38.4 ps | runs 022, 302, 128, 411 |
+| Port skew at port registers | 5% of the period (46.9 ps) | slice 25.1 ps, fetch 32.6 ps, fetch revision two 26.7 ps, top 26.5 ps, top of revision two 30.4 ps (both at FF) | runs 022, 302, 128, 411 |
 | Utilization, slices / fetch / fetch revision two (final routed layout) | 46% / 50% / 56% | 44.5% / 48.1% / 51.8% | runs 022, 302 |
-| SLVT share per level | at most 28% | slice 0.2%, fetch 0.4%, fetch revision two 0.4%, top 2.1%, top of revision two 1.9% on the final netlists | `scripts/slvt_share.py`, runs 126, 410 |
-| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.62% / 0.58%; fetch revision two 0.54% / 0.54%; top, sign-off's check, which feeds each partition in at the middle of each supply pin: 1.48% / 1.60% with the grid taken down to those middles, 6.63% / 3.02% before it (run 118); revision two 1.76% / 1.46%, 5.96% / 4.24% before (run 405); own check with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`): 0.49% / 0.58%, revision two 0.52% / 0.66% | runs 022, 302, 118, 405, 126, 410 |
-| Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel, run 107); 13 plain channels, none over 10 um, in runs 126 and 410 | `scripts/channel_width.py` |
-| Top routing | no overflow, no violation | no router violation after the ECO in either revision; global overflow 201 (revision one) and 921 (revision two) before detailed routing | runs 126, 410 |
-| Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 signal pins, east edge 10.679 um west, on the routed databases; 0 moved or reordered in run 410 against run 126 | runs 113, 401, 126, 410 |
+| SLVT share per level | at most 28% | slice 0.2%, fetch 0.4%, fetch revision two 0.4%, top 1.8%, top of revision two 1.9% on the final netlists | `scripts/slvt_share.py`, runs 127, 128, 411 |
+| Static IR drop per rail | 2% top, 1% each partition | slice 0.94% / 0.95%; fetch 0.60% / 0.57%; fetch revision two 0.54% / 0.54%; top, sign-off's check, which feeds each partition in at the middle of each supply pin: 1.35% / 1.14%, revision two 1.77% / 1.45%; before the grid was taken down to those middles, 6.63% / 3.02% (run 118) and 5.96% / 4.24% (run 405); own check with each partition's power (fetch 146.4 mW, slice 47.1 mW) spread along its pins (`scripts/ir_spread.sh`): 0.49% / 0.66%, revision two 0.51% / 1.43% (the top's own cells at the north edge) | runs 118, 405, 127, 128, 411 |
+| Plain top channels | at most 10 um | 8.64 um (slice channels and the west channel, run 107); 13 plain channels, none over 10 um, in runs 128 and 411 | `scripts/channel_width.py` |
+| Top routing | no overflow, no violation | no router violation after the ECO in either revision; global overflow 192 (revision one) and 585 (revision two) before detailed routing | runs 127, 411 |
+| Top pins, revision two against one | north, south, west exact; east moved with the edge in order | PASS, 1,398 signal pins, east edge 10.679 um west, on the routed databases; 0 moved or reordered in run 411 against run 128 | runs 113, 401, 128, 411 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 19 with the bench's address-hold check (run 201: 28 / 18); the 3 survivors change no pin within the interface's rules | runs 201, 202 |
 | Coverage, lines / branches | 90% / 90% | 100% (814 of 814) / 100% (342 of 342) | runs 201, 202 |
-| DRC and LVS | no marker beyond a stock block's | pass at every level: partitions (the fetch partitions' DRC on their GDS with M4 over the register files' supply pins) and both tops, with no marker beyond the stock ones in 212 of 1,056 windows (revision two 202 of 1,008). Before that M4 (runs 118 and 405): 1,755 and 1,496 M4.W.3 markers, all at the fetch partition's black-box register files | runs 118, 405, 126, 410 |
-| Gate-level simulation | every run from random starts | slice, both fetch partitions and both tops pass | runs 126, 410 |
+| DRC and LVS | no marker beyond a stock block's | pass at every level: partitions (the fetch partitions' DRC on their GDS with M4 over the register files' supply pins) and both tops, with no marker beyond the stock ones in 212 of 1,056 windows (revision two 202 of 1,008). Before that M4 (runs 118 and 405): 1,755 and 1,496 M4.W.3 markers, all at the fetch partition's black-box register files | runs 118, 405, 127, 128, 411 |
+| Gate-level simulation | every run from random starts | slice, both fetch partitions and both tops pass | runs 127, 128, 411 |
 
 Revision two's fetch partition keeps 1,136 of its 1,284 pins where revision one has them; the
 other 148 are the north and south pins that fell in its new eastmost 5% (run 300).
