@@ -189,16 +189,26 @@ SIGNOFF_KEEP ?=
 signoff:
 	SIGNOFF_RECORD=$(SIGNOFF_RECORD) SIGNOFF_KEEP='$(SIGNOFF_KEEP)' scripts/signoff_all.sh $(SIGNOFF_JOBS)
 
-# CI: source checks, bench, coverage and mutants on the top, the slice through placement with its
-# own checks, and the early checks of the fetch and the top on their synthesised netlists. The
-# four parts run side by side and each prints its own ci: lines.
-.PHONY: ci ci-design ci-slice ci-fetch ci-top
+# The testbench on the RTL with the four slices at PIXELS_PER_CYCLE = 4, which sign-off's bench,
+# on the design as built at 8, does not run
+.PHONY: bench-width4
+bench-width4:
+	scripts/bench_width4.sh build/bench_width4
+
+# CI: source checks, bench, coverage and mutants on the top, the bench with the slices at
+# PIXELS_PER_CYCLE = 4, the slice through placement with its own checks, and the early checks of
+# the fetch and the top on their synthesised netlists. The five parts run side by side and each
+# prints its own ci: lines.
+.PHONY: ci ci-design ci-width4 ci-slice ci-fetch ci-top
 ci:
 	@mkdir -p build/ci
-	@$(MAKE) --no-print-directory -k -j4 ci-design ci-slice ci-fetch ci-top
+	@$(MAKE) --no-print-directory -k -j5 ci-design ci-width4 ci-slice ci-fetch ci-top
 
 ci-design:
 	scripts/ci_signoff.sh design
+
+ci-width4:
+	scripts/ci_width4.sh
 
 ci-slice:
 	scripts/ci_place.sh

@@ -200,7 +200,7 @@ buffer is filled. Every rate figure comes from a pass of 48 tiles, so the window
 intervals. The read-bound run adds a second pass of 96 tiles at the memory's full latency,
 more than the 64 headers that the prefetch can hold, and fails when the cycles from its
 fourth tile becoming full to its last exceed one for each line read by the tiles after the
-fourth, plus 16. A header prefetch that falls behind the
+fourth (or 32 for each of those tiles, where that is more), plus 16. A header prefetch that falls behind the
 payload reads shows there. The
 testbench also prints each figure over the whole pass, (last full minus first full) / (tiles
 minus one), with the suffix ``_from_first``, so that the start-up cost stays visible.
@@ -385,7 +385,10 @@ the unpack are the widest logic in the design.
 
 ``tlu_slice`` has one parameter, ``PIXELS_PER_CYCLE``, on which no port's width depends. The
 partition is built at its default of 8, which is also the value in the top. Every port is on
-``clk``.
+``clk``. The testbench also runs with the slices at 4 (``scripts/bench_width4.sh``, in CI):
+every run of the bench, on a copy of the top's RTL that gives each slice instance 4, with a
+decode bound of 64 cycles a tile in place of 32 in the read-bound and uneven-tile checks
+(``+tile_decode_cycles=64``).
 
 ====================== ========= ===== =======================================================
 Port                   Direction Width Meaning

@@ -414,10 +414,15 @@ module tlu_tb;
         check_pass_registers(pass_field(0, 5), pass_end(0), test);
     endtask
 
+    // Cycles a slice takes to decode a tile, 1,024 / (4 x PIXELS_PER_CYCLE): 32 for the design as
+    // built at 8, and +tile_decode_cycles=64 where its slices are built at 4 (scripts/bench_width4.sh)
+    int tile_decode_cycles = 32;
+
     // Long read-bound pass. Every read takes the memory's full latency, so reads return in issue
-    // order and a read-bound tile takes one cycle for each line it reads. The slack covers the
-    // decode at the two ends of the window. A header read that waits behind payload reads once
-    // the first 64 headers are used up leaves the read port idle, which shows against this count.
+    // order and a read-bound tile takes one cycle for each line it reads, or its decode cycles
+    // where those are more. The slack covers the decode at the two ends of the window. A header
+    // read that waits behind payload reads once the first 64 headers are used up leaves the read
+    // port idle, which shows against this count.
     localparam int READ_BOUND_SLACK = 16;
 
     task automatic run_long_readbound(input int pass);
@@ -425,6 +430,7 @@ module tlu_tb;
         int last;
         longint cycles;
         longint lines;
+        longint bound;
         latency_min = latency_max;
         run_pass(pass);
         state_compression($sformatf("%s pass %0d", test, pass), pass);
@@ -437,9 +443,12 @@ module tlu_tb;
         $display("%s pass %0d: %0d tiles of the window in %0d cycles for %0d lines read (%0.2f cycles a tile, %0.2f lines)",
                  test, pass, last - first, cycles, lines, real'(cycles) / real'(last - first),
                  real'(lines) / real'(last - first));
-        if (cycles > lines + READ_BOUND_SLACK)
-            fail($sformatf("%0d tiles reading %0d lines took %0d cycles at a latency of %0d, more than one cycle a line",
-                           last - first, lines, cycles, latency_max));
+        bound = lines;
+        if (bound < longint'(last - first) * tile_decode_cycles)
+            bound = longint'(last - first) * tile_decode_cycles;
+        if (cycles > bound + READ_BOUND_SLACK)
+            fail($sformatf("%0d tiles reading %0d lines took %0d cycles at a latency of %0d, more than max(one cycle a line, %0d a tile)",
+                           last - first, lines, cycles, latency_max, tile_decode_cycles));
         check_pass_registers(pass_field(0, 5) | pass_field(pass, 5), pass_end(pass), test);
     endtask
 
@@ -448,8 +457,9 @@ module tlu_tb;
         run_pass(0);
         state_compression(test, 0);
         report_rate("unequal_tile_cycles", 0, value);
-        if (value > 32.0)
-            fail($sformatf("unequal tiles (17 + 4 + 4 + 4 payload lines) take %0.2f cycles in steady state, above 32", value));
+        if (value > real'(tile_decode_cycles))
+            fail($sformatf("unequal tiles (17 + 4 + 4 + 4 payload lines) take %0.2f cycles in steady state, above %0d",
+                           value, tile_decode_cycles));
         check_pass_registers(0, position_count, test);
     endtask
 
@@ -886,6 +896,7 @@ module tlu_tb;
 
         void'($value$plusargs("latency_min=%d", latency_min));
         void'($value$plusargs("latency_max=%d", latency_max));
+        void'($value$plusargs("tile_decode_cycles=%d", tile_decode_cycles));
 
         // Runs other than the rate runs read every word of every half
         flush_drain = !(test inside {"workload", "ratio2to1", "readbound", "unequal"});

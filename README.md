@@ -145,7 +145,9 @@ sign-off command `signoff`, which judges every level. Only SIGNOFF PASS counts a
 The project's own scripts cover what `signoff` doesn't measure: utilization, pin sides and
 keep-outs (`scripts/floorplan_check.py`), channel widths, SLVT share, pin comparison between
 revisions, insertion delay and skew on flat timing, scan shift through all 24 chains, a
-four-state reset simulation, and two beside sign-off's own checks at the top, which stood in
+four-state reset simulation, the testbench with the slices at `PIXELS_PER_CYCLE` = 4
+(`scripts/bench_width4.sh`, run 203), which sign-off's bench, on the design as built at 8, does
+not run, and two beside sign-off's own checks at the top, which stood in
 while those checks were under 'tool:' rows: the top's IR drop with each partition's current
 spread along its pins (`scripts/ir_spread.sh`), and the top's clearance from the register files
 inside the partitions, which the top's DRC reads as empty cells (`scripts/blackbox_clearance.py`;
@@ -156,8 +158,9 @@ inside the partitions, which the top's DRC reads as empty cells (`scripts/blackb
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: sign-off's source checks, testbench, coverage and mutants on the top, the slice through placement with its checks, the project's checks on their bad inputs, and the early checks of the fetch and the top |
+| `make ci` | The test command of CI: sign-off's source checks, testbench, coverage and mutants on the top, the testbench with the slices at `PIXELS_PER_CYCLE` = 4, the slice through placement with its checks, the project's checks on their bad inputs, and the early checks of the fetch and the top |
 | `make bench` | The testbench on the RTL through sign-off's bench check |
+| `make bench-width4` | The testbench on the RTL with the four slices at `PIXELS_PER_CYCLE` = 4 (every bench run, decode bound 64 cycles a tile) |
 | `make model` | The Murphi models of the read ring, release and tile-half handshake (outside CI) |
 | `make place-tlu_slice`, `make place-tlu_fetch` | A partition through synthesis, floorplan, grid, placement and legalisation |
 | `make views-tlu_fetch`, `make views-tlu_fetch_r2` | A fetch partition of either revision routed, with GDS, LEF and Liberty at three corners |
