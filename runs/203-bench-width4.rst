@@ -65,3 +65,7 @@ These three are not in CI. The other uses of ``PIXELS_PER_CYCLE`` in the RTL (fo
 all in ``tlu_slice`` and ``tlu_slice_unpack``) are widths, loop bounds, beat counts and shift
 ranges, which the build at 4 elaborates and its runs drive. No coverage was measured at 4, and
 sign-off's mutant draw did not run at 4, since it reads the design as built.
+
+CI at b45c4fb in a clean clone with an empty environment: 21 checks pass in 8 min 56 s, the two
+of ``ci-width4`` among them. Sign-off's coverage and mutants there pass as before (the same
+three survivors: 11, 19 and 108).

@@ -70,7 +70,7 @@ The outline that the utilization targets give, with every level's die area, is d
 specification (Outline at RTL freeze): the die is 213.584 x 475.2 um in revision one and
 202.905 x 475.2 um in revision two.
 
-CI passes (`make ci`, 19 checks, in a clean clone with an empty environment; last run at f9932f4 in 19 minutes alone, and at b6da32c in 22 minutes beside run 128's own checks). The run
+CI passes (`make ci`, 21 checks, in a clean clone with an empty environment; last run at b45c4fb in 9 minutes alone, on a faster machine than that of run 127, where 19 checks took 19 minutes at f9932f4). The run
 records are in [runs/](runs/), and what is open stands in [signoff/pending](signoff/pending). The
 top's thread counts default to those of the recorded runs (8 for revision one; 4, and 6 in the
 ECO, for revision two), and the thread count is part of each stage's settings. `make signoff`
